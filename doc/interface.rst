@@ -15,15 +15,15 @@ The ports of ``maradi_det`` are listed below by interface.
 ===================  =====  ======  ========  ==========================================
 Port                 Dir    Width   Clock     Function
 ===================  =====  ======  ========  ==========================================
-clk_core             in     1               core clock, 1.1 GHz
-clk_fe               in     1               front-end clock, 491.52 MHz
-clk_reg              in     1               register clock, 100 MHz
-rst_core_n           in     1       async   core reset, low active
-rst_fe_n             in     1       async   front-end side reset, low active
-rst_reg_n            in     1       async   register port reset, low active
-scan_en              in     1               scan shift enable
-scan_in              in     35              scan chain inputs
-scan_out             out    35              scan chain outputs
+clk_core             in     1       none      core clock, 1.1 GHz
+clk_fe               in     1       none      front-end clock, 491.52 MHz
+clk_reg              in     1       none      register clock, 100 MHz
+rst_core_n           in     1       async     core reset, low active
+rst_fe_n             in     1       async     front-end side reset, low active
+rst_reg_n            in     1       async     register port reset, low active
+scan_en              in     1       none      scan shift enable
+scan_in              in     35      none      scan chain inputs
+scan_out             out    35      none      scan chain outputs
 ing_data             in     512     clk_fe    panel p owns bits [64p+63:64p]
 ing_valid            in     8       clk_fe    word valid, bit p for panel p
 ing_first            in     8       clk_fe    first word of a batch

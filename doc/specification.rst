@@ -63,7 +63,7 @@ Code    Name       bc_data                                     Chain words
 ======  =========  ==========================================  =============
 1       BATCH      [5:0] symbol number, [7:6] passes - 1       none
 2       GRAM       [3:0] RB r, [4] first pass                  36
-3       XBAR       [15:0] x̄ I, [31:16] x̄ Q                    none
+3       XBAR       [15:0] x̄ I, [31:16] x̄ Q                      none
 4       RESID      [3:0] RB r, [7:4] subcarrier s, [8] first    8
                    pass
 ======  =========  ==========================================  =============
@@ -166,21 +166,26 @@ part ar bi - ai br. Sums are formed exactly and shifted once at the end.
 The panel's values and their formats are listed below. The chain unit is
 2^9 times the unit of an exact product of two 16-bit samples.
 
-==========  =======================================================  =======
-Value       Definition                                               Width
-==========  =======================================================  =======
-g_ij        Σ_a conj(h[a][i]) h[a][j], for i >= j                    exact
-G32_ij      sat_32(g_ij >> 3), stored in the Gram SRAM               32
-G24_ij      sat_24(G32_ij >> 6), sent on the chain                   24
-G18_ij      sat_18(G32_ij >> 10), used for the residual              18
-m_sk        Σ_a conj(h[a][k]) y[s][a]                                exact
-Y20_sk      sat_20(m_sk >> 9), stored in the MF SRAMs                20
-ρ_sk        first pass: Y20_sk; later passes:                        24
+==========  ================================================================  =======
+Value       Definition                                                        Width
+==========  ================================================================  =======
+g_ij        Σ_a conj(h[a][i]) h[a][j], for i >= j                             exact
+G32_ij      sat_32(g_ij >> 3), stored in the Gram SRAM                        32
+G24_ij      sat_24(G32_ij >> 6), sent on the chain                            24
+G18_ij      sat_18(G32_ij >> 10), used for the residual                       18
+m_sk        Σ_a conj(h[a][k]) y[s][a]                                         exact
+Y20_sk      sat_20(m_sk >> 9), stored in the MF SRAMs                         20
+ρ_sk        first pass: Y20_sk; later passes:                                 24
             sat_24(Y20_sk - ((Σ_j Ĝ_kj x̄_sj) >> 10))
-==========  =======================================================  =======
+==========  ================================================================  =======
 
 Ĝ_kj is G18_kj for k >= j and conj(G18_jk) for k < j. The products Ĝ_kj x̄_sj
 are ordinary complex products. x̄ is 16 bits with 14 fractional bits.
+
+The imaginary part of g_jj is zero, and so are those of the diagonal G24 and
+Ĝ entries. In the first pass ρ_sk is Y20_sk sign-extended to 24 bits. GRAM
+sends the same G24 words in every pass, since they are formed again from the
+stored G32.
 
 4.2 Panel storage
 -----------------
@@ -201,57 +206,67 @@ Bits [127:120] are zero.
 4.3 Top
 -------
 
-The west and east chain words are added with sat_24. The top's values are
+Let c_p be word n of panel p. The west word n leaves panel 3 as
+sat_24(sat_24(sat_24(c_0 + c_1) + c_2) + c_3), and the east word n leaves
+panel 4 as sat_24(sat_24(sat_24(c_7 + c_6) + c_5) + c_4). The top adds the
+west and east words with sat_24, which gives G and ρ below. Because every add
+saturates, the result depends on this order. A_kk and D_j are real, and the
+imaginary part of a summed diagonal G word is not used. The top's values are
 listed below. recip(v) is defined in section 4.4 and returns (q, p), with
 1/v close to q 2^-(24+p).
 
-==========  =======================================================  =======
-Value       Definition                                               Width
-==========  =======================================================  =======
-E_k         per RB-symbol prior variance of stream k, 16 fraction    17
+==========  ================================================================  =======
+Value       Definition                                                        Width
+==========  ================================================================  =======
+E_k         per RB-symbol prior variance of stream k, 16 fraction             18
             bits (section 4.5)
-A_kk        sat_24(G_kk + ((N0 q_E) >> (8 + p_E))), (q_E, p_E) =      24
+A_kk        sat_24(G_kk + ((N0 q_E) >> (8 + p_E))), (q_E, p_E) =              24
             recip(E_k)
-A_ij        G_ij for i > j                                           24
-D_j         max(1, sat_24(A_jj - ((Σ_k<j (Lr_jk Wr_jk + Li_jk Wi_jk))  24
+A_ij        G_ij for i > j                                                    24
+D_j         max(1, sat_24(A_jj - ((Σ_k<j (Lr_jk Wr_jk + Li_jk Wi_jk))         24
             >> 14)))
-V_ij        sat_24(A_ij - ((Σ_k<j L_ik conj(W_jk)) >> 14)), i > j     24
-W_ij        V_ij                                                      24
-L_ij        sat_18((V_ij q_Dj) >> (10 + p_Dj)), 14 fraction bits       18
-u_i         sat_24(ρ_i - ((Σ_k<i L_ik u_k) >> 14))                    24
-w_i         sat_18((u_i q_Di) >> (10 + p_Di))                         18
-z_i         sat_18(w_i - ((Σ_k>i conj(L_ki) z_k) >> 14))              18
-x̂_i         sat_18(x̄_i + z_i)                                        18
-X_ij        unit lower triangular L^-1: X_ii = 16384,                 18
+V_ij        sat_24(A_ij - ((Σ_k<j L_ik conj(W_jk)) >> 14)), i > j             24
+W_ij        V_ij                                                              24
+L_ij        sat_18((V_ij q_Dj) >> (10 + p_Dj)), 14 fraction bits              18
+u_i         sat_24(ρ_i - ((Σ_k<i L_ik u_k) >> 14))                            24
+w_i         sat_18((u_i q_Di) >> (10 + p_Di))                                 18
+z_i         sat_18(w_i - ((Σ_k>i conj(L_ki) z_k) >> 14))                      18
+x̂_i         sat_18(x̄_i + z_i)                                                 18
+X_ij        unit lower triangular L^-1: X_ii = 16384,                         18
             X_ij = sat_18(-((Σ_j<=k<i L_ik X_kj) >> 14)), i > j
-nd_i        usat_24((N0 q_Di) >> (8 + p_Di))                          24
-P_k         usat_24(Σ_i>=k (((Xr_ik^2 + Xi_ik^2) >> 14) nd_i) >> 14)  24
-==========  =======================================================  =======
+nd_i        usat_24((N0 q_Di) >> (8 + p_Di))                                  24
+P_k         usat_24(Σ_i>=k (((Xr_ik^2 + Xi_ik^2) >> 14) nd_i) >> 14)          24
+==========  ================================================================  =======
 
-P_k is N0 [A^-1]_kk, the posterior variance of stream k, with 16 fraction
-bits. The extrinsic values per stream and RB-symbol are these.
+In X_ij the sum is shifted before it is negated. In P_k the whole sum over i
+is shifted once by 14. P_k is N0 [A^-1]_kk, the posterior variance of stream
+k, with 16 fraction bits. The extrinsic values per stream and RB-symbol are
+these.
 
-==========  =======================================================  =======
-Value       Definition                                               Width
-==========  =======================================================  =======
-iP_k        usat_24(q >> p), (q, p) = recip(P_k); 8 fraction bits    24
-iE_k        usat_24(q >> p), (q, p) = recip(E_k); 8 fraction bits    24
-λ_k         max(1, iP_k - iE_k), extrinsic precision                 24
-ν_k         usat_24(q >> p), (q, p) = recip(λ_k); 16 fraction bits   24
-a_k         usat_18((ν_k iP_k) >> 12)                                 18
-b_k         usat_18((ν_k iE_k) >> 12)                                 18
-μ_sk        sat_18((a_k x̂_sk - b_k x̄_sk) >> 12), 14 fraction bits   18
-GL_k        usat_24((λ_k C) >> 14)                                    24
-==========  =======================================================  =======
+==========  ================================================================  =======
+Value       Definition                                                        Width
+==========  ================================================================  =======
+iP_k        usat_24(q >> p), (q, p) = recip(P_k); 8 fraction bits             24
+iE_k        usat_24(q >> p), (q, p) = recip(E_k); 8 fraction bits             24
+λ_k         max(1, iP_k - iE_k), extrinsic precision                          24
+a_k         usat_18((q_λ iP_k) >> (12 + p_λ))                                 18
+b_k         usat_18((q_λ iE_k) >> (12 + p_λ))                                 18
+μ_sk        sat_18((a_k x̂_sk - b_k x̄_sk) >> 12), 14 fraction bits             18
+GL_k        usat_24((λ_k C) >> 14)                                            24
+==========  ================================================================  =======
 
-C is the constellation scale with 14 fraction bits: 11585 (QPSK), 5181
+Here (q_λ, p_λ) = recip(λ_k), so a_k and b_k are ν_k iP_k and ν_k iE_k with
+12 fraction bits, formed without rounding ν_k first. C is the constellation
+scale with 14 fraction bits: 11585 (QPSK), 5181
 (16-QAM), 2528 (64-QAM) and 1257 (256-QAM).
 
 The demapper treats the real and imaginary parts alike. For a part y of
-μ with m = Qm/2 bits, the bit functions are f_0 = y, f_1 = (C << (m-1)) - |y|,
-and f_j = (C << (m-j)) - |f_(j-1)| for j = 2 to m-1. The LLR of bit j is
-sat_8((f_j GL_k) >> 18). The real part gives bits 0, 2, 4, 6 and the
-imaginary part bits 1, 3, 5, 7 of the symbol.
+μ with m = Qm/2 bits, the bit functions are f_0 = y, f_1 = (C << (m-1)) - abs(y),
+and f_j = (C << (m-j)) - abs(f_(j-1)) for j = 2 to m-1. The LLR of bit j is
+sat_8((f_j GL_k) >> 18). y is the 18-bit part of μ_sk and every f_j is exact.
+f_j of the real part gives bit 2j of the symbol and f_j of the imaginary part
+gives bit 2j + 1, so the real part gives bits 0, 2, 4, 6 and the imaginary part
+bits 1, 3, 5, 7.
 
 4.4 Reciprocal
 --------------
@@ -265,14 +280,19 @@ recip returns q = 2^24 - 1 and p = 0.
 --------------------
 
 Decoder LLRs are 8-bit two's complement with 2 fraction bits. A positive LLR
-favours bit 0. For each LLR L, let a = |L| (0 to 128), k = a >> 2 and
+favours bit 0. For each LLR L, let a = abs(L) (0 to 128), k = a >> 2 and
 f = a mod 4. The soft bit is t = ±(T_k + (((T_(k+1) - T_k) f) >> 2)), with the
 sign of L and T_k = round(4096 tanh(k/2)) for k = 0 to 32 (T_33 = T_32).
+T_0 to T_9 are 0, 1893, 3119, 3707, 3949, 4041, 4076, 4089, 4093 and 4095,
+and T_k is 4096 from k = 10 on.
 
 Each dimension of a symbol is recovered from its sign bit t_0 and its
-magnitude bits, taken from the innermost (highest index) outwards with
-weights w = 2, 4, 8. Starting from μ = 4096 and ν = 4096, each magnitude bit
-t updates them as::
+magnitude bits t_1 to t_(m-1), with m = Qm/2 as in section 4.3. The I
+dimension takes t_i from symbol bit 2i and the Q dimension from bit 2i + 1.
+The magnitude bits are taken from the innermost (i = m - 1) outwards with
+weights w = 2^(m-i), that is 2, 4, 8. A QPSK dimension has no magnitude bits.
+Starting from μ = 4096 and ν = 4096, each magnitude bit t updates them as
+below, both updates using the values before the step::
 
    μ' = (w << 12) - ((t μ) >> 12)
    ν' = ((w w) << 12) - ((2 w t μ) >> 12) + ν
@@ -283,6 +303,11 @@ with CX equal to C of section 4.3. The variance of one subcarrier is
 e = ((var_I + var_Q) CE) >> 12 with CE = 32768, 6554, 1560 and 386 for the
 four modulations. The RB-symbol's variance of stream k is
 E_k = max(E_min, (Σ_s e_sk 5461) >> 16) with E_min = 1024 (1/64).
+
+x̄ fits 16 bits for every input, with a largest magnitude of 18,855 for
+256-QAM, so it is not saturated. For 256-QAM e_sk reaches 173,700 and E_k
+173,689 (about 2.65) when the decoder favours the outer levels with no sign,
+so both are 18 bits wide.
 
 In the first pass x̄ = 0 and E_k = 65536.
 
@@ -295,3 +320,23 @@ decoder has resolved.
 Prior and LLR words carry eight LLRs each, LLR n of an RB-symbol in byte
 n mod 8 of word n / 8. LLRs are ordered by subcarrier s, then stream k, then
 bit j, so an RB-symbol has 12 x 8 x Qm LLRs (24, 48, 72 or 96 words).
+The tag of an LLR word holds the pass that produced it (0 to 3), and the tag
+of a prior word holds the pass that uses it (1 to 3).
+
+4.7 Exact sums
+--------------
+
+The sums and products of this section are exact. The widths below hold every
+value that the input formats allow, so an implementation that uses at least
+these widths never wraps.
+
+==================================================  ================  =======
+Sum                                                 Terms             Width
+==================================================  ================  =======
+g_ij and m_sk, each part                            16 antennas       37
+Σ_j Ĝ_kj x̄_sj, each part                            8 streams         38
+sums in D_j, V_ij and u_i, each part                up to 7           45
+sums in z_i and X_ij, each part                     up to 7           39
+sum in P_k, unsigned                                up to 8           48
+Σ_s e_sk 5461, unsigned                             12 subcarriers    34
+==================================================  ================  =======

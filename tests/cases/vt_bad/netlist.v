@@ -1,0 +1,9 @@
+// Netlist with more SLVT cells than the threshold limit allows
+module vt_bad(a, b, y);
+  input a, b;
+  output y;
+  wire n1, n2;
+  NAND2xp5_ASAP7_75t_SL u1 (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u2 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_R u3 (.A(n2), .Y(y));
+endmodule
