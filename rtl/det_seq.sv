@@ -1,0 +1,426 @@
+// ============================================================================
+// det_seq.sv : batch and pass sequencer
+// ============================================================================
+
+module det_seq #(
+  parameter int BLANK_CYCLES = 16,
+  parameter int START_CYCLES = 16,
+  parameter int FREE_DELAY   = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        cfg_enable,
+  input  logic [1:0]  cfg_mod,
+  input  logic [2:0]  cfg_iter,
+  output logic        batch_start,
+  output logic [5:0]  batch_symbol,
+
+  output logic        bc_valid,
+  output logic        bc_rst,
+  output logic [3:0]  bc_cmd,
+  output logic [31:0] bc_data,
+
+  input  logic        avail_west,
+  input  logic        avail_east,
+
+  output logic        cmd_push,
+  output logic        cmd_resid,
+  input  logic        gram_done,
+  input  logic        gram_lost,
+
+  output logic        first_pass,
+  output logic        prior_expect,
+  output logic [11:0] prior_tag,
+  input  logic        prior_done,
+  output logic        xb_rd_en,
+  output logic        xb_rd_slot,
+  output logic [6:0]  xb_rd_index,
+  input  logic [31:0] xb_rd_data,
+  input  logic [1:0]  factor_free,
+  input  logic [1:0]  solve_space,
+  output logic        res_issue,
+
+  input  logic [5:0]  llr_credit,
+  input  logic        rb_end,
+  output logic        info_valid,
+  output logic        info_lost,
+  output logic [11:0] info_tag,
+
+  output logic        loss_event
+);
+
+  import det_pkg::*;
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  logic       avail_q;
+  logic [1:0] factor_free_q;
+  logic [1:0] solve_space_q;
+  logic [5:0] llr_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      avail_q       <= 1'b0;
+      factor_free_q <= 2'd0;
+      solve_space_q <= 2'd0;
+      llr_credit_q  <= 6'd0;
+    end else begin
+      avail_q       <= avail_west & avail_east;
+      factor_free_q <= factor_free;
+      solve_space_q <= solve_space;
+      llr_credit_q  <= llr_credit;
+    end
+  end
+
+  // ==========================================================================
+  // Batch and pass state
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    S_WAKE,
+    S_IDLE,
+    S_START,
+    S_BATCH,
+    S_RUN,
+    S_DRAIN
+  } state_t;
+
+  state_t     state;
+  logic [4:0] wake_count;
+  logic [5:0] symbol;
+  logic [2:0] passes;
+  logic [1:0] pass;
+  logic [15:0] loss_mask;
+
+  // Issue pointers of the running pass
+  logic [4:0] gram_next;
+  logic [4:0] res_rb;
+  logic [3:0] res_sc;
+  logic [4:0] gram_arrived;
+
+  // Progress of the batch, counted in RB-symbols over all passes
+  logic [6:0] demap_count;
+  logic [6:0] expect_ord;
+  logic [6:0] done_ord;
+  logic [6:0] pass_end;
+
+  assign pass_end     = {1'b0, pass, 4'd0} + 7'd16;
+  assign batch_symbol = symbol;
+
+  // Group of eight XBAR commands and one RESID
+  logic       group_active;
+  logic [3:0] group_step;
+
+  // Command decision
+  logic       gram_turn;
+  logic       gram_ready;
+  logic       group_ready;
+  logic       issue_gram;
+  logic       start_group;
+  logic       issue_done;
+  logic       drained;
+  logic [1:0] gram_pending;
+  logic [4:0] blank_count;
+  logic [3:0] qm;
+
+  assign qm         = {1'b0, cfg_mod, 1'b0} + 4'd2;
+  assign issue_done = res_rb[4];
+  assign drained    = (demap_count == pass_end);
+
+  assign gram_turn  = ~gram_next[4] & (gram_next < res_rb + 5'd2);
+
+  assign gram_ready = (factor_free_q > gram_pending)
+                    & (first_pass ? (avail_q & (blank_count == 5'd0))
+                                  : (done_ord > {1'b0, pass, gram_next[3:0]}));
+
+  assign group_ready = (gram_arrived > res_rb)
+                     & (solve_space_q != 2'd0)
+                     & (llr_credit_q >= {2'd0, qm});
+
+  assign issue_gram  = (state == S_RUN) & ~group_active & gram_turn & gram_ready;
+  assign start_group = (state == S_RUN) & ~group_active & ~gram_turn & ~issue_done & group_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state        <= S_WAKE;
+      wake_count   <= 5'(START_CYCLES);
+      symbol       <= 6'd0;
+      passes       <= 3'd1;
+      pass         <= 2'd0;
+      first_pass   <= 1'b1;
+      batch_start  <= 1'b0;
+      gram_next    <= 5'd0;
+      res_rb       <= 5'd0;
+      res_sc       <= 4'd0;
+      group_active <= 1'b0;
+      group_step   <= 4'd0;
+    end else begin
+      batch_start <= 1'b0;
+
+      case (state)
+        // Panels leave reset in step with bc_rst, and their own reset
+        // synchronizers may release a cycle later than ours.
+        S_WAKE: begin
+          wake_count <= wake_count - 5'd1;
+          if (wake_count == 5'd0)
+            state <= S_IDLE;
+        end
+
+        S_IDLE: begin
+          if (cfg_enable) begin
+            batch_start <= 1'b1;
+            state       <= S_START;
+          end
+        end
+
+        // det_regs applies a pending commit on this edge
+        S_START: begin
+          state <= S_BATCH;
+        end
+
+        S_BATCH: begin
+          passes     <= cfg_iter;
+          pass       <= 2'd0;
+          first_pass <= 1'b1;
+          gram_next  <= 5'd0;
+          res_rb     <= 5'd0;
+          res_sc     <= 4'd0;
+          state      <= S_RUN;
+        end
+
+        S_RUN: begin
+          if (issue_gram)
+            gram_next <= gram_next + 5'd1;
+
+          if (start_group) begin
+            group_active <= 1'b1;
+            group_step   <= 4'd0;
+          end else if (group_active) begin
+            group_step <= group_step + 4'd1;
+            if (group_step == 4'd8) begin
+              group_active <= 1'b0;
+              if (res_sc == 4'(SUBCARRIERS - 1)) begin
+                res_sc <= 4'd0;
+                res_rb <= res_rb + 5'd1;
+              end else begin
+                res_sc <= res_sc + 4'd1;
+              end
+            end
+          end
+
+          if (issue_done && !group_active)
+            state <= S_DRAIN;
+        end
+
+        // The arithmetic group reads first_pass and the configuration as
+        // levels, so a pass starts only on an empty pipeline.
+        S_DRAIN: begin
+          if (drained) begin
+            gram_next <= 5'd0;
+            res_rb    <= 5'd0;
+            res_sc    <= 4'd0;
+            if ({1'b0, pass} + 3'd1 == passes) begin
+              symbol <= symbol + 6'd1;
+              state  <= S_IDLE;
+            end else begin
+              pass       <= pass + 2'd1;
+              first_pass <= 1'b0;
+              state      <= S_RUN;
+            end
+          end
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Credits and progress
+  // ==========================================================================
+
+  logic [FREE_DELAY-1:0] gram_free_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gram_pending   <= 2'd0;
+      gram_free_pipe <= '0;
+      blank_count    <= 5'd0;
+      gram_arrived   <= 5'd0;
+      demap_count    <= 7'd0;
+      loss_mask      <= 16'd0;
+      loss_event     <= 1'b0;
+    end else begin
+      // Factor slots claimed by GRAMs whose words are still on the chain;
+      // the release is delayed so that factor_free has dropped by then.
+      gram_free_pipe <= {gram_free_pipe[FREE_DELAY-2:0], gram_done};
+      gram_pending   <= gram_pending + {1'b0, issue_gram} - {1'b0, gram_free_pipe[FREE_DELAY-1]};
+
+      if (issue_gram && first_pass)
+        blank_count <= 5'(BLANK_CYCLES);
+      else if (blank_count != 5'd0)
+        blank_count <= blank_count - 5'd1;
+
+      loss_event <= 1'b0;
+      if (state == S_BATCH) begin
+        loss_mask   <= 16'd0;
+        demap_count <= 7'd0;
+      end else if (rb_end) begin
+        demap_count <= demap_count + 7'd1;
+      end
+
+      if (state == S_BATCH || (state == S_DRAIN && drained)) begin
+        gram_arrived <= 5'd0;
+      end else if (gram_done) begin
+        gram_arrived <= gram_arrived + 5'd1;
+        if (first_pass && gram_lost) begin
+          loss_mask[gram_arrived[3:0]] <= 1'b1;
+          loss_event                   <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Prior requests
+  // ==========================================================================
+
+  // One request is outstanding at a time. The x̄ slot of RB r is reused
+  // from RB r - 2, so the request waits until that RB-symbol is demapped.
+  logic       expect_ready;
+  logic [6:0] expect_end;
+
+  assign expect_end   = {passes, 4'd0};
+  assign expect_ready = (state == S_RUN || state == S_DRAIN)
+                      & (expect_ord < expect_end)
+                      & (done_ord == expect_ord)
+                      & (demap_count + 7'd1 >= expect_ord);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expect_ord   <= 7'd16;
+      done_ord     <= 7'd16;
+      prior_expect <= 1'b0;
+      prior_tag    <= 12'd0;
+    end else begin
+      prior_expect <= 1'b0;
+      if (state == S_BATCH) begin
+        expect_ord <= 7'd16;
+        done_ord   <= 7'd16;
+      end else begin
+        if (expect_ready && !prior_expect) begin
+          prior_expect <= 1'b1;
+          prior_tag    <= {symbol, expect_ord[5:4], expect_ord[3:0]};
+          expect_ord   <= expect_ord + 7'd1;
+        end
+        if (prior_done)
+          done_ord <= done_ord + 7'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Command issue
+  // ==========================================================================
+
+  // Stage 0 picks the command and reads x̄, stage 1 drives the broadcast.
+  logic        cmd_valid;
+  logic [3:0]  cmd_code;
+  logic [31:0] cmd_data;
+  logic        cmd_xbar;
+
+  logic        step_xbar;
+  logic        step_resid;
+
+  assign step_xbar  = group_active & (group_step < 4'd8);
+  assign step_resid = group_active & (group_step == 4'd8);
+
+  assign xb_rd_en    = step_xbar & ~first_pass;
+  assign xb_rd_slot  = res_rb[0];
+  assign xb_rd_index = {res_sc, group_step[2:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_valid <= 1'b0;
+      cmd_xbar  <= 1'b0;
+      cmd_code  <= CMD_NOP;
+      cmd_data  <= 32'd0;
+    end else begin
+      cmd_valid <= (state == S_BATCH) | issue_gram | step_xbar | step_resid;
+      cmd_xbar  <= step_xbar;
+      if (state == S_BATCH) begin
+        cmd_code <= CMD_BATCH;
+        cmd_data <= {24'd0, cfg_iter[1:0] - 2'd1, symbol};
+      end else if (issue_gram) begin
+        cmd_code <= CMD_GRAM;
+        cmd_data <= {27'd0, first_pass, gram_next[3:0]};
+      end else if (step_xbar) begin
+        cmd_code <= CMD_XBAR;
+        cmd_data <= 32'd0;
+      end else begin
+        cmd_code <= CMD_RESID;
+        cmd_data <= {23'd0, first_pass, res_sc, res_rb[3:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bc_valid <= 1'b0;
+      bc_rst   <= 1'b1;
+      bc_cmd   <= CMD_NOP;
+      bc_data  <= 32'd0;
+    end else begin
+      bc_valid <= cmd_valid;
+      bc_rst   <= 1'b0;
+      bc_cmd   <= cmd_valid ? cmd_code : CMD_NOP;
+      if (cmd_xbar && !first_pass)
+        bc_data <= xb_rd_data;
+      else
+        bc_data <= cmd_data;
+    end
+  end
+
+  // Chain word type and RESID reservations, in issue order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_push   <= 1'b0;
+      cmd_resid  <= 1'b0;
+      res_issue  <= 1'b0;
+      info_valid <= 1'b0;
+    end else begin
+      cmd_push   <= issue_gram | start_group;
+      cmd_resid  <= start_group;
+      res_issue  <= start_group;
+      info_valid <= start_group & (res_sc == 4'd0);
+    end
+    info_lost <= loss_mask[res_rb[3:0]];
+    info_tag  <= {symbol, pass, res_rb[3:0]};
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_gram_credit: assert property (@(posedge clk) disable iff (rst)
+    issue_gram |-> factor_free_q > gram_pending);
+
+  a_group_credit: assert property (@(posedge clk) disable iff (rst)
+    start_group |-> (solve_space_q != 2'd0) && (llr_credit_q >= {2'd0, qm}));
+
+  a_one_command: assert property (@(posedge clk) disable iff (rst)
+    !(issue_gram && (group_active || start_group)));
+
+  a_gram_order: assert property (@(posedge clk) disable iff (rst)
+    gram_done |-> gram_arrived < 5'd16);
+
+  a_prior_done: assert property (@(posedge clk) disable iff (rst)
+    prior_done |-> done_ord < expect_ord);
+
+  a_first_pass_blank: assert property (@(posedge clk) disable iff (rst)
+    issue_gram && first_pass |-> blank_count == 5'd0);
+
+endmodule

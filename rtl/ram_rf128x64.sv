@@ -1,0 +1,29 @@
+// ============================================================================
+// ram_rf128x64.sv : two-clock 128x64 register file wrapper
+// ============================================================================
+
+module ram_rf128x64 (
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (rclk),
+    .wclk      (wclk),
+    .ren_in    (ren),
+    .wen_in    (wen),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask),
+    .rdata_out (rdata)
+  );
+
+endmodule
