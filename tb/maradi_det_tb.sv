@@ -1,0 +1,1374 @@
+// ============================================================================
+// maradi_det_tb.sv : self-checking top-level testbench of the detector
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module maradi_det_tb;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int LANES_FE      = 8;
+  localparam int RB_COUNT      = 16;
+  localparam int RB_WORDS      = 160;
+  localparam int BATCH_WORDS   = RB_COUNT * RB_WORDS;
+  localparam int MAX_BATCHES   = 8;
+  localparam int LANE_WORDS    = MAX_BATCHES * BATCH_WORDS;
+  localparam int MAX_WORDS     = 65536;
+  localparam int MAX_GROUPS    = MAX_BATCHES * 4 * RB_COUNT;
+
+  localparam logic [15:0] ADDR_ID      = 16'h0000;
+  localparam logic [15:0] ADDR_N0      = 16'h0004;
+  localparam logic [15:0] ADDR_MOD     = 16'h0008;
+  localparam logic [15:0] ADDR_ITER    = 16'h000C;
+  localparam logic [15:0] ADDR_COMMIT  = 16'h0010;
+  localparam logic [15:0] ADDR_STATUS  = 16'h0014;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0018;
+  localparam logic [31:0] ID_VALUE     = 32'h4D44_5431;
+
+  // Minimum reset lengths
+  localparam realtime CORE_RESET_MIN = 4.07;
+  localparam realtime FE_RESET_MIN   = 4.07;
+  localparam realtime REG_RESET_MIN  = 20.0;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  realtime core_period = 0.909;
+  realtime fe_period   = 2.034;
+  realtime reg_period  = 10.0;
+
+  logic clk_core = 1'b0;
+  logic clk_fe   = 1'b0;
+  logic clk_reg  = 1'b0;
+  bit   core_clock_stop = 1'b0;
+
+  // Clock phases are drawn from the seed before the first edge
+  realtime core_phase = 0.2;
+  realtime fe_phase   = 0.61;
+  realtime reg_phase  = 1.37;
+
+  initial begin
+    #0.1;
+    #(core_phase);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = core_clock_stop ? 1'b0 : ~clk_core;
+    end
+  end
+
+  initial begin
+    #0.1;
+    #(fe_phase);
+    forever begin
+      #(fe_period / 2.0);
+      clk_fe = ~clk_fe;
+    end
+  end
+
+  initial begin
+    #0.1;
+    #(reg_phase);
+    forever begin
+      #(reg_period / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  longint core_cycle = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic          rst_core_n = 1'b1;
+  logic          rst_fe_n   = 1'b1;
+  logic          rst_reg_n  = 1'b1;
+
+  // Resets fall before the first clock edge
+  initial begin
+    #0.05;
+    rst_core_n = 1'b0;
+    rst_fe_n   = 1'b0;
+    rst_reg_n  = 1'b0;
+  end
+  logic          scan_en    = 1'b0;
+  logic [34:0]   scan_in    = '0;
+  logic [34:0]   scan_out;
+
+  logic [511:0]  ing_data  = '0;
+  logic [7:0]    ing_valid = '0;
+  logic [7:0]    ing_first = '0;
+  logic [7:0]    ing_ready;
+
+  logic [63:0]   dec_prior_data  = '0;
+  logic          dec_prior_valid = 1'b0;
+  logic          dec_prior_first = 1'b0;
+  logic [11:0]   dec_prior_tag   = '0;
+  logic          dec_prior_ready;
+  logic [63:0]   dec_llr_data;
+  logic          dec_llr_valid;
+  logic          dec_llr_first;
+  logic [11:0]   dec_llr_tag;
+  logic          dec_llr_ready   = 1'b0;
+
+  logic          reg_req   = 1'b0;
+  logic          reg_we    = 1'b0;
+  logic [15:0]   reg_addr  = '0;
+  logic [31:0]   reg_wdata = '0;
+  logic          reg_ack;
+  logic [31:0]   reg_rdata;
+
+  maradi_det dut (
+    .clk_core        (clk_core),
+    .clk_fe          (clk_fe),
+    .clk_reg         (clk_reg),
+    .rst_core_n      (rst_core_n),
+    .rst_fe_n        (rst_fe_n),
+    .rst_reg_n       (rst_reg_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .ing_data        (ing_data),
+    .ing_valid       (ing_valid),
+    .ing_first       (ing_first),
+    .ing_ready       (ing_ready),
+    .dec_prior_data  (dec_prior_data),
+    .dec_prior_valid (dec_prior_valid),
+    .dec_prior_first (dec_prior_first),
+    .dec_prior_tag   (dec_prior_tag),
+    .dec_prior_ready (dec_prior_ready),
+    .dec_llr_data    (dec_llr_data),
+    .dec_llr_valid   (dec_llr_valid),
+    .dec_llr_first   (dec_llr_first),
+    .dec_llr_tag     (dec_llr_tag),
+    .dec_llr_ready   (dec_llr_ready),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  string test_name = "workload";
+  bit    finished  = 1'b0;
+
+  task automatic bench_fail(input string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("ERROR %s at %0.3f ns, core cycle %0d", message, $realtime, core_cycle);
+      $display("BENCH FAIL");
+      $error("%s", message);
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] case_count   [0:3];
+  logic [31:0] case_batches [0:MAX_BATCHES-1];
+  logic [64:0] ingress_mem  [0:LANES_FE*LANE_WORDS-1];
+  logic [76:0] prior_mem    [0:MAX_WORDS-1];
+  logic [76:0] llr_mem      [0:MAX_WORDS-1];
+
+  int batch_total;
+  int ingress_total;
+  int prior_total;
+  int llr_total;
+
+  // Groups are the words of one RB-symbol, starting at a first word
+  int llr_groups;
+  int llr_group_start  [0:MAX_GROUPS];
+  int llr_group_batch  [0:MAX_GROUPS-1];
+  int llr_word_group   [0:MAX_WORDS-1];
+  int prior_groups;
+  int prior_group_start [0:MAX_GROUPS];
+  int prior_group_gate  [0:MAX_GROUPS-1];
+  int prior_group_pass_gate [0:MAX_GROUPS-1];
+  int prior_group_batch [0:MAX_GROUPS-1];
+  int prior_word_group  [0:MAX_WORDS-1];
+  int batch_first_group [0:MAX_BATCHES];
+  int batch_first_prior [0:MAX_BATCHES];
+  int batch_symbol      [0:MAX_BATCHES-1];
+
+  function automatic int batch_iter(input int batch);
+    return int'(case_batches[batch][31:28]);
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    int    expected_groups;
+    int    matched;
+    int    occurrence;
+
+    path = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 4; i++) case_count[i] = 'x;
+    $readmemh({path, "count.hex"}, case_count);
+    if ($isunknown(case_count[0]) || $isunknown(case_count[3])) bench_fail({"case files missing in ", path});
+    batch_total   = int'(case_count[0]);
+    ingress_total = int'(case_count[1]);
+    prior_total   = int'(case_count[2]);
+    llr_total     = int'(case_count[3]);
+    if (batch_total < 1 || batch_total > MAX_BATCHES || ingress_total > LANE_WORDS ||
+        prior_total > MAX_WORDS || llr_total > MAX_WORDS || llr_total < 1)
+      bench_fail($sformatf("case %s exceeds the bench sizes", name));
+    if (ingress_total != batch_total * BATCH_WORDS)
+      bench_fail($sformatf("case %s: %0d ingress words for %0d batches", name, ingress_total, batch_total));
+
+    $readmemh({path, "batches.hex"}, case_batches);
+    for (int p = 0; p < LANES_FE; p++)
+      $readmemh($sformatf("%singress_p%0d.hex", path, p), ingress_mem, p * LANE_WORDS);
+    if (prior_total > 0) $readmemh({path, "prior.hex"}, prior_mem);
+    $readmemh({path, "llr.hex"}, llr_mem);
+
+    // LLR groups and their batches
+    llr_groups = 0;
+    for (int w = 0; w < llr_total; w++) begin
+      if (llr_mem[w][76]) begin
+        llr_group_start[llr_groups] = w;
+        llr_groups++;
+      end
+      if (llr_groups == 0) bench_fail("llr.hex does not begin with a first word");
+      llr_word_group[w] = llr_groups - 1;
+    end
+    llr_group_start[llr_groups] = llr_total;
+
+    expected_groups = 0;
+    for (int b = 0; b < batch_total; b++) begin
+      batch_first_group[b] = expected_groups;
+      if (batch_iter(b) < 1 || batch_iter(b) > 4) bench_fail($sformatf("batch %0d has ITER %0d", b, batch_iter(b)));
+      for (int g = 0; g < batch_iter(b) * RB_COUNT; g++)
+        llr_group_batch[expected_groups + g] = b;
+      expected_groups += batch_iter(b) * RB_COUNT;
+    end
+    batch_first_group[batch_total] = expected_groups;
+    if (expected_groups != llr_groups)
+      bench_fail($sformatf("llr.hex holds %0d RB-symbols, batches.hex asks for %0d", llr_groups, expected_groups));
+    for (int b = 0; b < batch_total; b++)
+      batch_symbol[b] = int'(llr_mem[llr_group_start[batch_first_group[b]]][75:70]);
+
+    // Prior groups, each released by the LLR group of the same RB-symbol one pass before
+    prior_groups = 0;
+    for (int w = 0; w < prior_total; w++) begin
+      if (prior_mem[w][76]) begin
+        prior_group_start[prior_groups] = w;
+        prior_groups++;
+      end
+      if (prior_groups == 0) bench_fail("prior.hex does not begin with a first word");
+      prior_word_group[w] = prior_groups - 1;
+    end
+    prior_group_start[prior_groups] = prior_total;
+
+    for (int j = 0; j < prior_groups; j++) begin
+      logic [11:0] tag;
+      tag = prior_mem[prior_group_start[j]][75:64];
+      occurrence = 0;
+      for (int i = 0; i < j; i++)
+        if (prior_mem[prior_group_start[i]][75:70] == tag[11:6] && prior_mem[prior_group_start[i]][67:64] == tag[3:0])
+          occurrence++;
+      matched = -1;
+      for (int g = 0; g < llr_groups && matched < 0; g++)
+        if (llr_mem[llr_group_start[g]][75:70] == tag[11:6] && llr_mem[llr_group_start[g]][67:64] == tag[3:0]) begin
+          if (occurrence == 0) matched = g;
+          occurrence--;
+        end
+      if (matched < 0) bench_fail($sformatf("prior group %0d (tag %03h) has no earlier LLR group", j, tag));
+      prior_group_gate[j]  = matched;
+      prior_group_batch[j] = llr_group_batch[matched];
+      prior_group_pass_gate[j] = batch_first_group[prior_group_batch[j]]
+                               + (matched - batch_first_group[prior_group_batch[j]]) / RB_COUNT * RB_COUNT
+                               + RB_COUNT - 1;
+    end
+
+    for (int b = 0; b <= batch_total; b++) begin
+      batch_first_prior[b] = prior_groups;
+      for (int j = prior_groups - 1; j >= 0; j--)
+        if (prior_group_batch[j] >= b) batch_first_prior[b] = j;
+    end
+
+    $display("CASE %s: %0d batches, %0d ingress words per panel, %0d prior words, %0d LLR words",
+             name, batch_total, ingress_total, prior_total, llr_total);
+  endtask
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  int  seed          = 1;
+  int  batch_limit   = 0;
+  bit  fe_slow       = 1'b0;
+  bit  fe_stall      = 1'b0;
+  bit  prior_stall   = 1'b0;
+  bit  llr_stall     = 1'b0;
+  bit  llr_hold      = 1'b0;
+  bit  reg_stall     = 1'b0;
+  int  turnaround    = 200;
+  bit  turnaround_random = 1'b0;
+  bit  gate_by_pass  = 1'b0;
+
+  longint progress_cycle = 0;
+
+  // ==========================================================================
+  // Front end
+  // ==========================================================================
+
+  bit  fe_enable      = 1'b0;
+  int  fe_resume_word = 0;
+  int  fe_end_word    = 0;
+  bit  fe_kick        = 1'b0;
+  bit  fe_restart [LANES_FE];
+  int  lane_word   [LANES_FE];
+  int  lane_credit [LANES_FE];
+  longint batch_ingress_cycle [0:MAX_BATCHES-1];
+
+  // A reset on either side of the ingress buffers restarts the batch at fe_resume_word
+  function automatic bit fe_in_reset();
+    return !rst_fe_n || !rst_core_n;
+  endfunction
+
+  for (genvar p = 0; p < LANES_FE; p++) begin : g_lane
+    bit may_send;
+
+    always @(posedge clk_fe or posedge fe_kick) begin
+      if (fe_kick) begin
+        if (!ing_valid[p] && fe_enable && !fe_in_reset() && lane_word[p] < fe_end_word) begin
+          ing_valid[p]          <= 1'b1;
+          ing_first[p]          <= ingress_mem[p * LANE_WORDS + lane_word[p]][64];
+          ing_data[64*p +: 64]  <= ingress_mem[p * LANE_WORDS + lane_word[p]][63:0];
+        end
+      end else if (fe_in_reset() || !fe_enable) begin
+        ing_valid[p] <= 1'b0;
+        ing_first[p] <= 1'b0;
+        lane_word[p] = fe_resume_word;
+        lane_credit[p] = 0;
+      end else begin
+        if (ing_valid[p] && ing_ready[p]) begin
+          if (lane_word[p] % BATCH_WORDS == 0 && batch_ingress_cycle[lane_word[p] / BATCH_WORDS] < 0)
+            batch_ingress_cycle[lane_word[p] / BATCH_WORDS] = core_cycle;
+          lane_word[p] = lane_word[p] + 1;
+          progress_cycle = core_cycle;
+        end
+
+        // Slow mode delivers 146 words every 1000 cycles on average
+        if (fe_slow) lane_credit[p] = lane_credit[p] + 146;
+
+        if (ing_valid[p] && !ing_ready[p]) begin
+          may_send = 1'b0;
+        end else begin
+          if (fe_restart[p]) begin
+            lane_word[p]  = fe_resume_word;
+            fe_restart[p] = 1'b0;
+          end
+          may_send = lane_word[p] < fe_end_word;
+          if (fe_slow && lane_credit[p] < 1000) may_send = 1'b0;
+          if (fe_stall && $urandom_range(99) < 35) may_send = 1'b0;
+          if (may_send) begin
+            if (fe_slow) lane_credit[p] = lane_credit[p] - 1000;
+            ing_valid[p]         <= 1'b1;
+            ing_first[p]         <= ingress_mem[p * LANE_WORDS + lane_word[p]][64];
+            ing_data[64*p +: 64] <= ingress_mem[p * LANE_WORDS + lane_word[p]][63:0];
+          end else begin
+            ing_valid[p] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // Ingress handshake held until accepted
+    logic        held_valid = 1'b0;
+    logic [64:0] held_word;
+
+    always @(posedge clk_fe) begin
+      if (held_valid && !fe_in_reset() && fe_enable) begin
+        assert (ing_valid[p] && {ing_first[p], ing_data[64*p +: 64]} == held_word)
+          else bench_fail($sformatf("ingress lane %0d dropped or changed a word before ing_ready", p));
+      end
+      held_valid <= ing_valid[p] && !ing_ready[p] && !fe_in_reset();
+      held_word  <= {ing_first[p], ing_data[64*p +: 64]};
+    end
+  end
+
+  initial begin
+    for (int p = 0; p < LANES_FE; p++) begin
+      lane_word[p] = 0;
+      lane_credit[p] = 0;
+      fe_restart[p] = 1'b0;
+    end
+    for (int b = 0; b < MAX_BATCHES; b++) batch_ingress_cycle[b] = -1;
+  end
+
+  // Present the next word in the first cycle after a reset ends
+  task automatic fe_present_now();
+    fe_kick = 1'b1;
+    #0.001;
+    fe_kick = 1'b0;
+  endtask
+
+  function automatic int lane_full_rbs_min(input int batch);
+    int result;
+    result = RB_COUNT;
+    for (int p = 0; p < LANES_FE; p++) begin
+      int rbs;
+      rbs = (lane_word[p] - batch * BATCH_WORDS) / RB_WORDS;
+      if (rbs < result) result = rbs;
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Decoder: prior words
+  // ==========================================================================
+
+  int  prior_word = 0;
+  int  prior_end  = 0;
+  bit  prior_enable = 1'b0;
+  int  prior_turnaround [0:MAX_GROUPS-1];
+
+  bit     llr_group_done       [0:MAX_GROUPS-1];
+  longint llr_group_done_cycle [0:MAX_GROUPS-1];
+  longint llr_group_first_cycle [0:MAX_GROUPS-1];
+
+  int  symbol_offset = 0;
+
+  function automatic logic [11:0] dut_tag(input logic [11:0] file_tag);
+    logic [5:0] symbol;
+    symbol = file_tag[11:6] + 6'(symbol_offset);
+    return {symbol, file_tag[5:0]};
+  endfunction
+
+  function automatic bit prior_may_send(input int word);
+    int group;
+    int gate;
+    group = prior_word_group[word];
+    if (word == prior_group_start[group]) begin
+      gate = gate_by_pass ? prior_group_pass_gate[group] : prior_group_gate[group];
+      if (!llr_group_done[gate]) return 1'b0;
+      if (core_cycle < llr_group_done_cycle[gate] + prior_turnaround[group]) return 1'b0;
+    end
+    if (prior_stall && $urandom_range(99) < 30) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !prior_enable) begin
+      dec_prior_valid <= 1'b0;
+    end else begin
+      if (dec_prior_valid && dec_prior_ready) prior_word = prior_word + 1;
+      if (dec_prior_valid && !dec_prior_ready) begin
+      end else if (prior_word < prior_end && prior_may_send(prior_word)) begin
+        dec_prior_valid <= 1'b1;
+        dec_prior_first <= prior_mem[prior_word][76];
+        dec_prior_tag   <= dut_tag(prior_mem[prior_word][75:64]);
+        dec_prior_data  <= prior_mem[prior_word][63:0];
+      end else begin
+        dec_prior_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decoder: LLR words
+  // ==========================================================================
+
+  int  llr_word = 0;
+  int  llr_end  = 0;
+  int  llr_mismatches = 0;
+
+  // Hold windows of dec_llr_ready, in core cycles
+  longint hold_until = 0;
+
+  // Loss check for one batch after a front-end reset
+  int  loss_batch  = -1;
+  bit  group_exact [0:MAX_GROUPS-1];
+  bit  group_zero  [0:MAX_GROUPS-1];
+  longint batch_last_cycle [0:MAX_BATCHES-1];
+
+  task automatic check_llr_word();
+    logic [76:0] expected;
+    logic [11:0] tag;
+    int          group;
+    int          batch;
+
+    if (llr_word >= llr_end) begin
+      bench_fail($sformatf("LLR word beyond the %0d expected: first %0b tag %03h data %016h",
+                           llr_end, dec_llr_first, dec_llr_tag, dec_llr_data));
+      return;
+    end
+    expected = llr_mem[llr_word];
+    group    = llr_word_group[llr_word];
+    batch    = llr_group_batch[group];
+
+    tag = dut_tag(expected[75:64]);
+
+    if (dec_llr_first != expected[76] || (expected[76] && dec_llr_tag != tag)) begin
+      bench_fail($sformatf("LLR word %0d (batch %0d, RB-symbol %0d, word %0d): first %0b tag %03h, expected first %0b tag %03h",
+                           llr_word, batch, group, llr_word - llr_group_start[group],
+                           dec_llr_first, dec_llr_tag, expected[76], tag));
+      return;
+    end
+
+    if (batch == loss_batch) begin
+      if (dec_llr_data != expected[63:0]) group_exact[group] = 1'b0;
+      if (dec_llr_data != 64'd0) group_zero[group] = 1'b0;
+    end else if (dec_llr_data != expected[63:0]) begin
+      // Data mismatches are counted and the run goes on, so later faults show too
+      if (llr_mismatches < 3)
+        $display("ERROR LLR word %0d (batch %0d, RB-symbol %0d tag %03h, word %0d): data %016h, expected %016h, core cycle %0d",
+                 llr_word, batch, group, tag, llr_word - llr_group_start[group],
+                 dec_llr_data, expected[63:0], core_cycle);
+      llr_mismatches++;
+    end
+
+    if (expected[76]) llr_group_first_cycle[group] = core_cycle;
+    llr_word++;
+    progress_cycle = core_cycle;
+    if (llr_word == llr_group_start[group + 1]) begin
+      llr_group_done[group]       = 1'b1;
+      llr_group_done_cycle[group] = core_cycle;
+      batch_last_cycle[batch]     = core_cycle;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (dec_llr_valid && dec_llr_ready && rst_core_n) check_llr_word();
+
+    if (llr_hold && core_cycle < hold_until) dec_llr_ready <= 1'b0;
+    else if (llr_stall) dec_llr_ready <= $urandom_range(99) < 60;
+    else dec_llr_ready <= 1'b1;
+  end
+
+  // Expected stream restarts at a batch after a core reset, which numbers batches from 0
+  task automatic decoder_restart(input int batch);
+    llr_word      = llr_group_start[batch_first_group[batch]];
+    prior_word    = prior_group_start[batch_first_prior[batch]];
+    symbol_offset = -batch_symbol[batch];
+  endtask
+
+  // ==========================================================================
+  // Handshake checks
+  // ==========================================================================
+
+  logic        llr_held = 1'b0;
+  logic [76:0] llr_held_word;
+  logic        prior_held = 1'b0;
+  logic [76:0] prior_held_word;
+  logic        core_reset_seen = 1'b1;
+  bit          checks_armed    = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (checks_armed && rst_core_n && !core_reset_seen) begin
+      if (llr_held)
+        assert (dec_llr_valid && {dec_llr_first, dec_llr_first ? dec_llr_tag : 12'd0, dec_llr_data} == llr_held_word)
+          else bench_fail("dec_llr word dropped or changed before dec_llr_ready");
+      if (prior_held)
+        assert (dec_prior_valid && {dec_prior_first, dec_prior_tag, dec_prior_data} == prior_held_word)
+          else bench_fail("dec_prior word dropped or changed before dec_prior_ready");
+      if (dec_llr_valid)
+        assert (!$isunknown({dec_llr_first, dec_llr_data}) && !(dec_llr_first && $isunknown(dec_llr_tag)))
+          else bench_fail("dec_llr word unknown while valid");
+    end
+
+    // No transfer while the core is in reset, one cycle allowed for the synchronizer
+    if (checks_armed && !rst_core_n && core_reset_seen) begin
+      assert (!dec_llr_valid) else bench_fail("dec_llr_valid high in core reset");
+      assert (!dec_prior_ready) else bench_fail("dec_prior_ready high in core reset");
+    end
+    assert (!checks_armed || !$isunknown({dec_llr_valid, dec_prior_ready}) || !rst_core_n || core_reset_seen)
+      else bench_fail("dec_llr_valid or dec_prior_ready unknown");
+
+    llr_held        <= dec_llr_valid && !dec_llr_ready && rst_core_n;
+    // The tag is defined only with first
+    llr_held_word   <= {dec_llr_first, dec_llr_first ? dec_llr_tag : 12'd0, dec_llr_data};
+    prior_held      <= dec_prior_valid && !dec_prior_ready && rst_core_n;
+    prior_held_word <= {dec_prior_first, dec_prior_tag, dec_prior_data};
+    core_reset_seen <= !rst_core_n;
+  end
+
+  logic fe_reset_seen = 1'b1;
+
+  always @(posedge clk_fe) begin
+    if (checks_armed && fe_reset_seen && (!rst_fe_n || !rst_core_n))
+      assert (ing_ready == 8'd0) else bench_fail($sformatf("ing_ready %02h while the ingress is in reset", ing_ready));
+    if (checks_armed && !fe_reset_seen)
+      assert (!$isunknown(ing_ready)) else bench_fail("ing_ready unknown");
+    fe_reset_seen <= !rst_fe_n || !rst_core_n;
+  end
+
+  // Four-phase register handshake
+  logic reg_ack_last = 1'b0;
+  logic [31:0] reg_rdata_last;
+  logic reg_reset_seen = 1'b1;
+
+  always @(posedge clk_reg) begin
+    if (checks_armed && rst_reg_n && !reg_reset_seen) begin
+      if (reg_ack && !reg_ack_last)
+        assert (reg_req) else bench_fail("reg_ack raised without reg_req");
+      if (reg_ack_last && reg_req)
+        assert (reg_ack) else bench_fail("reg_ack dropped while reg_req is high");
+      if (reg_ack && reg_ack_last && !reg_we)
+        assert (reg_rdata == reg_rdata_last) else bench_fail("reg_rdata changed while reg_ack is high");
+    end
+    if (checks_armed && !rst_reg_n && reg_reset_seen)
+      assert (!reg_ack) else bench_fail("reg_ack high in register reset");
+    if (checks_armed && !reg_reset_seen)
+      assert (!$isunknown(reg_ack)) else bench_fail("reg_ack unknown");
+    reg_ack_last   <= reg_ack;
+    reg_rdata_last <= reg_rdata;
+    reg_reset_seen <= !rst_reg_n;
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  // A register reset ends the access, so ok is low
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit ok, input bit at_once = 1'b0);
+    int wait_cycles;
+    ok = 1'b0;
+    rdata = 'x;
+    if (!at_once) begin
+      @(posedge clk_reg);
+      if (reg_stall) repeat ($urandom_range(3)) @(posedge clk_reg);
+      #0.5;
+    end
+    reg_we    = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      wait_cycles++;
+      if (wait_cycles > 400) bench_fail($sformatf("no reg_ack for address %04h", addr));
+    end while (!reg_ack && rst_reg_n);
+    if (!rst_reg_n) begin
+      reg_req = 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    #0.5;
+    reg_req = 1'b0;
+    wait_cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      wait_cycles++;
+      if (wait_cycles > 400) bench_fail($sformatf("reg_ack held for address %04h", addr));
+    end while (reg_ack && rst_reg_n);
+    ok = rst_reg_n;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    bit ok;
+    reg_access(1'b1, addr, wdata, unused, ok);
+    if (!ok) bench_fail($sformatf("write to %04h cut by a reset", addr));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] rdata);
+    bit ok;
+    reg_access(1'b0, addr, 32'd0, rdata, ok);
+    if (!ok) bench_fail($sformatf("read of %04h cut by a reset", addr));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] rdata;
+    reg_read(addr, rdata);
+    if ((rdata & mask) !== (value & mask))
+      bench_fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h",
+                           what, addr, rdata, value, mask));
+  endtask
+
+  task automatic program_batch(input int batch);
+    reg_write(ADDR_N0,   {8'd0, case_batches[batch][23:0]});
+    reg_write(ADDR_MOD,  {30'd0, case_batches[batch][25:24]});
+    reg_write(ADDR_ITER, {29'd0, case_batches[batch][30:28]});
+    reg_write(ADDR_COMMIT, 32'd1);
+  endtask
+
+  // ==========================================================================
+  // Batch sequencing
+  // ==========================================================================
+
+  int     batch_first = 0;
+  int     batch_stop  = 0;
+  logic [31:0] status_seen [0:MAX_BATCHES-1];
+  int     status_offset [0:MAX_BATCHES-1];
+
+  task automatic wait_commit_applied(input int batch);
+    logic [31:0] rdata;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (20) @(posedge clk_reg);
+      reg_read(ADDR_COMMIT, rdata);
+      polls++;
+      if (polls > 1500)
+        bench_fail($sformatf("commit for batch %0d never applied, LLR word %0d of %0d, prior word %0d of %0d, lane 0 word %0d",
+                             batch, llr_word, llr_end, prior_word, prior_end, lane_word[0]));
+    end while (rdata[0]);
+    reg_read(ADDR_STATUS, rdata);
+    status_seen[batch] = rdata;
+  endtask
+
+  // The commit of batch b+1 is written once COMMIT shows that batch b has started
+  task automatic sequence_batches(input int first, input int stop);
+    for (int b = first; b < stop; b++) begin
+      wait_commit_applied(b);
+      if (b + 1 < stop) program_batch(b + 1);
+    end
+  endtask
+
+  task automatic expect_status_symbols(input int first, input int stop);
+    for (int b = first; b < stop; b++) begin
+      logic [7:0] symbol;
+      symbol = 8'(6'(batch_symbol[b] + status_offset[b]));
+      if (status_seen[b][15:8] !== symbol)
+        bench_fail($sformatf("STATUS[15:8] %02h after the commit of batch %0d, expected symbol %02h",
+                             status_seen[b][15:8], b, symbol));
+    end
+  endtask
+
+  task automatic wait_llr_done();
+    wait (llr_word >= llr_end || finished);
+  endtask
+
+  // Stream bounds for batches first to stop - 1
+  task automatic open_streams(input int first, input int stop);
+    fe_resume_word = first * BATCH_WORDS;
+    fe_end_word    = stop * BATCH_WORDS;
+    llr_word       = llr_group_start[batch_first_group[first]];
+    llr_end        = llr_group_start[batch_first_group[stop]];
+    prior_word     = prior_group_start[batch_first_prior[first]];
+    prior_end      = prior_group_start[batch_first_prior[stop]];
+  endtask
+
+  task automatic init_run_state();
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      llr_group_done[g]       = 1'b0;
+      llr_group_done_cycle[g] = 0;
+      llr_group_first_cycle[g] = -1;
+      group_exact[g]          = 1'b1;
+      group_zero[g]           = 1'b1;
+      prior_turnaround[g]     = turnaround_random ? $urandom_range(800) : turnaround;
+    end
+    for (int b = 0; b < MAX_BATCHES; b++) begin
+      batch_last_cycle[b] = -1;
+      status_offset[b]    = 0;
+      status_seen[b]      = 'x;
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic release_all_resets(input realtime length);
+    #(length);
+    rst_reg_n  = 1'b1;
+    #3.1;
+    rst_fe_n   = 1'b1;
+    #1.3;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input realtime length);
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  task automatic report_figures(input string prefix);
+    int pass_cycles;
+    int batch_cycles;
+    pass_cycles  = 0;
+    batch_cycles = 0;
+    for (int b = batch_first; b < batch_stop; b++) begin
+      for (int pass = 0; pass < batch_iter(b); pass++) begin
+        longint rb0;
+        longint rb15;
+        rb0  = -1;
+        rb15 = -1;
+        for (int g = batch_first_group[b]; g < batch_first_group[b + 1]; g++) begin
+          logic [11:0] tag;
+          tag = llr_mem[llr_group_start[g]][75:64];
+          if (int'(tag[5:4]) == pass && tag[3:0] == 4'd0)  rb0  = llr_group_first_cycle[g];
+          if (int'(tag[5:4]) == pass && tag[3:0] == 4'd15) rb15 = llr_group_first_cycle[g];
+        end
+        if (rb0 >= 0 && rb15 > rb0) begin
+          int cycles;
+          cycles = int'((rb15 - rb0) / 15);
+          $display("NOTE batch %0d pass %0d: %0d core cycles per RB-symbol", b, pass + 1, cycles);
+          if (cycles > pass_cycles) pass_cycles = cycles;
+        end
+      end
+      if (batch_ingress_cycle[b] >= 0 && batch_last_cycle[b] > batch_ingress_cycle[b]) begin
+        int cycles;
+        cycles = int'(batch_last_cycle[b] - batch_ingress_cycle[b]);
+        $display("NOTE batch %0d: %0d core cycles from first ingress word to last LLR word", b, cycles);
+        if (cycles > batch_cycles) batch_cycles = cycles;
+      end
+    end
+    $display("FIGURE %spass_cycles_per_rb %0d", prefix, pass_cycles);
+    $display("FIGURE %sbatch_cycles %0d", prefix, batch_cycles);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic start_run(input string name, input int limit);
+    load_case(name);
+    batch_first = 0;
+    batch_stop  = (limit > 0 && limit < batch_total) ? limit : batch_total;
+    init_run_state();
+    open_streams(batch_first, batch_stop);
+  endtask
+
+  task automatic bring_up(input realtime reset_length);
+    release_all_resets(reset_length);
+    checks_armed = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
+    fe_enable    = 1'b1;
+    prior_enable = 1'b1;
+  endtask
+
+  task automatic finish_status(input logic [31:0] mask, input logic [31:0] value);
+    reg_expect(ADDR_STATUS, mask, value, "STATUS at the end");
+    reg_expect(ADDR_COMMIT, 32'h1, 32'h0, "COMMIT at the end");
+  endtask
+
+  // Plain run of a case, used by workload, stalls, slow_fe, allmod and saturated
+  task automatic run_case(input string name, input int limit, input string prefix);
+    start_run(name, limit);
+    bring_up(400.0);
+    program_batch(batch_first);
+    reg_write(ADDR_CONTROL, 32'd1);
+    sequence_batches(batch_first, batch_stop);
+    wait_llr_done();
+    expect_status_symbols(batch_first, batch_stop);
+    finish_status(32'h7, 32'h0);
+    report_figures(prefix);
+  endtask
+
+  task automatic run_llr_hold(input string name);
+    start_run(name, 2);
+    llr_hold = 1'b1;
+    bring_up(400.0);
+    program_batch(0);
+    reg_write(ADDR_CONTROL, 32'd1);
+    fork
+      sequence_batches(batch_first, batch_stop);
+      begin
+        // Four RB-symbol slots with dec_llr_ready low, in pass 1, at a pass turn and later
+        int marks [3];
+        marks[0] = batch_first_group[0] + 2;
+        marks[1] = batch_first_group[0] + 15;
+        marks[2] = batch_first_group[0] + 21;
+        for (int i = 0; i < 3; i++) begin
+          if (marks[i] < llr_groups) begin
+            wait (llr_group_done[marks[i]] || finished);
+            hold_until = core_cycle + 2400;
+            wait (core_cycle >= hold_until);
+          end
+        end
+      end
+    join
+    wait_llr_done();
+    expect_status_symbols(batch_first, batch_stop);
+    finish_status(32'h7, 32'h0);
+  endtask
+
+  // Core reset alone in pass 1 of batch 0. Rules checked: no LLR word of batch 0
+  // follows the reset, the next LLR word has first high, batches are numbered
+  // from 0 again, CONTROL and STATUS keep their values, the register port
+  // serves a request raised in the first cycle after the reset, and batch 1 is
+  // bit-exact once committed.
+  task automatic run_rst_core(input string name, input realtime length);
+    logic [31:0] rdata;
+    bit ok;
+    start_run(name, 2);
+    bring_up(400.0);
+    program_batch(0);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_commit_applied(0);
+    wait (llr_group_done[batch_first_group[0] + 4] || finished);
+
+    // Batch 0 runs on with CONTROL bit 0 clear, so no batch starts after the reset
+    reg_write(ADDR_CONTROL, 32'd0);
+    repeat ($urandom_range(200)) @(posedge clk_core);
+    #0.13;
+    fe_resume_word = BATCH_WORDS;
+    rst_core_n = 1'b0;
+    decoder_restart(1);
+    llr_end = llr_group_start[batch_first_group[2]];
+    $display("NOTE core reset at %0.3f ns for %0.2f ns", $realtime, length);
+    #(length);
+    rst_core_n = 1'b1;
+    fe_present_now();
+    reg_access(1'b0, ADDR_ID, 32'd0, rdata, ok, 1'b1);
+    if (!ok || rdata !== ID_VALUE) bench_fail($sformatf("ID read in the first cycle after the core reset gave %08h", rdata));
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
+    reg_expect(ADDR_STATUS, 32'h0000_FF07, {16'd0, 8'(batch_symbol[0]), 8'd0}, "STATUS after the core reset");
+
+    program_batch(1);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_commit_applied(1);
+    wait_llr_done();
+    status_offset[1] = symbol_offset;
+    expect_status_symbols(1, 2);
+    finish_status(32'h7, 32'h0);
+  endtask
+
+  // Front-end reset alone in pass 1 of batch 0. Rules checked: every LLR word
+  // keeps its order, first and tag; in batch 0 the RB-symbols from some L on
+  // are zero in every pass and the others exact, with L at least the number of
+  // pass-1 RB-symbols already delivered and at most the number that every lane
+  // had sent in full; STATUS bit 0 is set; batch 1 is bit-exact. Words offered
+  // in loss mode are dropped, so batch 1 is sent again from its first word
+  // once pass 1 of batch 0 has delivered its last LLR word.
+  task automatic run_rst_fe(input string name, input realtime length);
+    int delivered;
+    int sent;
+    int found;
+    start_run(name, 2);
+    bring_up(400.0);
+    program_batch(0);
+    reg_write(ADDR_CONTROL, 32'd1);
+    fork
+      sequence_batches(0, 2);
+      begin
+        wait (llr_group_done[batch_first_group[0] + 2] || finished);
+        repeat ($urandom_range(300)) @(posedge clk_fe);
+        #0.37;
+        delivered = 0;
+        for (int g = batch_first_group[0]; g < batch_first_group[0] + RB_COUNT; g++)
+          if (llr_group_done[g]) delivered++;
+        sent = lane_full_rbs_min(0);
+        if (sent >= RB_COUNT) bench_fail("front-end reset came after the whole batch was sent");
+        loss_batch     = 0;
+        fe_resume_word = BATCH_WORDS;
+        rst_fe_n = 1'b0;
+        $display("NOTE front-end reset at %0.3f ns for %0.2f ns, %0d RB-symbols delivered, %0d sent",
+                 $realtime, length, delivered, sent);
+        #(length);
+        rst_fe_n = 1'b1;
+        fe_present_now();
+
+        wait (llr_group_done[batch_first_group[0] + RB_COUNT - 1] || finished);
+        repeat (200) @(posedge clk_core);
+        for (int p = 0; p < LANES_FE; p++) fe_restart[p] = 1'b1;
+      end
+    join
+    wait_llr_done();
+
+    found = -1;
+    for (int lost = delivered; lost <= sent && found < 0; lost++) begin
+      bit fits;
+      fits = 1'b1;
+      for (int g = batch_first_group[0]; g < batch_first_group[1]; g++) begin
+        int rb;
+        rb = int'(llr_mem[llr_group_start[g]][67:64]);
+        if (rb < lost && !group_exact[g]) fits = 1'b0;
+        if (rb >= lost && !group_zero[g]) fits = 1'b0;
+      end
+      if (fits) found = lost;
+    end
+    if (found < 0) begin
+      for (int g = batch_first_group[0]; g < batch_first_group[1]; g++)
+        $display("NOTE batch 0 RB-symbol %0d tag %03h: exact %0b zero %0b", g,
+                 llr_mem[llr_group_start[g]][75:64], group_exact[g], group_zero[g]);
+      bench_fail($sformatf("batch 0 after the front-end reset: no split into exact and zero RB-symbols with L from %0d to %0d",
+                           delivered, sent));
+    end
+    $display("NOTE RB-symbols %0d to 15 of batch 0 lost", found);
+    expect_status_symbols(0, 2);
+    reg_expect(ADDR_STATUS, 32'h7, 32'h1, "STATUS after the front-end reset");
+    reg_write(ADDR_STATUS, 32'h1);
+    finish_status(32'h7, 32'h0);
+  endtask
+
+  // Register reset alone during a register read in pass 1 of batch 0. Rules
+  // checked: no acknowledge in reset, a request raised in the first cycle after
+  // it is served, every register reads its reset value, batch 0 finishes
+  // bit-exact, no batch starts while CONTROL bit 0 is 0, and batch 1 is
+  // bit-exact once committed.
+  task automatic run_rst_reg(input string name, input realtime length);
+    logic [31:0] rdata;
+    bit ok;
+    start_run(name, 2);
+    bring_up(400.0);
+    program_batch(0);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_commit_applied(0);
+    wait (llr_group_done[batch_first_group[0] + 3] || finished);
+    fork
+      reg_access(1'b0, ADDR_STATUS, 32'd0, rdata, ok);
+      begin
+        wait (reg_req);
+        repeat ($urandom_range(1, 3)) @(posedge clk_reg);
+        #1.1;
+        rst_reg_n = 1'b0;
+        $display("NOTE register reset at %0.3f ns for %0.2f ns", $realtime, length);
+      end
+    join
+    #(length);
+    rst_reg_n = 1'b1;
+    reg_access(1'b0, ADDR_ID, 32'd0, rdata, ok, 1'b1);
+    if (!ok || rdata !== ID_VALUE) bench_fail($sformatf("ID read in the first cycle after the register reset gave %08h", rdata));
+    reg_expect(ADDR_N0,      32'hFFFF_FFFF, 32'h0000_0400, "N0 after the register reset");
+    reg_expect(ADDR_MOD,     32'hFFFF_FFFF, 32'h0,         "MOD after the register reset");
+    reg_expect(ADDR_ITER,    32'hFFFF_FFFF, 32'h1,         "ITER after the register reset");
+    reg_expect(ADDR_COMMIT,  32'hFFFF_FFFF, 32'h0,         "COMMIT after the register reset");
+    reg_expect(ADDR_STATUS,  32'hFFFF_FFFF, 32'h0,         "STATUS after the register reset");
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0,         "CONTROL after the register reset");
+
+    // Any batch started now would be checked against batch 1 and fail
+    wait (llr_word >= llr_group_start[batch_first_group[1]] || finished);
+    repeat (3000) @(posedge clk_core);
+    program_batch(1);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_commit_applied(1);
+    wait_llr_done();
+    expect_status_symbols(1, 2);
+    finish_status(32'h7, 32'h0);
+  endtask
+
+  // Register write with one reset asserted a set number of cycles after
+  // reg_req rises. A core reset leaves the access served as usual. A register
+  // reset ends it, and a request raised in the first cycle after is served.
+  task automatic reset_in_access(input int which, input int offset);
+    logic [31:0] rdata;
+    logic [31:0] pattern;
+    bit ok;
+    pattern = 32'h0000_0400 + 32'($urandom_range(1, 32'hFFFF));
+    fork
+      reg_access(1'b1, ADDR_N0, 32'h00AB_CDEF, rdata, ok);
+      begin
+        wait (reg_req);
+        if (which == 0) begin
+          repeat (offset) @(posedge clk_core);
+          #0.1;
+          core_reset_pulse(CORE_RESET_MIN);
+        end else begin
+          repeat (offset) @(posedge clk_reg);
+          #0.9;
+          rst_reg_n = 1'b0;
+        end
+      end
+    join
+    if (which == 0) begin
+      if (!ok) bench_fail($sformatf("register write cut by a core reset %0d cycles into it", offset));
+      wait (rst_core_n);
+      reg_expect(ADDR_N0, 32'h00FF_FFFF, 32'h00AB_CDEF, $sformatf("N0 written during a core reset at offset %0d", offset));
+      reg_access(1'b0, ADDR_ID, 32'd0, rdata, ok);
+    end else begin
+      #(REG_RESET_MIN);
+      rst_reg_n = 1'b1;
+      reg_access(1'b0, ADDR_ID, 32'd0, rdata, ok, 1'b1);
+    end
+    if (!ok || rdata !== ID_VALUE)
+      bench_fail($sformatf("ID read after reset %0d at offset %0d of an access gave %08h", which, offset, rdata));
+    reg_write(ADDR_N0, pattern);
+    reg_expect(ADDR_N0, 32'h00FF_FFFF, pattern, "N0 write after a reset in an access");
+  endtask
+
+  // Ingress reset a set number of cycles after the first word of a batch is taken
+  task automatic reset_in_ingress(input int which, input int offset);
+    wait (lane_word[0] > fe_resume_word || finished);
+    if (which == 0) begin
+      repeat (offset) @(posedge clk_core);
+      #0.07;
+      core_reset_pulse(CORE_RESET_MIN);
+    end else begin
+      repeat (offset) @(posedge clk_fe);
+      #0.23;
+      rst_fe_n = 1'b0;
+      #(FE_RESET_MIN);
+      rst_fe_n = 1'b1;
+    end
+    fe_present_now();
+    begin
+      logic [7:0] seen;
+      seen = '0;
+      for (int cycle = 0; cycle < 240 && seen != 8'hFF; cycle++) begin
+        @(posedge clk_fe);
+        seen = seen | ing_ready;
+      end
+      if (seen != 8'hFF)
+        bench_fail($sformatf("ing_ready %02h 240 cycles after reset %0d at offset %0d", seen, which, offset));
+    end
+  endtask
+
+  // Minimum-length resets, together and in each cycle of a crossing. Rules
+  // checked: the ports work from the first cycle after each reset, a core
+  // reset leaves a register access served, ingress restarts on every lane,
+  // and the batches before and after are bit-exact.
+  task automatic run_rst_min(input string name);
+    logic [31:0] rdata;
+    bit ok;
+    start_run(name, 2);
+
+    // Together at power-up, timed from the first edge of the slowest clock
+    wait (clk_reg);
+    #1.3;
+    fork
+      begin #(CORE_RESET_MIN); rst_core_n = 1'b1; end
+      begin #(FE_RESET_MIN);   rst_fe_n   = 1'b1; end
+      begin #(REG_RESET_MIN);  rst_reg_n  = 1'b1; end
+    join
+    reg_access(1'b0, ADDR_ID, 32'd0, rdata, ok, 1'b1);
+    if (!ok || rdata !== ID_VALUE) bench_fail($sformatf("ID read in the first cycle after power-up reset gave %08h", rdata));
+    checks_armed = 1'b1;
+    fe_enable    = 1'b1;
+    prior_enable = 1'b1;
+    fe_present_now();
+    program_batch(0);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_commit_applied(0);
+    reg_write(ADDR_CONTROL, 32'd0);
+    llr_end = llr_group_start[batch_first_group[1]];
+    wait_llr_done();
+    expect_status_symbols(0, 1);
+
+    // Each cycle of a register write
+    begin
+      longint start_core;
+      int     reg_cycles;
+      int     core_cycles;
+      start_core = core_cycle;
+      reg_cycles = 0;
+      fork
+        reg_write(ADDR_N0, 32'h0000_0400);
+        begin
+          wait (reg_req);
+          start_core = core_cycle;
+          while (reg_req || reg_ack) begin
+            @(posedge clk_reg);
+            reg_cycles++;
+          end
+        end
+      join
+      core_cycles = int'(core_cycle - start_core) + 1;
+      $display("NOTE a register write takes %0d clk_reg and %0d clk_core cycles", reg_cycles, core_cycles);
+      for (int offset = 0; offset <= reg_cycles; offset++) reset_in_access(1, offset);
+      for (int offset = 0; offset <= core_cycles; offset++) reset_in_access(0, offset);
+    end
+
+    // Each cycle of the ingress crossing, with batch 1 waiting in the buffers
+    fe_resume_word = BATCH_WORDS;
+    rst_fe_n = 1'b0;
+    #(FE_RESET_MIN);
+    rst_fe_n = 1'b1;
+    for (int offset = 0; offset < 10; offset++) reset_in_ingress(1, offset);
+    for (int offset = 0; offset < 20; offset++) reset_in_ingress(0, offset);
+
+    // Core reset asserted with clk_core stopped, timed from its first edge
+    #0.3;
+    core_clock_stop = 1'b1;
+    #5.0;
+    rst_core_n = 1'b0;
+    #20.0;
+    core_clock_stop = 1'b0;
+    @(posedge clk_core);
+    #(CORE_RESET_MIN);
+    rst_core_n = 1'b1;
+    fe_present_now();
+
+    // Together in traffic, then batch 1
+    repeat (100) @(posedge clk_fe);
+    #0.41;
+    rst_core_n = 1'b0;
+    rst_fe_n   = 1'b0;
+    rst_reg_n  = 1'b0;
+    fork
+      begin #(CORE_RESET_MIN); rst_core_n = 1'b1; end
+      begin #(FE_RESET_MIN);   rst_fe_n   = 1'b1; end
+      begin #(REG_RESET_MIN);  rst_reg_n  = 1'b1; end
+    join
+    reg_access(1'b0, ADDR_ID, 32'd0, rdata, ok, 1'b1);
+    if (!ok || rdata !== ID_VALUE) bench_fail($sformatf("ID read in the first cycle after the resets gave %08h", rdata));
+    decoder_restart(1);
+    llr_end = llr_group_start[batch_first_group[2]];
+    program_batch(1);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_commit_applied(1);
+    wait_llr_done();
+    status_offset[1] = symbol_offset;
+    expect_status_symbols(1, 2);
+    finish_status(32'h7, 32'h0);
+  endtask
+
+  // Register port cases, then batch 0 of the case to show what was committed
+  task automatic run_regs(input string name);
+    start_run(name, 1);
+    bring_up(400.0);
+
+    // Reset values
+    reg_expect(ADDR_ID,      32'hFFFF_FFFF, ID_VALUE,       "ID reset value");
+    reg_expect(ADDR_N0,      32'hFFFF_FFFF, 32'h0000_0400,  "N0 reset value");
+    reg_expect(ADDR_MOD,     32'hFFFF_FFFF, 32'h0,          "MOD reset value");
+    reg_expect(ADDR_ITER,    32'hFFFF_FFFF, 32'h1,          "ITER reset value");
+    reg_expect(ADDR_COMMIT,  32'hFFFF_FFFF, 32'h0,          "COMMIT reset value");
+    reg_expect(ADDR_STATUS,  32'hFFFF_FFFF, 32'h0,          "STATUS reset value");
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0,          "CONTROL reset value");
+
+    // Read back
+    reg_write(ADDR_N0, 32'h00A5_5A5A);
+    reg_expect(ADDR_N0, 32'h00FF_FFFF, 32'h00A5_5A5A, "N0 read back");
+    reg_write(ADDR_MOD, 32'h3);
+    reg_expect(ADDR_MOD, 32'h3, 32'h3, "MOD read back");
+    reg_write(ADDR_ITER, 32'h4);
+    reg_expect(ADDR_ITER, 32'h7, 32'h4, "ITER read back");
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+
+    // Illegal ITER values are ignored and set STATUS bit 2
+    for (int value = 0; value < 8; value++) begin
+      if (value >= 1 && value <= 4) continue;
+      reg_write(ADDR_ITER, 32'h2);
+      reg_write(ADDR_ITER, 32'(value));
+      reg_expect(ADDR_ITER, 32'h7, 32'h2, $sformatf("ITER after writing %0d", value));
+      reg_expect(ADDR_STATUS, 32'h7, 32'h4, $sformatf("STATUS after writing ITER %0d", value));
+      reg_write(ADDR_STATUS, 32'h0);
+      reg_expect(ADDR_STATUS, 32'h7, 32'h4, "STATUS bit 2 after writing 0");
+      reg_write(ADDR_STATUS, 32'h4);
+      reg_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS bit 2 after writing 1");
+    end
+
+    // Unmapped addresses read zero, ignore writes and are acknowledged
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] addr;
+      addr = (i == 0) ? 16'h001C : (i == 1) ? 16'h0020 : (i == 2) ? 16'h0100 : 16'hFFFC;
+      reg_write(addr, 32'hFFFF_FFFF);
+      reg_expect(addr, 32'hFFFF_FFFF, 32'h0, $sformatf("unmapped address %04h", addr));
+    end
+    reg_expect(ADDR_N0,      32'h00FF_FFFF, 32'h00A5_5A5A, "N0 after unmapped writes");
+    reg_expect(ADDR_MOD,     32'h3,         32'h3,         "MOD after unmapped writes");
+    reg_expect(ADDR_ITER,    32'h7,         32'h2,         "ITER after unmapped writes");
+    reg_expect(ADDR_COMMIT,  32'h1,         32'h0,         "COMMIT after unmapped writes");
+    reg_expect(ADDR_STATUS,  32'h7,         32'h0,         "STATUS after unmapped writes");
+    reg_expect(ADDR_CONTROL, 32'h1,         32'h0,         "CONTROL after unmapped writes");
+
+    // COMMIT while pending is ignored and sets STATUS bit 2. Writes while pending
+    // change the staged values only, so the batch must run with the committed ones.
+    program_batch(0);
+    reg_expect(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT pending");
+    reg_write(ADDR_N0, 32'h0012_3456);
+    reg_write(ADDR_MOD, {30'd0, ~case_batches[0][25:24]});
+    reg_expect(ADDR_N0, 32'h00FF_FFFF, 32'h0012_3456, "N0 staged while a COMMIT is pending");
+    reg_write(ADDR_ITER, 32'h7);
+    reg_expect(ADDR_STATUS, 32'h7, 32'h4, "STATUS after an illegal ITER while pending");
+    reg_write(ADDR_STATUS, 32'h4);
+    reg_write(ADDR_COMMIT, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h7, 32'h4, "STATUS after COMMIT while pending");
+    reg_expect(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT still pending");
+    reg_write(ADDR_STATUS, 32'h4);
+
+    // The batch runs with the committed settings
+    reg_write(ADDR_CONTROL, 32'd1);
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL read back");
+    wait_commit_applied(0);
+    wait_llr_done();
+    expect_status_symbols(0, 1);
+    finish_status(32'h7, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  longint watchdog_cycles = 100000;
+  realtime watchdog_ns = 2000000.0;
+
+  initial begin
+    string name;
+    real   period;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    void'($urandom(seed));
+    core_phase = real'($urandom_range(1000)) / 1000.0;
+    fe_phase   = real'($urandom_range(2000)) / 1000.0;
+    reg_phase  = real'($urandom_range(9000)) / 1000.0;
+    $display("RUN test=%s seed=%0d core period %0.3f ns", test_name, seed, core_period);
+
+    name = "";
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("batches=%d", batch_limit));
+
+    case (test_name)
+      "workload": begin
+        // Decoder at its interface figure: priors of a pass 4,000 cycles after the last LLR word of the pass before
+        gate_by_pass = 1'b1;
+        turnaround   = 4000;
+        run_case(name == "" ? "workload" : name, batch_limit, "");
+      end
+      "allmod":   run_case(name == "" ? "allmod" : name, batch_limit, "allmod_");
+      "saturated": run_case(name == "" ? "saturated" : name, batch_limit, "saturated_");
+      "stalls": begin
+        fe_stall          = 1'b1;
+        prior_stall       = 1'b1;
+        llr_stall         = 1'b1;
+        reg_stall         = 1'b1;
+        turnaround_random = 1'b1;
+        run_case(name == "" ? "random_1" : name, batch_limit, "stalls_");
+      end
+      "llr_hold": run_llr_hold(name == "" ? "random_2" : name);
+      "slow_fe": begin
+        fe_slow = 1'b1;
+        run_case(name == "" ? "workload" : name, batch_limit == 0 ? 1 : batch_limit, "slow_fe_");
+      end
+      "rst_core": run_rst_core(name == "" ? "random_2" : name, CORE_RESET_MIN);
+      "rst_fe":   run_rst_fe(name == "" ? "random_3" : name, FE_RESET_MIN);
+      "rst_reg":  run_rst_reg(name == "" ? "allmod" : name, REG_RESET_MIN);
+      "rst_min":  run_rst_min(name == "" ? "random_3" : name);
+      "regs":     run_regs(name == "" ? "fullscale" : name);
+      default:    bench_fail({"unknown test ", test_name});
+    endcase
+
+    if (llr_mismatches > 0) bench_fail($sformatf("%0d LLR words differ from the case", llr_mismatches));
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    fork
+      begin
+        #(watchdog_ns);
+        bench_fail("watchdog: run time limit");
+      end
+      forever begin
+        @(posedge clk_core);
+        if (core_cycle - progress_cycle > watchdog_cycles)
+          bench_fail($sformatf("watchdog: no progress for %0d core cycles, LLR word %0d of %0d, prior word %0d of %0d, lane words %0d %0d %0d %0d %0d %0d %0d %0d, ing_ready %02h",
+                               watchdog_cycles, llr_word, llr_end, prior_word, prior_end,
+                               lane_word[0], lane_word[1], lane_word[2], lane_word[3],
+                               lane_word[4], lane_word[5], lane_word[6], lane_word[7], ing_ready));
+      end
+    join
+  end
+
+endmodule
