@@ -116,3 +116,271 @@ N0, MOD and ITER are staged on clk_reg and take effect together at the first
 batch start after a COMMIT. A write of 0 or of 5 to 7 to ITER is ignored and
 sets STATUS bit 2. A COMMIT written while one is pending is ignored and sets
 STATUS bit 2.
+
+4 Ingress Link
+==============
+
+4.1 Transfers
+-------------
+
+Each panel has its own ingress lane on clk_fe. A word transfers on a rising
+edge of clk_fe at which ``ing_valid`` and ``ing_ready`` of that lane are both
+high. The words of a batch and their fields are those of the specification
+(Maradi-DET Iterative MMSE Detector, section 3, Ingress Framing). A batch is
+2,560 words on each lane, and ``ing_first`` is high with its first word only.
+Every lane carries the same batches in the same order, one batch for each
+OFDM symbol, and the block numbers them in arrival order from 0 after a core
+reset.
+
+The lanes are independent. A lane can run ahead of the others by as much as
+its buffer holds, because the top starts an RB-symbol only when every panel
+has its words. ``ing_ready`` is low while the panel's buffer holds 256 words
+that are not yet read, and while either side of that buffer is in reset or
+is recovering from one (section 6).
+
+4.2 Burst rate
+--------------
+
+The front end must hold a whole batch and send it in a burst, keeping
+``ing_valid`` high on every lane whenever ``ing_ready`` is high, from the
+first word of the batch to the last. Pass 1 takes 160 words on each lane for
+every RB-symbol, and at 600 core cycles an RB-symbol these arrive within
+268 clk_fe cycles, or 0.60 words per clk_fe cycle. A lane that offers fewer
+than 0.60 words per cycle while ``ing_ready`` is high slows pass 1 by the
+difference. At the carrier's average rate (2,560 words in 35.714 us, or
+0.146 words per clk_fe cycle) pass 1 would take about 2,455 core cycles for
+each RB-symbol.
+
+4.3 Batch start
+---------------
+
+After every reset that empties a buffer, the panel accepts words and drops
+them until it receives an ``ing_first``. A panel in loss mode (section 6.2)
+drops that word too, and waits for the next ``ing_first`` after its loss mode
+has ended. Dropped words are accepted, so ``ing_ready`` stays high while they
+arrive.
+
+5 Decoder Links
+===============
+
+5.1 Framing
+-----------
+
+Both decoder links carry 64-bit words of eight LLRs on clk_core, in the
+order of the specification (Maradi-DET Iterative MMSE Detector, section 4.6,
+LLR Order). An RB-symbol has 12 x Qm words, where Qm is 2, 4, 6 or 8 for the
+modulation of the batch. Its first word has ``first`` high and carries the
+tag of the RB-symbol, and ``first`` is low on the other words. The tag is
+read only with ``first``. Its fields are listed below.
+
+========  ======  ===========================================================
+Bits      Field   Meaning
+========  ======  ===========================================================
+[11:6]    symbol  batch number modulo 64, counted from 0 after a core reset
+[5:4]     pass    pass index, 0 for the first pass
+[3:0]     RB      RB-symbol index within the batch, 0 to 15
+========  ======  ===========================================================
+
+A valid word stays on the link with its sideband bits unchanged until it is
+accepted, on both links.
+
+5.2 LLR link
+------------
+
+The block sends the LLRs of every pass, RB 0 to RB 15 in order, and passes in
+order. The LLRs of pass k carry pass index k. The LLRs of an RB-symbol whose
+ingress data was lost are zero in every pass of the batch, and their words
+are sent as usual. ``dec_llr_ready`` may be low in any cycle and for any
+time. The block then holds its word and starts no further RESID once the LLR
+words of the RESIDs already issued would fill its output FIFO, so no LLR is
+lost and the pass takes longer.
+
+5.3 Prior link
+--------------
+
+For each pass after the first, the decoder returns one prior RB-symbol for
+every RB-symbol of the previous pass. The priors formed from the LLRs tagged
+(s, k, r) carry the tag (s, k + 1, r), and are in the same word order and
+count. The block awaits them in order RB 0 to RB 15, one RB-symbol at a time.
+It asks for the priors of an RB-symbol only once the RB-symbol two places
+before it, counted across passes, has been demapped, because the two share
+an x̄ slot. It holds ``dec_prior_ready`` low while it awaits no RB-symbol.
+The pass waits for each RB-symbol of priors, so the decoder should have each
+one ready to send by the time ``dec_prior_ready`` rises for it.
+
+While ``dec_prior_ready`` is high and the block is not inside an RB-symbol,
+it accepts a word and drops it unless the word has ``first`` high and the
+awaited tag. Every dropped word sets STATUS bit 1. The block then goes on
+awaiting the same tag, so a decoder that has skipped an RB-symbol stalls the
+batch until the awaited one arrives.
+
+5.4 Decoder turnaround
+----------------------
+
+At most 4,000 clk_core cycles may pass from the last LLR word of a pass to
+the first prior word of the next pass, counted from the cycle in which the
+LLR word is accepted to the cycle in which the prior word is first offered.
+The real-time budget (Maradi-DET Iterative MMSE Detector, section 2.4) holds
+only with this figure. A slower decoder delays the batch by the difference,
+and the block still computes every value correctly.
+
+6 Resets
+========
+
+6.1 Reset of one domain
+-----------------------
+
+Each of the three resets is asserted asynchronously and released inside the
+block through reset synchronizers, so it can be applied in any state and with
+its clock stopped. The clocks must run for the minimum length of section 6.3
+before the release. No port accepts a transfer while the logic behind it is
+in reset, which begins at the first rising edge of that logic's clock after
+the assertion. ``ing_ready``, ``dec_prior_ready``, ``dec_llr_valid`` and
+``reg_ack`` are then low.
+
+The effect of each reset alone is listed below.
+
+===========  ===================================  =================================
+Reset        Clears                               Keeps running
+===========  ===================================  =================================
+rst_core_n   the whole core domain, with the      the register port, whose staged
+             batch in process, every ingress      registers, CONTROL and STATUS
+             buffer, the chain and the LLR FIFO,  keep their values
+             and the applied N0, MOD and ITER,
+             which return to their reset values
+rst_fe_n     the write side of every ingress      the core schedule, in which a
+             buffer and its contents              batch in pass 1 goes into loss
+                                                  mode (section 6.2) and later
+                                                  passes are not affected
+rst_reg_n    staged N0, MOD and ITER, CONTROL,    the core domain, where a running
+             STATUS and a pending COMMIT          batch finishes with its applied
+                                                  settings and no new batch
+                                                  starts, since CONTROL bit 0 is 0
+===========  ===================================  =================================
+
+After a core reset the block counts batches from 0 again, and the applied
+settings are the reset values until a COMMIT is applied. A COMMIT that was
+pending when the core reset came is applied at the first batch start after
+it. If CONTROL bit 0 is still set, batches start again at once with the
+reset values of the settings. A host that needs other values therefore
+clears CONTROL bit 0 during the reset and sets it again after its COMMIT.
+The decoder must discard what it holds of the batch in process,
+including priors that it has not yet sent. The block will not finish that
+batch, and since it numbers batches from 0 again it could take a stale prior
+for one of a new batch. The first word that the block sends after the reset
+has ``dec_llr_first`` high.
+
+After a register reset, a read returns the reset values of section 3. An
+event of the core domain that was in flight to STATUS during the reset is
+recorded once the reset has ended.
+
+6.2 Loss of ingress data
+------------------------
+
+A clk_fe reset alone during pass 1 of a batch empties the ingress buffers
+under RB-symbols that the top has started or is about to start. The block
+then completes the batch as follows.
+
+* Each panel completes every command already in flight, with zero data in
+  place of the lost words, so the sums on the chain stay aligned.
+* From the reset to the end of pass 1, each panel is in loss mode. It reports
+  ``avail`` and ``lost`` on the chain, so the top starts the remaining
+  RB-symbols without waiting and knows that they have no data.
+* The top marks every RB-symbol of the batch that a panel could not read in
+  full. The LLRs of the marked RB-symbols are zero in every pass of the
+  batch, and every other RB-symbol of the batch is computed exactly.
+* STATUS bit 0 is set.
+
+Loss mode ends at the end of pass 1, and the next batch starts on the
+``ing_first`` that follows (section 4.3). A clk_fe reset outside pass 1
+loses no data of the running batch, because later passes read only the
+panel's own SRAMs. Words of the next batch that were already in a buffer are
+lost in every case, so after its reset the front end starts again with the
+first word of a batch.
+
+Note that if the lanes offer the first word of the next batch in different
+cycles around the end of loss mode, the panels can resume on different
+batches. This case is open (Maradi-DET Design Review Record, DR-15). The
+rule planned for it is a batch number beside ``ing_first`` that every panel
+compares before its ``avail`` can rise.
+
+6.3 Minimum lengths
+-------------------
+
+Each reset must be held low for at least the length listed below, with the
+clocks running for that time. A reset asserted while a clock is stopped
+counts from the first edge of that clock. The lengths follow from the
+synchronizers that each reset passes (Maradi-DET Iterative MMSE Detector,
+section 6.5).
+
+===========  ===================================
+Reset        Minimum length
+===========  ===================================
+rst_core_n   2 cycles of clk_fe (4.07 ns)
+rst_fe_n     2 cycles of clk_fe (4.07 ns)
+rst_reg_n    2 cycles of clk_reg (20.0 ns)
+===========  ===================================
+
+The ports work from the first cycle after a reset of the minimum length
+ends. A register request is answered as usual, and ``dec_llr_valid`` and
+``dec_prior_ready`` stay low until a batch needs them. ``ing_ready`` stays
+low while the ingress buffer recovers, and in the panel's unit simulation it
+rose 14 clk_fe cycles after a clk_fe reset ended and 17 clk_fe cycles after
+the panel left a core reset.
+
+7 Ordering
+==========
+
+The cases in which two requests can meet on one register, link or state, and
+their outcomes, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write to N0, MOD or ITER during a batch
+     - The staged value changes at once and is read back. The running batch
+       keeps its applied settings.
+   * - COMMIT during a batch
+     - The settings are applied at the next batch start. COMMIT reads 1 until
+       then, and STATUS bits [15:8] then hold the number of that batch.
+   * - Write to N0, MOD or ITER while a COMMIT is pending
+     - The staged value changes. The pending COMMIT applies the values that
+       were staged when it was written, and the new value needs a further
+       COMMIT.
+   * - COMMIT while a COMMIT is pending
+     - Ignored, and STATUS bit 2 is set (section 3).
+   * - COMMIT in the last cycles before a batch start
+     - The order is free. A COMMIT is applied at a batch start only once its
+       request has crossed to clk_core, so it is applied there or at the
+       following batch start. STATUS bits [15:8] show which.
+   * - STATUS bit written with 1 in the cycle in which its event arrives
+     - The event wins and the bit stays 1.
+   * - CONTROL bit 0 cleared during a batch
+     - The running batch finishes all its passes, and no further batch
+       starts.
+   * - COMMIT while CONTROL bit 0 is 0
+     - The COMMIT stays pending, and is applied at the first batch start
+       after CONTROL bit 0 is set.
+   * - Register access during a register reset
+     - Not acknowledged. A request still high when the reset ends is served
+       as a new access once the port leaves reset.
+   * - Register access during a core or clk_fe reset
+     - Served as usual. A COMMIT written then stays pending until a batch
+       starts after the core reset.
+   * - Ingress word during a reset of either side of its buffer
+     - Not accepted, since ``ing_ready`` is low.
+   * - Prior or LLR word during a core reset
+     - Not accepted and not offered. LLR words still inside the block are
+       not sent, and a prior RB-symbol partly received is dropped. Both
+       links restart on an RB-symbol boundary (section 6.1).
+   * - Prior word with a tag other than the awaited one
+     - Dropped, STATUS bit 1 set (section 5.3).
+   * - Two resets together, or one during the other
+     - The order of assertion and of release is free. Each domain leaves
+       reset after its own release, and each ingress buffer accepts words
+       only when both of its sides are out of reset. The outcome is that of
+       the two resets alone, except that a clk_fe reset during a core reset
+       causes no loss, since no batch is running.

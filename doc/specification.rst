@@ -340,3 +340,708 @@ sums in z_i and X_ij, each part                     up to 7           39
 sum in P_k, unsigned                                up to 8           48
 Σ_s e_sk 5461, unsigned                             12 subcarriers    34
 ==================================================  ================  =======
+
+5 Units
+=======
+
+5.1 Panel
+---------
+
+The panel (``det_panel``) contains seven units. The SRAMs, clock gates and
+synchronizers are reached only through the wrappers ``ram_rf128x64``,
+``ram_sp256x128``, ``clk_gate``, ``sync_2ff`` and ``rst_sync``.
+
+``pnl_ingress`` holds the 256-word ingress buffer in two ``ram_rf128x64``,
+written on clk_fe and read on clk_core, with the words of an RB-symbol
+interleaved over the two files by address bit 0. The write side follows the
+framing of section 3 from ``ing_first`` on and holds ``ing_ready`` low while
+the buffer is full or either side is in reset. The write pointer crosses to
+clk_core as a Gray count, and the read pointer crosses back the same way. The
+read side reads two words a cycle for the first-pass GRAM in process, frees
+H words once loaded and sample words once the matched filter has read them,
+and forms the panel's own avail and lost flags (section 6.4).
+
+``pnl_hstore`` keeps in flip-flops the operands that the lanes reuse. In
+pass 1 it holds H of the RB-symbol in process, 128 complex values written
+antenna by antenna during the H load and read throughout the matched filter
+while the samples stream from the ingress buffer. In later passes it holds
+the G18 matrix of the RB-symbol whose residuals are formed. Each 64-bit slot
+has its own clock gate.
+
+``pnl_lane`` is one complex MAC lane, and the panel has LANES copies. A
+lane registers its operands, forms the partial products and the complex
+product in two pipelined stages, and accumulates exactly in 40 bits.
+It serves the Gram and matched-filter sums of pass 1 and the products Ĝ x̄
+of the residual.
+
+``pnl_seq`` queues the commands and steps the panel through the phases of
+each one: H load with Gram accumulation, Gram store and send, matched
+filter, Gram read in later passes, and the residual. Its queue holds 32
+commands, and BATCH is decoded on arrival without entering it. It takes the
+commands in their arrival order, so every panel emits word n of a command
+the same number of cycles after the command reaches it. The words of a RESID
+and of a later-pass GRAM enter the chain FIFO on consecutive cycles. The
+36 words of a first-pass GRAM come in 9 groups of 4 consecutive words, one
+group every 16 cycles, so word n leaves 16 (n >> 2) + (n mod 4) cycles after
+word 0.
+
+``pnl_store`` packs and addresses the Gram SRAM and the two MF SRAMs
+(``ram_sp256x128``) in the layout of section 4.2. Every SRAM output is
+registered before it reaches logic.
+
+``pnl_chain`` holds the chain FIFO of 8 entries, the saturating adder and the
+chain output register of section 2.3. It registers ``chn_out_avail`` and
+``chn_out_lost`` from the incoming flags and the panel's own.
+
+``pnl_bcast`` registers the broadcast fields once on their way outward and
+decodes the commands for pnl_seq. It also carries ``bc_in_rst`` to
+``bc_out_rst``, and the panel's core logic leaves reset when this release
+passes (section 6.3).
+
+The latency of each command is listed below. It is counted from the clk_core
+edge that samples the command on ``bc_in_valid`` to the edge that samples its
+first word on ``chn_out_valid``, for an outermost panel with an empty queue,
+free lanes and no other chain words pending. Every panel between the
+outermost one and the top adds one broadcast and one chain register, so the
+first word of a sum reaches the top 2 cycles later for each of them.
+
+=====================  =======  ============================================
+Command                Cycles   Condition
+=====================  =======  ============================================
+GRAM, first pass       51       lanes free
+GRAM, later pass       12
+RESID, first pass      13       matched filter of RB r complete
+RESID, later pass      31       G18 of RB r already in pnl_hstore
+RESID, later pass      50       G18 of another RB-symbol loaded first
+=====================  =======  ============================================
+
+A first-pass GRAM holds the lanes for 567 cycles: 20 of H load ahead of the
+Gram, 144 of Gram, 384 of matched filter and 19 of pipeline and MF SRAM
+writes. Its chain words leave during the Gram, and consecutive first-pass
+GRAMs start at least 568 cycles apart. The next command leaves the queue 179
+cycles after such a GRAM did, while the matched filter goes on. The GRAM reads
+its 160 ingress words as 80 pairs, the 32 pairs of H on consecutive cycles
+from its first cycle and the 48 pairs of samples one every 8 cycles from cycle
+161 to cycle 537, and each pair is freed as it is read. A later-pass GRAM
+holds the queue for 43 cycles. A later-pass RESID holds the queue and the
+lanes for 34 cycles, or 53 when the G18 values of its RB-symbol must first be
+loaded from the Gram SRAM, which happens for the first RESID of each RB-symbol
+in a pass. A first-pass RESID waits for a cycle in which the MF SRAMs are not
+written, and the delay depends only on the command sequence, so it is the same
+in every panel. These figures come from the panel's unit simulation.
+
+5.2 Top logic
+-------------
+
+The top logic between panels 3 and 4 contains the units below. All of them
+run on clk_core except the host side of det_regs, which runs on clk_reg.
+
+``det_regs`` serves the register port on clk_reg. It holds the staged N0,
+MOD and ITER values and CONTROL. A COMMIT copies the staged values and
+raises a request that crosses to clk_core through a two-stage synchronizer.
+The core side applies the copy on the edge at which det_seq starts a batch
+and acknowledges, and the host side then records the batch's symbol number
+in STATUS. The loss and discard events cross the other way as request and
+acknowledge pairs, and an event that arrives while its request is in flight
+is kept and sent next.
+
+``det_prior`` takes the decoder's prior words for the RB-symbol that det_seq
+expects, converts the LLRs to x̄ and E as section 4.5 defines, and writes x̄
+into one of two slots (RB mod 2) from which det_seq reads it for the
+broadcast. A word that does not open the expected RB-symbol is accepted and
+dropped, and the drop is reported to det_regs.
+
+``det_seq`` runs batches and passes. It starts a batch only while CONTROL
+bit 0 is set, issues the commands of section 2.2 with credit for each, keeps
+one prior request outstanding, and holds the loss mask of the batch. A pass
+starts only when the previous one has been demapped completely, because the
+arithmetic units read the pass type and the settings as levels.
+
+``det_join`` registers the sums arriving from panels 3 and 4, aligns the
+two streams in small FIFOs, adds them with sat_24 and passes each summed word
+to det_ldl as a G word or to det_solve as a residual, in the order in which
+det_seq issued the commands. It reports the end of every GRAM and whether
+its RB-symbol was lost.
+
+``det_ldl`` forms A from G, N0 and E, factors it as L D L^H, keeps the
+factors of two RB-symbols and forms the posterior variances P_k from them.
+Its factor store and the x̄ slots of det_prior are the only large state of
+the top.
+
+``det_recip`` is the pipelined reciprocal of section 4.4. The factorization
+and the extrinsic step share it.
+
+``det_solve`` runs the forward and back substitution for one subcarrier at
+a time as its residuals arrive, and returns x̂ for streams 0 to 7.
+
+``det_extr`` forms the extrinsic gains of each stream once per RB-symbol
+from P and E, and the extrinsic means of every subcarrier from x̂ and x̄.
+
+``det_demap`` applies the max-log demapper of section 4.3 for QPSK to
+256-QAM and emits Qm LLRs per symbol.
+
+``det_llr_out`` packs the LLRs into words in the order of section 4.6,
+marks the first word of every RB-symbol with its tag, zeroes the LLRs of a
+lost RB-symbol and drives the output link from a FIFO of 16 words. Its free
+space is the LLR credit that det_seq needs before each RESID.
+
+The timing of the control units is listed below.
+
+===================================  =========================================
+Event                                Timing
+===================================  =========================================
+command on bc_* after det_seq's      2 cycles for GRAM, 3 + k for XBAR k,
+decision                             11 for RESID
+next decision                        1 cycle after a GRAM, 10 after a group
+                                     of eight XBAR and one RESID
+summed word to det_ldl or det_solve  4 cycles after both halves reach the top
+LLR word on the link                 4 cycles after the symbol that completes
+                                     it, with the FIFO empty and ready high
+LLR credit                           18 words (16 FIFO entries and 2
+                                     registers), Qm taken at each RESID
+first BATCH after a core reset       20 cycles after the first edge with the
+                                     top's reset low, with CONTROL bit 0 set
+===================================  =========================================
+
+Commands reach panels 3 and 4 in the same cycle. The west and east halves of
+a sum may arrive up to four words apart.
+
+6 Clocks, Resets and Test
+=========================
+
+6.1 Clocks
+----------
+
+The block has three clocks with no phase relation between them. They are
+listed below with the names that the constraints use.
+
+==========  ==========  ==================================================
+Clock       Period      Logic
+==========  ==========  ==================================================
+clk_core    0.909 ns    panels except the ingress write side, top logic
+                        except the host side of det_regs
+clk_fe      2.034 ns    ingress write side of each panel
+clk_reg     10.0 ns     host side of det_regs
+==========  ==========  ==================================================
+
+Signals cross between the clocks only at the points listed below, and every
+crossing bit passes a ``sync_2ff`` or a ``rst_sync``. The only buses that
+cross are Gray counts and the commit copy, which is held stable while its
+request is raised.
+
+==========================  ===================  ============================
+Crossing                    Clocks               Method
+==========================  ===================  ============================
+ingress write pointer       clk_fe to clk_core   9-bit Gray count
+ingress read pointer        clk_core to clk_fe   9-bit Gray count
+ingress data                clk_fe to clk_core   two-clock register files,
+                                                 read behind the synchronized
+                                                 write pointer
+loss mode                   clk_core to clk_fe   level
+other side's reset          both ways            catch, then two stages
+COMMIT request and copy     clk_reg to clk_core  four-phase handshake
+CONTROL bit 0               clk_reg to clk_core  level
+loss and discard events     clk_core to clk_reg  four-phase handshake
+==========================  ===================  ============================
+
+6.2 Modes
+---------
+
+The block has two timing modes, listed below.
+
+======  ==================================  ===================================
+Mode    Clocks                              scan_en
+======  ==================================  ===================================
+func    at their periods of section 6.1     held at 0
+shift   all three at 10 ns from the tester  live, with its 4 ns port budget
+======  ==================================  ===================================
+
+In the shift mode the functional port budgets stay in force, so the buffer
+tree of scan_en and the capture edge after shift are timed in that mode.
+
+6.3 Reset distribution
+----------------------
+
+Each domain has its own reset pin, and each reset is synchronized where it
+is used. A ``rst_sync`` asserts its output asynchronously and releases it on
+the second edge of its clock. Every flip-flop behind it has a synchronous
+reset, since ASAP7 has no scan flip-flop with an asynchronous reset.
+
+The raw ``rst_core_n`` reaches the top logic and every panel, and each
+synchronizes it on clk_core. A core reset asserted while clk_core is stopped
+is therefore held in every synchronizer and acts at the first edges of the
+clock. The release, in contrast, travels as ``bc_rst`` from det_seq down the
+broadcast chain, one register per panel. A panel leaves reset only when both
+its own synchronizer and ``bc_in_rst`` have released, so every panel leaves
+reset in step with the first command that reaches it. The top logic leaves
+reset 2 clk_core cycles after ``rst_core_n`` rises, and ``bc_rst`` falls one
+cycle later. det_seq then waits 17 cycles, so that the farthest panel is out
+of reset, before it can start a batch.
+
+``rst_fe_n`` is synchronized on clk_fe in every panel, and ``rst_reg_n`` on
+clk_reg in det_regs.
+
+The two sides of each ingress buffer tell each other of a reset. Each side
+catches the other side's reset in a ``rst_sync`` on its own clock, which
+asserts at once, and passes the result through an ordinary two-stage
+``sync_2ff`` before any live logic uses it. The write side holds itself in
+reset while its own reset or the core reset is seen, and for 8 clk_fe cycles
+after. It signals that state to the core side and clears its write pointer 3
+clk_fe cycles later, so the core side has masked the buffer before the pointer
+changes. The core side clears its read pointer while it sees the write side in
+reset, and after a core reset it keeps the buffer masked until it has seen the
+write side in reset once. Neither side ever compares a pointer with a
+half-cleared Gray value.
+
+Clock gates are open during reset.
+
+6.4 Effect of each reset
+------------------------
+
+The port-level outcome of each reset alone is given in the interface
+specification (Maradi-DET Interface, section 6). Inside the block the resets
+act as follows.
+
+A core reset clears every clk_core flip-flop that holds state: det_seq,
+det_prior, det_ldl, det_solve, det_llr_out and the core side of det_regs in
+the top, and the sequencer, chain and ingress read side of every panel. The
+applied settings return to their reset values. The ingress write sides
+follow through their catch, so every buffer is emptied. The host side of
+det_regs keeps running, and a pending COMMIT request stays raised until the
+core side, once out of reset, applies it.
+
+A clk_fe reset clears the write side of every ingress buffer. The core side
+of each panel sees it through the catch, clears its read and claim pointers,
+and masks its fill count and avail. If the reset is seen during pass 1 of a
+batch, the panel enters loss mode. In loss mode the panel raises its avail
+and its lost flag, reads zero data instead of ingress words, and so completes
+every command of the pass with zero words. det_seq keeps one bit for each
+RB-symbol of the batch and sets it when the Gram words of that RB-symbol
+arrive with the lost flag. det_llr_out zeroes the LLRs of every marked
+RB-symbol in every pass of the batch, and det_regs sets STATUS bit 0. Loss
+mode ends with the last RESID of pass 1 or at the next BATCH command. The
+write side, which sees loss mode through a ``sync_2ff``, drops every word up
+to an ``ing_first`` that it receives after loss mode has ended.
+
+A register reset clears the host side of det_regs: the staged settings,
+CONTROL, STATUS and the commit request. The core side drops its acknowledge
+when the request falls, and CONTROL bit 0 reaches det_seq as 0, so no new
+batch starts. The running batch keeps its applied settings.
+
+6.5 Minimum reset lengths
+-------------------------
+
+Every reset is released through a ``rst_sync`` of two stages, and a reset
+that crosses to another domain passes a catch of two stages there, followed
+by a ``sync_2ff``. A reset must be held low for two cycles of the slowest
+clock among the synchronizers that it passes, with the clocks running. Every
+two-stage synchronizer, the catches included, then has both stages cleared
+before the release, and every flip-flop behind one sees at least one edge
+with its synchronous reset high. Nothing further adds to the length. The far
+side holds the state itself once it has caught a reset: the write side of an
+ingress buffer stays in reset for 8 clk_fe cycles after it last sees one,
+the core side masks the buffer until it has seen the write side in reset,
+and the register port's request and acknowledge return to idle by their own
+handshake.
+
+The minimum lengths that follow are listed below.
+
+===========  ==================================  =============  ============
+Reset        Synchronizers passed                Slowest clock  Minimum
+===========  ==================================  =============  ============
+rst_core_n   top and panel synchronizers on      clk_fe         2 x 2.034 ns
+             clk_core, catch on clk_fe in every                 = 4.07 ns
+             panel
+rst_fe_n     panel synchronizers on clk_fe,      clk_fe         2 x 2.034 ns
+             catch on clk_core in every panel                   = 4.07 ns
+rst_reg_n    register port synchronizer on       clk_reg        2 x 10.0 ns
+             clk_reg                                            = 20.0 ns
+===========  ==================================  =============  ============
+
+A reset that is asserted while a clock is stopped is held at once by the
+synchronizers, and its length counts from the first edge of that clock.
+
+The core release has one more rule, between the levels. ``bc_in_rst`` must
+still be high at the third rising edge of clk_core after ``rst_core_n``
+rises at a panel, so that every panel leaves reset with the broadcast and
+not with its own synchronizer. The top drops ``bc_rst`` one cycle after its
+own synchronizer releases, which meets the rule at panels 3 and 4, and every
+farther panel sees the release one cycle later than its neighbour.
+
+6.6 Scan
+--------
+
+Every flip-flop is a scan flip-flop on a chain of its own clock domain,
+except the stages of synchronizers and reset synchronizers. Each panel has
+chains 0 to 2 on clk_core and chain 3 on clk_fe, and panel p's chains are
+the top's chains 4p to 4p + 3. The top logic has chains 32 and 33 on
+clk_core and chain 34 on clk_reg. The flip-flops of one domain are shared
+out evenly over its chains, each chain taking one vertical stripe of the
+partition. The chains are stitched by location after the first global
+placement, and the scan ports stand in the RTL, with their
+outputs tied low until then.
+
+The flip-flops left off the chains are listed below.
+
+===========  =====================================  ==========  ========
+Unit         Synchronizers                          Clock       Stages
+===========  =====================================  ==========  ========
+det_panel    core reset and clk_fe reset            each own    2 x 2
+pnl_ingress  core reset catch and its second pair   clk_fe      2 x 2
+pnl_ingress  clk_fe reset catch and its second      clk_core    2 x 2
+             pair
+pnl_ingress  read pointer (9 bits), loss mode       clk_fe      10 x 2
+pnl_ingress  write pointer (9 bits)                 clk_core    9 x 2
+maradi_det   core reset, register reset             each own    2 x 2
+det_regs     COMMIT request, CONTROL bit 0, loss    clk_core    4 x 2
+             and discard acknowledges
+det_regs     COMMIT acknowledge, loss and discard   clk_reg     3 x 2
+             requests
+===========  =====================================  ==========  ========
+
+A panel thus leaves 50 flip-flops off its chains and the top logic 18. The
+shift simulation of every chain checks the rest.
+
+7 Floorplan
+===========
+
+7.1 Sizes
+---------
+
+The die is a row of nine regions: P0 P1 P2 P3 TOP P4 P5 P6 P7, where Pn is
+``u_panel_n`` and TOP is the top logic. The sizes follow from the cell
+estimates and the macros, and the outline is fixed from the first placed run
+at RTL freeze. Utilization counts standard cells and macros over the core
+area, without filler and decap cells.
+
+The panel's area is derived in the table below.
+
+===============================  ==============================================
+Item                             Derivation
+===============================  ==============================================
+Macros                           3 x 16.72 x 84.0 + 2 x 8.36 x 33.6
+                                 = 4,775 um2
+Standard cells                   24,000 x 0.13 um2 = 3,120 um2, plus 40% for
+                                 scan (13%), hold buffers at the SRAM inputs
+                                 (7%), clock gates and tree (4%) and repair
+                                 (15%), about 4,400 um2
+Core at 54%                      (4,775 + 4,400) / 0.54, about 16,900 um2
+Outline                          core plus a margin under 1 um on each side
+===============================  ==============================================
+
+The top logic region is sized from the state that it keeps. The x̄ values
+and the factors of two RB-symbols take about 10,200 flip-flops, or about
+3,700 um2 as scan flip-flops of 0.36 um2, and the rest of the top's
+17,000 cells adds about 1,200 um2 with the same 40% allowance. A region of
+about 7,500 um2 holds these 4,900 um2 at about 66%, which leaves room for the
+ends of the chains and the decoder and register ports that meet there.
+
+The outline is solved for an aspect ratio of 7:1 with channels of 6 um
+between the regions and at the die edges. The panel core of 16,900 um2
+inside its margin, the top region of 7,500 um2 at the panel's height, and
+8 panel widths plus the top width plus 10 channels equal to 7 times the die
+height give a panel of about 122 x 143 um, a top region about 52 um wide and
+a die of about 1,085 x 155 um.
+
+The first floorplan puts these figures on the grid as listed below. It
+narrows the channels to 5.184 um between the regions and 4.32 um at the
+north and south edges, which brings the die to 7.1:1. The values are the
+layout settings of the two levels, not yet figures of a placed run.
+
+===============================  =====================  ======================
+Item                             Value                  Grid
+===============================  =====================  ======================
+Panel outline                    121.824 x 142.56 um    282 x 0.432, 66 x 2.16
+Panel core                       120.096 x 141.48 um    53.8% at the estimate
+Top logic region                 52.32 x 142.56 um      7,459 um2
+Channels between regions         5.184 um               12 x 0.432
+Channels north and south         4.32 um                2 x 2.16
+Die                              1,078.752 x 151.2 um   7.1:1
+===============================  =====================  ======================
+
+The panel height is a multiple of 2.16 um, so that it is a whole number of
+rows (0.27 um) and of M4 tracks (0.048 um). The width is a multiple of
+0.432 um, a whole number of sites (0.054 um) and of M5 tracks (0.048 um).
+
+7.2 Channels, layers and pin sides
+----------------------------------
+
+Channels between the panels, beside the top logic and at the die edges are
+4 to 6 um wide and never wider than 12 um. The channels between the regions
+carry the straight hops of the broadcast and sum chains, and those at the
+north and south edges the short drops from the die pins to the panels. All
+other top wiring runs over the panels.
+
+The routing layers are listed below.
+
+==============  =====================  =========================================
+Level           Signal layers          Supply
+==============  =====================  =========================================
+det_panel       M1 to M5               M1 and M2 rails, M5 straps and pins
+maradi_det      M1 to M7               M8 and M9 straps
+==============  =====================  =========================================
+
+Over the panels the top uses M6 and M7 for the clock trunks, scan, resets and
+the ingress lanes of the mirrored panels.
+
+The panel's pins are placed by side, in the panel's own frame in which west
+faces the top logic.
+
+==============  ======  ==========================================================
+Side            Layer   Pins
+==============  ======  ==========================================================
+north           M5      ing_data, ing_valid, ing_first, ing_ready, clk_fe
+                        (center), rst_fe_n
+south           M5      clk_core (center), rst_core_n, scan_en, scan_in, scan_out
+west            M4      bc_in_*, chn_out_*, between y = 89 and 107 um
+east            M4      bc_out_*, chn_in_*, at the heights of their west partners
+==============  ======  ==========================================================
+
+A west pin and its east partner are at the same height, so every hop across a
+channel is a straight M4 wire. The 89 west pins stand on every fourth M4
+track (0.192 um) and take 17 um. The north and south pins stand on every
+twelfth M5 track on either side of the clock pin at the center.
+
+The die's pins are placed as follows. Each panel's ingress lane (64 data
+bits and its three control bits) is on the north edge above that panel, in
+ascending bit order from west to east, with bit 0 of every lane the westmost.
+The decoder links and the register port are on the south edge at the center,
+under the top logic. Clocks, resets and scan are on the west edge.
+
+7.3 Mirrored panels
+-------------------
+
+Panels 0 to 3 are placed mirrored about the y axis (MY) and panels 4 to 7
+upright (R0), so every panel's west edge faces the top logic. The ingress
+pins of a mirrored panel are therefore in reverse order under the die's lane,
+and the top reverses them in its own M6 and M7 wiring above the panel.
+
+The M5 pins of every panel must land on the top's M5 tracks, which start at
+0.012 um with a pitch of 0.048 um. A pin at x in the panel's frame lies at
+x0 + x for an upright panel and at x0 + W - x for a mirrored one, where x0 is
+the panel's origin and W its width. Both tracks are at 0.012 um modulo
+0.048 um, so the origins must meet the rules below.
+
+==============  ==========================================
+Orientation     Rule
+==============  ==========================================
+R0              x0 is 0 modulo 0.048 um
+MY              x0 + W is 0.024 um modulo 0.048 um
+==============  ==========================================
+
+The panel's M4 pins are on the top's M4 tracks when y0 is a multiple of
+0.048 um, which the origin height of 4.32 um meets. A floorplan check in CI
+reports any panel pin that is off a track of the top.
+
+7.4 Macros
+----------
+
+Every macro stays upright (R0 or MY). Its signal pins are on M4 along one
+long edge, and its M4 supply stripes run across it. A turned macro would have
+its stripes parallel to the panel's M5 straps. Every pin edge faces logic or
+a channel of at least 10 um that it shares with another pin edge, and never
+the back of another macro.
+
+The three 256x128 SRAMs stand in the south band of the panel, from the
+bottom row to about y = 85 um. The first, at the west edge of the core,
+faces east across a channel of 30.24 um to the second, which faces west. The
+third stands at the east edge of the core and faces west onto the logic
+between it and the second. The two 128x64 register files stand at the north
+edge under the ingress pins and face each other across a channel of 14 um at
+the center, where the write-side logic sits. The H store and the lanes are
+placed above and between the SRAMs. The chain and broadcast pins sit above
+the SRAM band, where no macro lies across the path from west to east. The
+floorplan script finds the macros by their masters and sets their
+orientation from the side on which each master has its pins.
+
+8 Clock and Power Distribution
+==============================
+
+8.1 Clock trees
+---------------
+
+clk_core enters on the west edge and runs on M6 and M7 to the die center.
+From there a binary tree of placed buffers runs along the row and ends at the
+eight panel clock pins. The branch points lie at the middle of each half
+(between P1 and P2, and between P5 and P6) and then between each pair of
+panels, so every pin is the same buffered length from the center, about
+475 um. The top logic's own tree hangs from a ninth branch of that same
+length. The script that builds the top's trunk finds the panel pins and the
+top logic's root by query.
+
+The skew limit of 100 ps holds for every clk_core register of the flat
+design, panels included. It is shared out as follows.
+
+=============================================  ==========
+Part                                           Share
+=============================================  ==========
+Nine branch ends of the top's trunk            20 ps
+Mean insertion of each level against target    30 ps
+Spread of the registers inside one level       50 ps
+=============================================  ==========
+
+The insertion target is 150 ps at SS from the panel's clk_core pin to the mean
+of its registers, and the top logic's tree is built to the same figure from
+the end of its branch. The skew left between two registers on either side of
+a panel boundary is covered by the panel's port budgets (section 9.2), not by
+the tree. That skew is the sum of the first two shares, 50 ps.
+
+clk_fe has the same structure along the north side, with eight branches and
+no ninth, since the top logic has no clk_fe register. The ingress registers
+of all eight panels are port registers of clk_fe and must lie near their mean
+arrival. clk_reg feeds only det_regs, through a small tree inside the top
+logic region. In the shift mode the same trees carry the tester's clocks.
+
+Clock gates are ``clk_gate`` wrappers of an ICG cell, with their test enable
+on scan_en. They are open during reset, so that every flip-flop behind a
+reset synchronizer receives the clock edges that its synchronous reset needs.
+
+8.2 Power grid
+--------------
+
+The supply is fed from the chip's bumps on M9. For analysis there is one
+bump per rail every 50 um in both directions, with each VSS bump 25 um east
+of a VDD bump. Each bump is modelled as the M9 strap segments under a 16 um
+pad, fed at points 2 um apart, rather than as a single point. A script
+writes these feed points from the die size into the top's sign-off
+settings. The top's M8
+and M9 straps cover the die and reach each panel's M5 straps and the top
+logic region through via stacks. Inside the panel the cells take the supply
+from M1 and M2 rails, which M5 straps cross over the full height of the
+panel. The M5 straps are also the panel's supply pins, and they cross the M4
+supply stripes of every macro.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The shares are listed below at the SS supply of 0.63 V.
+
+==============  =======  ========  ===========================================
+Level           Share    Drop      Fed at
+==============  =======  ========  ===========================================
+det_panel       0.5%     3.15 mV   its M5 supply pins
+maradi_det      2.5%     15.75 mV  the bump model above, on M9
+==============  =======  ========  ===========================================
+
+The panel's full-length M5 feed leaves it far less drop than the top's M9, so
+the top gets the larger share. The analysis counts 3 mW for each 256x128 SRAM
+and 1.5 mW for each 128x64 register file, which is 12 mW for a panel, and
+takes the standard cells' power from the workload's activity.
+
+9 Timing Plan
+=============
+
+9.1 Principles
+--------------
+
+Every SRAM output is registered before it reaches logic, the multipliers are
+pipelined, and the LDL reciprocal recurrence takes several pipelined cycles
+per column. No multicycle path is planned at either level. Before routing
+begins, the placed slack at the slow corner, with scan flip-flops, clock
+gates, 5% OCV and the uncertainty of 27 ps in place, must be no worse than
+-45 ps. Each SRAM input needs about 55 ps of hold at every corner, so room
+for hold buffers is left along the macros' pin edges. The SRAM models have
+a typical view only, so their delays carry a derate of 10% instead of 5% at
+every corner, and slack on paths through them is an estimate.
+
+9.2 Port budgets
+----------------
+
+All budgets are counted from the mean clock arrival at the registers. Inputs
+are driven by a BUFx2_ASAP7_75t_R and outputs load 5 fF. The top's budgets
+are the requirements of the chip and are listed below.
+
+==================  =========  ==========  ===========  ======
+Ports               Clock      Input max   Output max   Mode
+==================  =========  ==========  ===========  ======
+ing_*               clk_fe     0.92 ns     0.92 ns      func
+dec_*               clk_core   0.41 ns     0.365 ns     func
+reg_*               clk_reg    5.0 ns      5.0 ns       func
+scan_*              each own   4.0 ns      4.0 ns       shift
+==================  =========  ==========  ===========  ======
+
+Every minimum input delay at the top is 0.
+
+The panel's budgets are derived from the hops that cross its edges. A
+broadcast or chain hop runs from a register in one panel, or in the top
+logic, to a register in its neighbour, in one cycle of 909 ps. The hop is
+shared out as 20 ps for the channel wire, 50 ps for the skew between the two
+levels' registers (section 8.1), 419 ps inside the launching panel and
+420 ps inside the capturing one. Each panel meets its share with the clock
+uncertainty of 27 ps taken from it. The panel therefore sees an input delay of
+20 + 50 + 419 = 489 ps, taken as 490 ps, and an output delay of
+20 + 50 + 420 = 490 ps. For hold, the capturing register can see its clock
+up to 50 ps later than the launching one, so the minimum input delay is
+-50 ps and the panel adds the hold buffers behind these inputs itself.
+
+The ingress lanes reach the panels from the die's north edge. Above a
+mirrored panel the top reverses a lane over up to one panel width, which is
+allowed 60 ps, so the panel's ingress budgets are the top's 0.92 ns plus
+0.06 ns. The scan ports add 0.45 ns of top wiring from the west edge to the
+farthest panel to the top's 4 ns.
+
+The panel's budgets are listed below.
+
+==========================  =========  ==========  ==========  ===========  ======
+Ports                       Clock      Input max   Input min   Output max   Mode
+==========================  =========  ==========  ==========  ===========  ======
+ing_data, ing_valid,        clk_fe     0.98 ns     0                        func
+ing_first
+ing_ready                   clk_fe                             0.98 ns      func
+bc_in_*, chn_in_*           clk_core   0.49 ns     -0.05 ns                 both
+bc_out_*, chn_out_*         clk_core                           0.49 ns      both
+scan_in, scan_out, scan_en  own        4.45 ns     0           4.45 ns      shift
+==========================  =========  ==========  ==========  ===========  ======
+
+Both timing modes keep the functional budgets of the ingress, broadcast and
+chain ports, so the capture edge after shift is timed on the same paths.
+
+9.3 Exceptions
+--------------
+
+The only timing exceptions are between clocks and at the asynchronous reset
+inputs, and each carries its reason in the constraints.
+
+* The three clocks have no phase relation, so hold between them is not
+  checked.
+* Every path from one clock to another is bounded at 0.909 ns, the
+  shortest period, so the bits of a Gray pointer arrive less than one source
+  cycle apart and the commit copy has settled long before clk_core samples
+  it.
+* The raw reset inputs reach only reset synchronizers and catch stages.
+  Their delay inside the panel is bounded at 0.30 ns, which with 0.609 ns of
+  top wiring keeps a reset from the die pin within one clk_core period.
+
+10 Kit Update ECO
+=================
+
+After the first sign-off, the kit update is applied as an ECO. The update
+bans every x1-drive SLVT cell, every SLVT flip-flop and every inverting AOI
+or OAI gate with a three-input group (AOI31 to OAI333), and it raises the
+wire capacitance of M1 to M7 by 10%. A script applies it at build time to a
+copy of the installed platform, in both the layer RC settings and the
+extraction rules. The installed kit is never changed.
+
+The frozen design's RTL and scripts stay as they are, so that make still
+rebuilds the frozen databases. The ECO is a script on copies of those routed
+databases and runs in the steps below.
+
+1. Read the frozen routed database of a level with the updated kit, and
+   list every banned instance.
+2. Replace each banned cell in place by an allowed cell of the same
+   function, nearest in drive and threshold: the same flip-flop in RVT or
+   LVT, the next SLVT drive above x1, or two allowed gates for a
+   three-input AOI or OAI group.
+3. Legalize only the changed cells, with every other cell locked.
+4. Extract with the new RC and repair setup and hold on the changed paths.
+5. Reroute the nets whose pins changed or moved, and rerun fill and the
+   supply connections.
+6. Write the change list, the GDS, the netlist, the parasitics and the
+   abstract.
+
+The panel is changed first and the top after it, on the panel's new
+abstract. The ECO leaves every partition pin where the frozen abstract has
+it, so the top's wiring to the panels is untouched. The whitespace and the
+SLVT limit of 35% at every level in the frozen design leave room for the
+larger replacements. The ECO must end with no banned instance at any level,
+and it has its own sign-off configuration with the same limits, the frozen
+design's figures and its own targets. An RTL or test change, if any is
+needed, is a patch in eco/ that make applies to a copy.

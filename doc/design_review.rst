@@ -1,0 +1,248 @@
+..
+   ===========================================================================
+   design_review.rst : failing cases found in the plan and their fixes
+   ===========================================================================
+
+=================================
+Maradi-DET Design Review Record
+=================================
+
+1 Plan Review
+=============
+
+The implementation plan was reviewed before design work, from the
+requirements and the plan alone, by working concrete cases through it. Each
+finding below is a case that the plan failed, and each was accepted. The fix
+is now part of the specification or the interface. The last column names the
+testbench run (``+test=NAME``) or flow run meant to show that the fix holds.
+A run marked planned does not exist yet. The others exist, and this record
+does not say whether they pass.
+
+The fourteen cases of the plan review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A symbol lasts 39,285 core cycles. Four passes of 16 RB-symbols at 600
+       cycles take 38,400 and leave 885 cycles for four fills and three
+       decoder turnarounds. The throughput figure covered RB 0 to RB 15 of a
+       pass only and would have passed regardless.
+     - high
+     - The batch budget counts fill, drain and decoder turnaround. Full-load
+       real-time operation uses at most 3 passes, fill and drain stay under
+       300 cycles a pass, and the decoder turnaround is an interface figure.
+     - ``+test=workload`` prints ``pass_cycles_per_rb`` and
+       ``batch_cycles``, and the README compares ``batch_cycles`` with the
+       budget.
+   * - DR-02
+     - QPSK priors with LLRs near full scale make E about 1e-10, so N0/E
+       overflows A and 1/sigma2 - 1/E falls to zero or below. The demapper
+       then emits zero or sign-inverted LLRs.
+     - high
+     - Prior variances are floored at E_min before A is formed and before
+       the extrinsic step.
+     - ``+test=saturated``, compared bit for bit with the reference model.
+   * - DR-03
+     - The top keeps x̄ (3,072 bits), the factors (2,048 bits) and a
+       residual buffer (4,608 bits) for each RB-symbol, twice over for
+       overlap. Without an SRAM this exceeds the planned cell area of the
+       top logic.
+     - medium
+     - Residuals are requested only after the factorization and are consumed
+       one subcarrier at a time. x̄ and the factors are kept for two
+       RB-symbols. The top region is sized from that state and the die
+       re-derived.
+     - First synthesis of the top (flip-flop count and area against the
+       region) and its first placed run (planned).
+   * - DR-04
+     - With the two register files as address halves, the 64-word H load
+       comes from one port in 64 cycles and cannot overlap the matched
+       filter. Pass 1 then takes 64 + 144 + 384 = 592 of its 600 cycles.
+     - medium
+     - Ingress words interleave over the two register files by address
+       bit 0, and the Gram accumulates while H streams in. The pass-1 count
+       includes the load.
+     - ``+test=workload`` at the chosen LANES, pass-1 value of
+       ``pass_cycles_per_rb``.
+   * - DR-05
+     - A front end sending at its average rate of 0.146 words per clk_fe
+       cycle makes pass 1 take 2,455 core cycles per RB-symbol. The plan
+       assumed a burst that the interface did not require.
+     - medium
+     - The interface requires the front end to hold a batch and burst it
+       while ``ing_ready`` is high, and states the rate that pass 1 needs.
+     - ``+test=slow_fe`` checks results and reports the pass time.
+   * - DR-06
+     - A 256x128 SRAM turned R90 toward the lanes is 84 um wide, so three do
+       not fit across a 116 um panel, and its M4 stripes would run parallel
+       to the M5 straps. Upright SRAMs from y = 0 to 84 um also block chain
+       pins placed at mid-height.
+     - high
+     - Every macro stays upright (R0 or MY). Pin edges face logic or a
+       shared channel of at least 10 um. Chain and broadcast pins sit above
+       the SRAM band.
+     - The floorplan check in CI (orientation, pin edges, keep-outs, pin
+       sides, channels), the placed panel picture, and the sign-off grid and
+       macros checks.
+   * - DR-07
+     - The top logic's tree hung at the root while the panel clock pins sat
+       about 450 um of buffered tree away (about 190 ps at SS). Flat skew
+       was then about 190 ps against 100 ps, and hold on the broadcast into
+       panels 3 and 4 failed by about 115 ps at FF.
+     - high
+     - The top logic's tree is fed from a ninth branch of equal length and
+       matched to the panel's insertion target. The skew left between the
+       levels is covered by negative minimum input delays at the panel.
+     - Flat timing and flat skew scripts at SS and FF in func and shift
+       (planned).
+   * - DR-08
+     - A panel width that is a multiple of 0.432 um does not put the pins of
+       an MY-placed panel on the top's offset M5 and M3 tracks. A width of
+       116.208 um leaves the M5 pins half a track off.
+     - medium
+     - North and south pins are on M5, west and east pins on M4. A mirrored
+       panel's origin is chosen so that x0 + W is 0.024 um modulo 0.048 um.
+     - The floorplan check in CI (panel pins on the tracks, panel
+       orientation), and top routing without pin access errors (planned).
+   * - DR-09
+     - Scan (12.5%), hold buffers at 574 to 702 SRAM inputs (6.7%) and clock
+       gates with the tree (4%) used up the 25% area allowance before any
+       setup repair.
+     - medium
+     - The allowance is 40%, the panel core about 16,900 um2, and the
+       outline is fixed from the first placed run.
+     - The floorplan check in CI on the first placed panel (cell area and
+       utilization).
+   * - DR-10
+     - At about 1.3 W/mm2 with point sources at the bumps, the top grid drop
+       was about 2.2% against a 2.0% share, while the panel with its
+       full-length M5 feed used about 0.2% of 1.0%.
+     - medium
+     - The limit is split as 0.5% in the panel and 2.5% in the top. Bumps
+       are taken as one per rail every 50 um, modelled as pad-width sources
+       on M9.
+     - The sign-off IR check at both levels, with the bump feed points of
+       the top.
+   * - DR-11
+     - A clk_fe reset alone in mid-pass emptied the ingress buffers under a
+       started RB-symbol. Panels resumed in different cycles and the chain
+       added words of different indices from then on. The Gray write
+       pointer jumped, so the core side could see a torn fill above 256.
+     - high
+     - The core schedule keeps running. Panels send zero words for the rest
+       of the RB-symbol, the LLRs of lost RB-symbols are zero and a sticky
+       status bit is set. Each side masks its fill count and ``avail`` as
+       soon as the other side's reset arrives.
+     - ``+test=rst_fe`` (clk_fe reset in pass 1, then a full batch checked
+       bit for bit) and ``+test=rst_min`` (the reset in each cycle of the
+       ingress crossing).
+   * - DR-12
+     - With ``dec_llr_ready`` held low for 2,400 cycles, det_seq kept
+       starting RB-symbols because the panels were ready. The chain cannot
+       stall, so later sums overwrote the top's storage without any error.
+     - high
+     - det_seq starts an RB-symbol only with credit for top input storage
+       and LLR output space.
+     - ``+test=llr_hold`` holds ``dec_llr_ready`` low for several
+       RB-symbol slots.
+   * - DR-13
+     - The core reset travelled only as clocked broadcast hops. Asserted
+       with clk_core stopped, it reset no panel, and with the clock running
+       the pulse could be 2 cycles (1.82 ns), which a clk_fe synchronizer
+       can miss.
+     - medium
+     - Every panel receives the raw ``rst_core_n`` and synchronizes it with
+       asynchronous assertion. ``bc_in_rst`` carries only the release.
+       Clock gates are open in reset.
+     - ``+test=rst_min`` (resets at their minimum length, and the core reset
+       asserted with clk_core stopped), and the four-state reset simulation
+       with no unknown control output after reset (planned).
+   * - DR-14
+     - With scan_en held at 0 in func and at 1 in shift it was never timed,
+       so the sign-off constraint check failed and the capture edge after
+       shift across a 1,000 um die went unchecked.
+     - medium
+     - scan_en is live in shift with its 4 ns budget and held at 0 only in
+       func.
+     - The sign-off constraint, unconstrained-endpoint and slack checks in
+       the shift mode.
+
+The review also recomputed the MAC counts and lane cycles, the SRAM packing
+of a batch, the ingress occupancy, the chain FIFO depth (7 of 8 entries at
+the innermost panel), the 4-cycle chain depth against the limit of 6, the
+edge pin counts, the SRAM read path, the port budgets, the layer plan and the
+SLVT limit, and found no failing case in them.
+
+2 Review of the Reset, Link and Register Rules
+==============================================
+
+The reset, link and register rules that the specification added after the
+first review changed the architecture, so they were reviewed again in the
+same way. The five cases of that review are listed below. DR-15 is still
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-15
+     - After a clk_fe reset alone, lanes that offer ``ing_first`` one cycle
+       apart can meet the end of loss mode on different sides in different
+       panels. One panel then takes the next batch while another drops it
+       and waits for the one after, so the panels resume on different
+       batches and stay misaligned.
+     - high
+     - Open. The rule to be added is a batch number carried beside
+       ``ing_first``, which every panel compares before its ``avail`` can
+       rise. Until then the case stands as a known limitation of the
+       interface, and a core reset brings the panels back into step.
+     - ``+test=rst_fe_lanes`` (planned). It is expected to fail until the
+       batch number exists, and stays in the list of misses until then.
+   * - DR-16
+     - The asynchronously asserting catch of the other domain's reset fed
+       running logic directly. Its release is asynchronous to that logic and
+       can leave some of its flip-flops reset and others not.
+     - high
+     - The catch passes through an ordinary two-stage synchronizer before
+       any live logic uses it.
+     - Sign-off clock-domain crossing check and ``+test=rst_min``.
+   * - DR-17
+     - After a clk_fe reset the top could not tell lost RB-symbols from late
+       ones, so it waited for ``avail`` that never came or computed LLRs
+       from zero data.
+     - high
+     - A lost flag runs on the chain beside ``avail``. The top keeps a loss
+       mask per RB and forces zero LLRs for those RB-symbols in every pass
+       of the batch.
+     - ``+test=rst_fe`` checks zero LLRs in every pass and STATUS bit 0.
+   * - DR-18
+     - The decoder links had no framing, so a core reset in mid-stream
+       displaced both the prior and the LLR streams by an unknown number of
+       words from then on.
+     - high
+     - Both links carry ``first`` and ``tag`` sideband bits. Prior words
+       with a tag other than the awaited one are discarded and set STATUS
+       bit 1.
+     - ``+test=rst_core`` (framing and tags after a core reset in pass 1),
+       and ``+test=prior_tag`` with priors of a wrong tag (planned).
+   * - DR-19
+     - A batch could start between two register writes and run with half of
+       a settings change, for example a new MOD with the old N0.
+     - medium
+     - N0, MOD and ITER take effect together through the COMMIT register at
+       the next batch start, and STATUS shows the symbol at which the last
+       commit was applied.
+     - ``+test=regs`` (COMMIT while pending) and ``+test=workload``, which
+       commits the next batch's settings during the running batch.
