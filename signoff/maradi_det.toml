@@ -1,0 +1,120 @@
+# ============================================================================
+# maradi_det.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = ["signoff/maradi_det.limits.toml", "signoff/maradi_det_bumps.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/maradi_det/synth.v"
+def   = "build/maradi_det/final.def"
+gds   = "build/maradi_det/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/maradi_det_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/maradi_det_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Scan ports in functional mode, where scan_en is held at 0
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name      = "ing_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.92]
+output_ns = [0.0, 0.92]
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.41]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "det_panel"
+lef  = "build/det_panel/det_panel.lef"
+gds  = "build/det_panel/final.gds"
+lib  = { slow = "build/det_panel/det_panel_slow.lib", typical = "build/det_panel/det_panel_typical.lib", fast = "build/det_panel/det_panel_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fe_n"]
+to     = ["u_panel_*.rst_core_n", "u_panel_*.rst_fe_n"]
+reason = "raw resets into the panels, each caught by the panel's own rst_sync, which the panel's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+reason = "raw resets, asserted asynchronously and released through rst_sync in the top logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.commit_req", "u_regs.enable", "u_regs.loss_ack", "u_regs.discard_ack"]
+reason = "register port handshake into clk_core: commit request, batch enable and status acknowledges, each a level held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.commit_ack", "u_regs.loss_req", "u_regs.discard_req"]
+reason = "register port handshake into clk_reg: commit acknowledge and status requests, each a level held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.commit_n0", "u_regs.commit_mod", "u_regs.commit_iter"]
+reason = "staged N0, MOD and ITER, held from the commit request to its acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.applied_symbol"]
+reason = "symbol of the applied commit, stable from the acknowledge to the next commit and taken on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_en", "scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and chains are stitched after global placement; the RTL ties scan outputs low"
