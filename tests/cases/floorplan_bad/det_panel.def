@@ -1,3 +1,6 @@
+# ============================================================================
+# det_panel.def : bad panel floorplan the check must reject
+# ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,4 +1,7 @@
-// Netlist with more SLVT cells than the threshold limit allows
+// ============================================================================
+// netlist.v : netlist over the SLVT share limit
+// ============================================================================
+
 module vt_bad(a, b, y);
   input a, b;
   output y;

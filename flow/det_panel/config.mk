@@ -1,0 +1,48 @@
+# ============================================================================
+# config.mk : layout settings of the det_panel partition
+# ============================================================================
+
+export DESIGN_NAME        = det_panel
+export PLATFORM           = asap7
+export FLOW_DIR           = $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+# Inputs
+export VERILOG_FILES      = $(RESULTS_DIR)/1_2_yosys.v
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                            $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY    = fake.*
+
+# Corners
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# Height is 87 x 2.16 um and width 368 x 0.432 um, for the top's rows and
+# tracks. The core holds the first synthesis at 54% (Layout Flow, section 2.1).
+export DIE_AREA           = 0 0 158.976 187.92
+export CORE_AREA          = 0.864 0.54 158.112 187.38
+export FOOTPRINT_TCL      = $(FLOW_DIR)/det_panel/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export MACRO_PLACE_HALO   = 1.0 1.0
+export PDN_TCL            = $(FLOW_DIR)/det_panel/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 0
+
+# Scan
+# Chain number and the clock port whose flip-flops it takes.
+export SCAN_CHAINS        = 0:clk_core 1:clk_core 2:clk_core 3:clk_fe
+export SCAN_ENABLE        = scan_en

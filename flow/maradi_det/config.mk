@@ -1,0 +1,52 @@
+# ============================================================================
+# config.mk : layout settings of the maradi_det top level
+# ============================================================================
+
+export DESIGN_NAME        = maradi_det
+export PLATFORM           = asap7
+export FLOW_DIR           = $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+# Inputs
+# PANEL_DIR holds the partition's abstract and slow timing view.
+export VERILOG_FILES      = $(RESULTS_DIR)/1_2_yosys.v
+export ADDITIONAL_LEFS    = $(PANEL_DIR)/det_panel.lef \
+                            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS    = $(PANEL_DIR)/det_panel_slow.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Corners
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(PANEL_DIR)/det_panel_slow.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(PANEL_DIR)/det_panel_fast.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Floorplan
+# Panels stand in one row with 4.32 um above and below, and 5.184 um channels.
+# The top logic region between panels 3 and 4 holds the first synthesis of the
+# top at 60% (Layout Flow, section 3).
+export TOP_REGION_WIDTH   = 205.632
+export PANEL_CHANNEL      = 5.184
+export DIE_AREA           = 0 0 1529.328 196.56
+export CORE_AREA          = 0.864 0.54 1528.464 196.02
+export FOOTPRINT_TCL      = $(FLOW_DIR)/maradi_det/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export MACRO_PLACE_HALO   = 1.0 1.0
+export PDN_TCL            = $(FLOW_DIR)/maradi_det/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Scan
+# Chains 0 to 31 belong to the panels and are joined in the RTL.
+export SCAN_CHAINS        = 32:clk_core 33:clk_core 34:clk_reg
+export SCAN_ENABLE        = scan_en

@@ -1,0 +1,30 @@
+# ============================================================================
+# pdn.tcl : power grid of the maradi_det top level
+# ============================================================================
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# M8 and M9 carry the supply along and across the row. The via arrays of a
+# stack above M6 need a wider cut pitch than pdngen's default to meet the
+# deck's via spacing (V6 at 0.078 um, V8 at 0.114 um).
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.096 -pitch 4.32 -offset 0.288
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Panels
+# Their supply pins are the M5 straps, reached from M8 by via stacks.
+define_pdn_grid -name panels -voltage_domains CORE -macro -cells det_panel -orient {R0 MY} \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid panels -layers {M5 M8} -cut_pitch {0.078 0.078}
