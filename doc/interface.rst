@@ -78,10 +78,12 @@ chn_in_valid         in     1       chain word valid from outside
 chn_in_avail         in     1       outer panels hold the next RB-symbol
 chn_in_lost          in     1       an outer panel lost ingress data
 chn_in_data          in     48      chain word from outside
+chn_in_kind          in     1       kind of chn_in_data, 1 for residual
 chn_out_valid        out    1       chain word valid toward the top
 chn_out_avail        out    1       chn_in_avail AND own avail
 chn_out_lost         out    1       chn_in_lost OR own loss flag
 chn_out_data         out    48      sum toward the top
+chn_out_kind         out    1       kind of chn_out_data, 1 for residual
 scan_en              in     1       scan shift enable
 scan_in              in     4       chains 0 to 2 on clk_core, 3 on clk_fe
 scan_out             out    4       chain outputs

@@ -51,10 +51,15 @@ variance, and demaps them to LLRs with the max-log rule.
 --------------------
 
 The top drives the panels with commands on the broadcast chain. Each panel
-executes its commands strictly in arrival order and emits the chain words of
-each command in the same order. Every panel sees the same command sequence,
-so every panel emits word n of a command the same number of cycles after the
-command reaches it. The chain sums stay aligned because of this.
+executes its commands in arrival order, except that a first-pass GRAM waits
+for the MAC lanes beside the command queue, so the first-pass RESIDs behind
+it go ahead. The residual words of such a RESID may then leave before the G
+words of the earlier GRAM, and a chain word carries a kind bit to tell the
+two apart. G words keep the order of their GRAMs and residual words the
+order of their RESIDs. Every panel sees the same command sequence at the
+same relative time and follows the same rules, so every panel emits word n
+of a command, and interleaves the two kinds, the same number of cycles after
+the command reaches it. The chain sums stay aligned because of this.
 
 The commands are listed below.
 
@@ -75,8 +80,9 @@ passes GRAM reads G_p from the Gram SRAM and emits it.
 
 Eight XBAR commands precede each RESID and carry x̄ for streams 0 to 7 of
 that subcarrier. RESID in the first pass emits the stored y_p words of
-subcarrier s. In later passes it computes r_p = y_p - G_p x̄ with the MAC
-lanes and emits the 8 results.
+subcarrier s once the matched filter of RB r is complete, also while a later
+GRAM uses the lanes. In later passes it computes r_p = y_p - G_p x̄ with the
+MAC lanes and emits the 8 results.
 
 The top issues the commands of one pass in this order, one RB-symbol ahead on
 GRAM, so that the factorization of RB r+1 overlaps the solve of RB r::
@@ -89,13 +95,19 @@ GRAM, so that the factorization of RB r+1 overlaps the solve of RB r::
    ...
    XBAR x 8, RESID 15 11
 
+In later passes a GRAM that waits for its priors lets the RESIDs of the
+RB-symbol before it go ahead, so RESID r+1 s can precede GRAM r+2 there.
+
 The top keeps the factors of at most two RB-symbols and starts a command only
-with credit for it.
+with credit for it. The G words of a GRAM wait at the top until the
+factorization has a free factor store, in a buffer that holds the 36 words
+of one GRAM.
 
 * GRAM in the first pass needs ``avail`` from the chain, and is not issued
   within 16 cycles of the previous first-pass GRAM, since ``avail`` takes a
   round trip to reflect the words that the previous GRAM claimed.
-* GRAM needs a free factor store.
+* GRAM needs the previous GRAM to have started its factorization, so that
+  the buffer is free.
 * RESID of RB r needs the factors of RB r, x̄ of RB r in later passes, a free
   subcarrier buffer in det_solve, and space for that subcarrier's LLR words in
   the output FIFO. The sum chain has no back-pressure, so this credit is what
@@ -105,14 +117,18 @@ with credit for it.
 -------------
 
 A chain word carries one complex value, real part in bits [23:0] and
-imaginary part in bits [47:24], both two's complement. Each panel pushes its
-own words into a FIFO of 8 entries. Whenever ``chn_in_valid`` is high it pops
-one word, adds it to ``chn_in_data`` with saturation to 24 bits per part and
-registers the sum on ``chn_out_data`` with ``chn_out_valid``. The outermost
-panels have ``chn_in_valid`` and ``chn_in_avail`` tied high and
-``chn_in_data`` and ``chn_in_lost`` tied low, so they pop each word as soon as
+imaginary part in bits [47:24], both two's complement, and a kind bit, 0 for
+a G word and 1 for a residual word. Each panel pushes its own words into a
+FIFO of 8 entries, at most one a cycle. Whenever ``chn_in_valid`` is high it
+pops one word, adds it to ``chn_in_data`` with saturation to 24 bits per part
+and registers the sum on ``chn_out_data`` with ``chn_out_valid`` and the
+word's own kind on ``chn_out_kind``. The outermost panels have
+``chn_in_valid`` and ``chn_in_avail`` tied high and ``chn_in_data``,
+``chn_in_kind`` and ``chn_in_lost`` tied low, so they pop each word as soon as
 it is in their FIFO. An inner panel that sees ``chn_in_valid`` with an empty
-FIFO is in error.
+FIFO, or with a ``chn_in_kind`` that differs from the kind of its own word,
+is in error. The top routes each summed word by its kind, and the west and
+east kinds must agree.
 
 ``chn_out_avail`` is ``chn_in_avail`` AND the panel's own avail, and
 ``chn_out_lost`` is ``chn_in_lost`` OR its own lost flag, both registered.
@@ -122,7 +138,10 @@ in loss mode (section 7.3).
 
 The GRAM words of a command are sent in the order of the lower triangle by
 columns: (0,0), (1,0), ..., (7,0), (1,1), (2,1), ..., (7,7). Diagonal entries
-have a zero imaginary part. RESID words are sent for streams k = 0 to 7.
+have a zero imaginary part. RESID words are sent for streams k = 0 to 7. A
+first-pass G word leaves on a fixed cycle of its GRAM's lane schedule, and a
+first-pass residual word that falls on the same cycle is pushed one cycle
+later.
 
 2.4 Real-time budget
 --------------------

@@ -109,9 +109,10 @@ module det_extr (
   logic [1:0]  coef_ready;
   logic        coef_release;
   logic        coef_release_slot;
+  logic        req_gap;
 
   always_comb begin
-    extr_req_valid = coef_state == C_REQ_P || coef_state == C_REQ_L;
+    extr_req_valid = coef_state == C_REQ_P || (coef_state == C_REQ_L && !req_gap);
     extr_req_value = (coef_state == C_REQ_L) ? tmp_l[req_index] : tmp_p[req_index];
     extr_req_tag   = {coef_state == C_REQ_L, req_index};
   end
@@ -146,8 +147,10 @@ module det_extr (
       resp_count <= 4'd0;
       build_done <= 1'b0;
       drain      <= 3'd0;
+      req_gap    <= 1'b0;
     end else begin
       build_done <= 1'b0;
+      req_gap    <= coef_state == C_REQ_L && extr_req_valid && extr_req_ready;
       case (coef_state)
         C_COLLECT: begin
           if (pv_valid) begin
@@ -160,7 +163,7 @@ module det_extr (
           end
         end
         C_REQ_P, C_REQ_L: begin
-          if (extr_req_ready) begin
+          if (extr_req_valid && extr_req_ready) begin
             req_index <= req_index + 3'd1;
             if (req_index == 3'd7) begin
               coef_state <= (coef_state == C_REQ_P) ? C_WAIT_P : C_WAIT_L;
@@ -178,10 +181,10 @@ module det_extr (
         req_index  <= 3'd0;
         resp_count <= 4'd0;
       end
-      // The last gains leave the multipliers three cycles after the response
+      // The last gains leave the multiplier four cycles after the response
       if (coef_state == C_WAIT_L && resp_count == 4'd8) begin
         drain <= drain + 3'd1;
-        if (drain == 3'd3) begin
+        if (drain == 3'd4) begin
           coef_state <= C_COLLECT;
           have_p     <= '0;
           build_done <= 1'b1;
@@ -223,29 +226,47 @@ module det_extr (
   typedef enum logic [2:0] {
     K_NONE,
     K_GAIN_L,
-    K_GAIN_AB,
+    K_GAIN_A,
+    K_GAIN_B,
     K_MU_RE,
     K_MU_IM
   } kind_t;
 
   logic signed [24:0] m0_a;
   logic signed [24:0] m0_b;
-  logic signed [24:0] m1_a;
-  logic signed [24:0] m1_b;
+  logic signed [18:0] m1_a;
+  logic signed [15:0] m1_b;
   kind_t              mk   [4];
   logic [2:0]         mkk  [4];
   logic               msl  [4];
   logic               mlast[4];
   logic [4:0]         mp   [4];
   logic signed [49:0] p0;
-  logic signed [49:0] p1;
+  logic signed [34:0] p1;
 
   det_mul #(.A_W(25), .B_W(25)) u_mul_0 (.clk(clk), .a(m0_a), .b(m0_b), .p(p0));
-  det_mul #(.A_W(25), .B_W(25)) u_mul_1 (.clk(clk), .a(m1_a), .b(m1_b), .p(p1));
+  det_mul #(.A_W(19), .B_W(16)) u_mul_1 (.clk(clk), .a(m1_a), .b(m1_b), .p(p1));
 
-  logic coef_use;
+  // L requests go out every other cycle, so that the second gain of each
+  // response can take the wide multiplier in the cycle after it.
+  logic        coef_use;
+  logic        gain_b_next;
+  logic [23:0] hold_q;
+  logic [2:0]  hold_tag;
+  logic [4:0]  hold_p;
 
-  assign coef_use = rr_valid;
+  assign coef_use = rr_valid || gain_b_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gain_b_next <= 1'b0;
+    end else begin
+      gain_b_next <= rr_valid && rr_tag[3];
+    end
+    hold_q   <= rr_q;
+    hold_tag <= rr_tag[2:0];
+    hold_p   <= rr_p;
+  end
 
   // ==========================================================================
   // Means per stream
@@ -329,7 +350,11 @@ module det_extr (
   // Multiplier inputs
   always_ff @(posedge clk) begin
     if (coef_use) begin
-      if (!rr_tag[3]) begin
+      if (gain_b_next) begin
+        m0_a  <= $signed({1'b0, hold_q});
+        m0_b  <= $signed({1'b0, tmp_e[hold_tag]});
+        mk[0] <= K_GAIN_B;
+      end else if (!rr_tag[3]) begin
         logic signed [24:0] diff;
         diff = $signed({1'b0, rr_value}) - $signed({1'b0, tmp_e[rr_tag[2:0]]});
         m0_a  <= (diff < 25'sd1) ? 25'sd1 : diff;
@@ -338,18 +363,16 @@ module det_extr (
       end else begin
         m0_a  <= $signed({1'b0, rr_q});
         m0_b  <= $signed({1'b0, tmp_p[rr_tag[2:0]]});
-        m1_a  <= $signed({1'b0, rr_q});
-        m1_b  <= $signed({1'b0, tmp_e[rr_tag[2:0]]});
-        mk[0] <= K_GAIN_AB;
+        mk[0] <= K_GAIN_A;
       end
-      mkk[0] <= rr_tag[2:0];
+      mkk[0] <= gain_b_next ? hold_tag : rr_tag[2:0];
       msl[0] <= build_slot;
-      mp[0]  <= rr_p;
+      mp[0]  <= gain_b_next ? hold_p : rr_p;
     end else if (mu_state == M_MUL0 || mu_state == M_MUL1) begin
       m0_a   <= $signed({7'd0, gain_a[cur_slot][cur_k]});
-      m1_a   <= $signed({7'd0, gain_b[cur_slot][cur_k]});
+      m1_a   <= $signed({1'b0, gain_b[cur_slot][cur_k]});
       m0_b   <= 25'((mu_state == M_MUL0) ? xh_re : xh_im);
-      m1_b   <= 25'((mu_state == M_MUL0) ? xb_re : xb_im);
+      m1_b   <= (mu_state == M_MUL0) ? xb_re : xb_im;
       mk[0]  <= (mu_state == M_MUL0) ? K_MU_RE : K_MU_IM;
       mkk[0] <= cur_k;
       msl[0] <= cur_slot;
@@ -378,9 +401,11 @@ module det_extr (
     if (mk[2] == K_GAIN_L) begin
       gain_l[msl[2]][mkk[2]] <= usat24(51'(p0 >>> 14));
     end
-    if (mk[2] == K_GAIN_AB) begin
+    if (mk[2] == K_GAIN_A) begin
       gain_a[msl[2]][mkk[2]] <= usat18(51'(p0 >>> (6'd12 + 6'(mp[2]))));
-      gain_b[msl[2]][mkk[2]] <= usat18(51'(p1 >>> (6'd12 + 6'(mp[2]))));
+    end
+    if (mk[2] == K_GAIN_B) begin
+      gain_b[msl[2]][mkk[2]] <= usat18(51'(p0 >>> (6'd12 + 6'(mp[2]))));
     end
     if (mk[2] == K_MU_RE) begin
       mu_re_hold <= sat18((51'(p0) - 51'(p1)) >>> 12);

@@ -3,8 +3,7 @@
 // ============================================================================
 
 module det_join #(
-  parameter int ALIGN_DEPTH = 4,
-  parameter int CMD_DEPTH   = 8
+  parameter int ALIGN_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -12,18 +11,23 @@ module det_join #(
   input  logic        west_valid,
   input  logic        west_lost,
   input  logic [47:0] west_data,
+  input  logic        west_kind,
   input  logic        east_valid,
   input  logic        east_lost,
   input  logic [47:0] east_data,
+  input  logic        east_kind,
 
   input  logic        cmd_push,
   input  logic        cmd_resid,
+  input  logic [1:0]  factor_free,
 
   output logic        gram_valid,
   output logic [47:0] gram_data,
   output logic        res_valid,
   output logic [47:0] res_data,
+  output logic        res_lost,
 
+  output logic        gram_start,
   output logic        gram_done,
   output logic        gram_lost
 );
@@ -31,7 +35,6 @@ module det_join #(
   import det_pkg::*;
 
   localparam int ALIGN_AW = $clog2(ALIGN_DEPTH);
-  localparam int CMD_AW   = $clog2(CMD_DEPTH);
 
   // ==========================================================================
   // Input registers
@@ -39,9 +42,11 @@ module det_join #(
 
   logic        west_valid_q;
   logic        west_lost_q;
+  logic        west_kind_q;
   logic [47:0] west_data_q;
   logic        east_valid_q;
   logic        east_lost_q;
+  logic        east_kind_q;
   logic [47:0] east_data_q;
 
   always_ff @(posedge clk) begin
@@ -53,8 +58,10 @@ module det_join #(
       east_valid_q <= east_valid;
     end
     west_lost_q <= west_lost;
+    west_kind_q <= west_kind;
     west_data_q <= west_data;
     east_lost_q <= east_lost;
+    east_kind_q <= east_kind;
     east_data_q <= east_data;
   end
 
@@ -62,8 +69,8 @@ module det_join #(
   // Alignment FIFOs
   // ==========================================================================
 
-  logic [48:0]       west_mem [ALIGN_DEPTH];
-  logic [48:0]       east_mem [ALIGN_DEPTH];
+  logic [49:0]       west_mem [ALIGN_DEPTH];
+  logic [49:0]       east_mem [ALIGN_DEPTH];
   logic [ALIGN_AW:0] west_wr_ptr;
   logic [ALIGN_AW:0] west_rd_ptr;
   logic [ALIGN_AW:0] east_wr_ptr;
@@ -78,9 +85,9 @@ module det_join #(
 
   always_ff @(posedge clk) begin
     if (west_valid_q)
-      west_mem[west_wr_ptr[ALIGN_AW-1:0]] <= {west_lost_q, west_data_q};
+      west_mem[west_wr_ptr[ALIGN_AW-1:0]] <= {west_kind_q, west_lost_q, west_data_q};
     if (east_valid_q)
-      east_mem[east_wr_ptr[ALIGN_AW-1:0]] <= {east_lost_q, east_data_q};
+      east_mem[east_wr_ptr[ALIGN_AW-1:0]] <= {east_kind_q, east_lost_q, east_data_q};
   end
 
   always_ff @(posedge clk) begin
@@ -104,10 +111,11 @@ module det_join #(
   // Aligned pair
   logic        pair_valid;
   logic        pair_lost;
+  logic        pair_resid;
   logic [47:0] pair_west;
   logic [47:0] pair_east;
-  logic [48:0] west_head;
-  logic [48:0] east_head;
+  logic [49:0] west_head;
+  logic [49:0] east_head;
 
   assign west_head = west_mem[west_rd_ptr[ALIGN_AW-1:0]];
   assign east_head = east_mem[east_rd_ptr[ALIGN_AW-1:0]];
@@ -117,7 +125,8 @@ module det_join #(
       pair_valid <= 1'b0;
     else
       pair_valid <= pop;
-    pair_lost <= west_head[48] | east_head[48];
+    pair_lost  <= west_head[48] | east_head[48];
+    pair_resid <= west_head[49];
     pair_west <= west_head[47:0];
     pair_east <= east_head[47:0];
   end
@@ -144,42 +153,56 @@ module det_join #(
                      sat_add(pair_west[23:0],  pair_east[23:0])};
 
   // ==========================================================================
-  // Command type queue
+  // G word buffer
   // ==========================================================================
 
-  logic              cmd_mem [CMD_DEPTH];
-  logic [CMD_AW:0]   cmd_wr_ptr;
-  logic [CMD_AW:0]   cmd_rd_ptr;
-  logic              cmd_empty;
-  logic              cmd_head;
-  logic [5:0]        word_count;
-  logic              word_last;
+  // The panels may send residual words ahead of the G words of an earlier
+  // GRAM, so each word is routed by its kind and not by the issue order.
+  // det_ldl takes the first word of a GRAM only while factor_free is high,
+  // and det_seq may issue a GRAM before that, so the G words wait here.
+  // det_seq keeps at most one GRAM issued and not yet started, and the
+  // GRAM before it flows through, so the buffer holds one GRAM.
+  localparam int HOLD_DEPTH = GRAM_ENTRIES;
 
-  assign cmd_empty = (cmd_wr_ptr == cmd_rd_ptr);
-  assign cmd_head  = cmd_mem[cmd_rd_ptr[CMD_AW-1:0]];
-  assign word_last = cmd_head ? (word_count == 6'd7) : (word_count == 6'(GRAM_ENTRIES - 1));
+  logic [48:0] hold_mem [HOLD_DEPTH];
+  logic [5:0]  hold_wr;
+  logic [5:0]  hold_rd;
+  logic [5:0]  hold_count;
+  logic        hold_push;
+  logic        hold_pop;
+  logic [48:0] hold_head;
+  logic        free_q;
+  logic [5:0]  word_count;
+  logic        word_first;
+  logic        word_last;
+
+  assign hold_push  = pair_valid & ~pair_resid;
+  assign hold_head  = hold_mem[hold_rd];
+  assign word_first = (word_count == 6'd0);
+  assign word_last  = (word_count == 6'(GRAM_ENTRIES - 1));
+  assign hold_pop   = (hold_count != 6'd0) & (~word_first | free_q);
 
   always_ff @(posedge clk) begin
-    if (cmd_push)
-      cmd_mem[cmd_wr_ptr[CMD_AW-1:0]] <= cmd_resid;
+    if (hold_push)
+      hold_mem[hold_wr] <= {pair_lost, pair_sum};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_wr_ptr <= '0;
-      cmd_rd_ptr <= '0;
+      hold_wr    <= 6'd0;
+      hold_rd    <= 6'd0;
+      hold_count <= 6'd0;
       word_count <= 6'd0;
+      free_q     <= 1'b0;
     end else begin
-      if (cmd_push)
-        cmd_wr_ptr <= cmd_wr_ptr + 1'b1;
-      if (pair_valid) begin
-        if (word_last) begin
-          cmd_rd_ptr <= cmd_rd_ptr + 1'b1;
-          word_count <= 6'd0;
-        end else begin
-          word_count <= word_count + 6'd1;
-        end
+      free_q <= (factor_free != 2'd0);
+      if (hold_push)
+        hold_wr <= (hold_wr == 6'(HOLD_DEPTH - 1)) ? 6'd0 : hold_wr + 6'd1;
+      if (hold_pop) begin
+        hold_rd    <= (hold_rd == 6'(HOLD_DEPTH - 1)) ? 6'd0 : hold_rd + 6'd1;
+        word_count <= word_last ? 6'd0 : word_count + 6'd1;
       end
+      hold_count <= hold_count + {5'd0, hold_push} - {5'd0, hold_pop};
     end
   end
 
@@ -193,33 +216,48 @@ module det_join #(
     if (rst) begin
       gram_valid <= 1'b0;
       res_valid  <= 1'b0;
+      gram_start <= 1'b0;
       gram_done  <= 1'b0;
       gram_lost  <= 1'b0;
       lost_acc   <= 1'b0;
     end else begin
-      gram_valid <= pair_valid & ~cmd_head;
-      res_valid  <= pair_valid & cmd_head;
-      gram_done  <= pair_valid & ~cmd_head & word_last;
-      if (pair_valid && !cmd_head) begin
-        gram_lost <= lost_acc | pair_lost;
-        lost_acc  <= word_last ? 1'b0 : (lost_acc | pair_lost);
+      gram_valid <= hold_pop;
+      res_valid  <= pair_valid & pair_resid;
+      gram_start <= hold_pop & word_first;
+      gram_done  <= hold_pop & word_last;
+      if (hold_pop) begin
+        gram_lost <= lost_acc | hold_head[48];
+        lost_acc  <= word_last ? 1'b0 : (lost_acc | hold_head[48]);
       end
     end
-    gram_data <= pair_sum;
+    gram_data <= hold_head[47:0];
     res_data  <= pair_sum;
+    res_lost  <= pair_lost;
   end
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
+  // Words still expected of the issued commands
+  logic [7:0] gram_owed;
+  logic [7:0] res_owed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gram_owed <= 8'd0;
+      res_owed  <= 8'd0;
+    end else begin
+      gram_owed <= gram_owed + ((cmd_push && !cmd_resid) ? 8'(GRAM_ENTRIES) : 8'd0) - {7'd0, pair_valid & ~pair_resid};
+      res_owed  <= res_owed + ((cmd_push && cmd_resid) ? 8'(LAYERS) : 8'd0) - {7'd0, pair_valid & pair_resid};
+    end
+  end
+
   logic [ALIGN_AW:0] west_fill;
   logic [ALIGN_AW:0] east_fill;
-  logic [CMD_AW:0]   cmd_fill;
 
   assign west_fill = west_wr_ptr - west_rd_ptr;
   assign east_fill = east_wr_ptr - east_rd_ptr;
-  assign cmd_fill  = cmd_wr_ptr - cmd_rd_ptr;
 
   a_west_overflow: assert property (@(posedge clk) disable iff (rst)
     west_valid_q && !pop |-> west_fill < (ALIGN_AW+1)'(ALIGN_DEPTH));
@@ -227,10 +265,16 @@ module det_join #(
   a_east_overflow: assert property (@(posedge clk) disable iff (rst)
     east_valid_q && !pop |-> east_fill < (ALIGN_AW+1)'(ALIGN_DEPTH));
 
-  a_cmd_overflow: assert property (@(posedge clk) disable iff (rst)
-    cmd_push |-> cmd_fill < (CMD_AW+1)'(CMD_DEPTH));
+  a_hold_overflow: assert property (@(posedge clk) disable iff (rst)
+    hold_push && !hold_pop |-> hold_count < 6'(HOLD_DEPTH));
+
+  a_kind_match: assert property (@(posedge clk) disable iff (rst)
+    pop |-> west_head[49] == east_head[49]);
+
+  a_owed_overflow: assert property (@(posedge clk) disable iff (rst)
+    cmd_push |-> (gram_owed <= 8'(255 - GRAM_ENTRIES)) && (res_owed <= 8'(255 - LAYERS)));
 
   a_word_without_cmd: assert property (@(posedge clk) disable iff (rst)
-    pair_valid |-> !cmd_empty);
+    pair_valid |-> (pair_resid ? res_owed != 8'd0 : gram_owed != 8'd0));
 
 endmodule

@@ -56,6 +56,14 @@ module det_ldl (
     pos28 = 5'(col + 6'(i) - 6'(j) - 6'd1);
   endfunction
 
+  // Diagonal entries of the working array, whose imaginary part is never used
+  function automatic logic diag36(input logic [5:0] index);
+    case (index)
+      6'd0, 6'd8, 6'd15, 6'd21, 6'd26, 6'd30, 6'd33, 6'd35: diag36 = 1'b1;
+      default:                                            diag36 = 1'b0;
+    endcase
+  endfunction
+
   function automatic logic signed [23:0] sat24(input logic signed [55:0] value);
     if (value > 56'sd8388607) begin
       sat24 = 24'sd8388607;
@@ -171,6 +179,7 @@ module det_ldl (
   logic       pipe_empty;
   logic [5:0] load_count;
   logic [3:0] e_issue;
+  logic       e_gap;
   logic       first_latched;
   logic [1:0] used;
 
@@ -478,16 +487,22 @@ module det_ldl (
       slot       <= 1'b1;
       load_count <= 6'd0;
       e_issue    <= 4'd8;
+      e_gap      <= 1'b0;
     end else begin
       if (phase == PH_IDLE && gram_valid) begin
         slot       <= !slot;
         load_count <= 6'd1;
         e_issue    <= 4'd0;
+        e_gap      <= 1'b0;
       end else if (phase == PH_LOAD && gram_valid && load_count != 6'd36) begin
         load_count <= load_count + 6'd1;
       end
+      // The reciprocal takes no requests in two consecutive cycles
       if (!e_issue[3]) begin
-        e_issue <= e_issue + 4'd1;
+        e_gap <= !e_gap;
+        if (e_gap) begin
+          e_issue <= e_issue + 4'd1;
+        end
       end
     end
     if (phase == PH_IDLE && gram_valid) begin
@@ -510,7 +525,7 @@ module det_ldl (
     case (op_a)
       SRC_WORK: begin
         ar = 25'(work_re[op_a_index]);
-        ai = 25'(work_im[op_a_index]);
+        ai = diag36(op_a_index) ? 25'sd0 : 25'(work_im[op_a_index]);
       end
       SRC_N0: begin
         ar = $signed({1'b0, cfg_n0});
@@ -559,34 +574,57 @@ module det_ldl (
   // Products
   // ==========================================================================
 
-  logic signed [49:0] prod_rr;
-  logic signed [42:0] prod_ii;
-  logic signed [42:0] prod_ri;
-  logic signed [49:0] prod_ir;
+  logic [5:0] pv;
+  logic       m_conj  [6];
+  logic       m_first [6];
+  logic       m_last  [6];
+  fin_t       m_fin   [6];
+  logic [5:0] m_dst   [6];
+  logic [2:0] m_col   [6];
+  logic [5:0] m_shift [6];
+  logic       m_real  [6];
 
-  det_mul #(.A_W(25), .B_W(25)) u_mul_rr (.clk(clk), .a(o1_ar), .b(o1_br), .p(prod_rr));
-  det_mul #(.A_W(25), .B_W(18)) u_mul_ii (.clk(clk), .a(o1_ai), .b(o1_bi), .p(prod_ii));
-  det_mul #(.A_W(25), .B_W(18)) u_mul_ri (.clk(clk), .a(o1_ar), .b(o1_bi), .p(prod_ri));
-  det_mul #(.A_W(25), .B_W(25)) u_mul_ir (.clk(clk), .a(o1_ai), .b(o1_br), .p(prod_ir));
+  // A complex operation takes three products: br (ar -+ ai), ar (bi - br) and
+  // ai (br + bi), the first with ar - ai for conj(a) b. An operation with a
+  // real b uses the second and third products for ar br and ai br.
+  logic signed [24:0] o2_a1;
+  logic signed [17:0] o2_b1;
+  logic signed [24:0] o2_a2;
+  logic signed [24:0] o2_b2;
+  logic signed [23:0] o2_a3;
+  logic signed [24:0] o2_b3;
+
+  always_ff @(posedge clk) begin
+    o2_a1 <= m_conj[0] ? o1_ar - o1_ai : o1_ar + o1_ai;
+    o2_b1 <= 18'(o1_br);
+    o2_a2 <= o1_ar;
+    o2_a3 <= 24'(o1_ai);
+    if (m_real[0]) begin
+      o2_b2 <= o1_br;
+      o2_b3 <= o1_br;
+    end else begin
+      o2_b2 <= 25'(o1_bi) - o1_br;
+      o2_b3 <= o1_br + 25'(o1_bi);
+    end
+  end
+
+  logic signed [42:0] prod_1;
+  logic signed [49:0] prod_2;
+  logic signed [48:0] prod_3;
+
+  det_mul #(.A_W(25), .B_W(18)) u_mul_1 (.clk(clk), .a(o2_a1), .b(o2_b1), .p(prod_1));
+  det_mul #(.A_W(25), .B_W(25)) u_mul_2 (.clk(clk), .a(o2_a2), .b(o2_b2), .p(prod_2));
+  det_mul #(.A_W(25), .B_W(24)) u_mul_3 (.clk(clk), .a(o2_b3), .b(o2_a3), .p(prod_3));
 
   // ==========================================================================
-  // Operation pipeline: issue, two product stages, accumulate, shift, write
+  // Operation pipeline: issue, sums, products, accumulate, shift, write
   // ==========================================================================
-
-  logic [4:0] pv;
-  logic       m_conj  [5];
-  logic       m_first [5];
-  logic       m_last  [5];
-  fin_t       m_fin   [5];
-  logic [5:0] m_dst   [5];
-  logic [2:0] m_col   [5];
-  logic [5:0] m_shift [5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pv <= '0;
     end else begin
-      pv <= {pv[3:0], issue};
+      pv <= {pv[4:0], issue};
     end
     m_conj[0]  <= op_conj;
     m_first[0] <= op_first;
@@ -595,7 +633,8 @@ module det_ldl (
     m_dst[0]   <= op_dst;
     m_col[0]   <= op_col;
     m_shift[0] <= op_shift;
-    for (int s = 1; s < 5; s++) begin
+    m_real[0]  <= op_b == BSRC_QE || op_b == BSRC_QD || op_b == BSRC_ND;
+    for (int s = 1; s < 6; s++) begin
       m_conj[s]  <= m_conj[s-1];
       m_first[s] <= m_first[s-1];
       m_last[s]  <= m_last[s-1];
@@ -603,52 +642,56 @@ module det_ldl (
       m_dst[s]   <= m_dst[s-1];
       m_col[s]   <= m_col[s-1];
       m_shift[s] <= m_shift[s-1];
+      m_real[s]  <= m_real[s-1];
     end
   end
 
-  assign pipe_empty = (pv == 5'd0) && !issue;
+  assign pipe_empty = (pv == 6'd0) && !issue;
 
-  // Accumulate, products of stage 2
+  // Accumulate, products of stage 3
   logic signed [55:0] acc_re;
   logic signed [55:0] acc_im;
 
   always_ff @(posedge clk) begin
     logic signed [55:0] sum_re;
     logic signed [55:0] sum_im;
-    if (m_conj[2]) begin
-      sum_re = 56'(prod_rr) + 56'(prod_ii);
-      sum_im = 56'(prod_ri) - 56'(prod_ir);
+    if (m_real[3]) begin
+      sum_re = 56'(prod_2);
+      sum_im = 56'(prod_3);
+    end else if (m_conj[3]) begin
+      sum_re = 56'(prod_1) + 56'(prod_3);
+      sum_im = 56'(prod_1) + 56'(prod_2);
     end else begin
-      sum_re = 56'(prod_rr) - 56'(prod_ii);
-      sum_im = 56'(prod_ri) + 56'(prod_ir);
+      sum_re = 56'(prod_1) - 56'(prod_3);
+      sum_im = 56'(prod_1) + 56'(prod_2);
     end
-    if (pv[2]) begin
-      acc_re <= (m_first[2] ? 56'sd0 : acc_re) + sum_re;
-      acc_im <= (m_first[2] ? 56'sd0 : acc_im) + sum_im;
+    if (pv[3]) begin
+      acc_re <= (m_first[3] ? 56'sd0 : acc_re) + sum_re;
+      acc_im <= (m_first[3] ? 56'sd0 : acc_im) + sum_im;
     end
   end
 
-  // Shift and base read, stage 3
+  // Shift and base read, stage 4
   logic signed [55:0] sh_re;
   logic signed [55:0] sh_im;
   logic signed [23:0] base_re;
   logic signed [23:0] base_im;
 
   always_ff @(posedge clk) begin
-    sh_re   <= acc_re >>> m_shift[3];
-    sh_im   <= acc_im >>> m_shift[3];
-    base_re <= work_re[m_dst[3]];
-    base_im <= work_im[m_dst[3]];
+    sh_re   <= acc_re >>> m_shift[4];
+    sh_im   <= acc_im >>> m_shift[4];
+    base_re <= work_re[m_dst[4]];
+    base_im <= diag36(m_dst[4]) ? 24'sd0 : work_im[m_dst[4]];
   end
 
-  // Results, stage 4
+  // Results, stage 5
   logic        wr_en;
   logic        fin_now;
   logic signed [55:0] diff_re;
   logic signed [55:0] diff_im;
   logic signed [23:0] d_value;
 
-  assign fin_now = pv[4] && m_last[4];
+  assign fin_now = pv[5] && m_last[5];
   assign diff_re = 56'(base_re) - sh_re;
   assign diff_im = 56'(base_im) - sh_im;
 
@@ -658,42 +701,44 @@ module det_ldl (
     d_value = (d_sat < 24'sd1) ? 24'sd1 : d_sat;
   end
 
-  assign wr_en = fin_now && (m_fin[4] == FIN_AD || m_fin[4] == FIN_V
-                             || m_fin[4] == FIN_X || m_fin[4] == FIN_SQ);
+  assign wr_en = fin_now && (m_fin[5] == FIN_AD || m_fin[5] == FIN_V
+                             || m_fin[5] == FIN_X || m_fin[5] == FIN_SQ);
 
   always_ff @(posedge clk) begin
     if (phase == PH_LOAD && gram_valid && load_count != 6'd36) begin
       work_re[load_count] <= gram_data[23:0];
-      work_im[load_count] <= gram_data[47:24];
+      if (!diag36(load_count)) begin
+        work_im[load_count] <= gram_data[47:24];
+      end
     end else if (phase == PH_IDLE && gram_valid) begin
       work_re[0] <= gram_data[23:0];
-      work_im[0] <= gram_data[47:24];
     end else if (wr_en) begin
-      case (m_fin[4])
+      case (m_fin[5])
         FIN_AD: begin
-          work_re[m_dst[4]] <= sat24(56'(base_re) + sh_re);
-          work_im[m_dst[4]] <= 24'sd0;
+          work_re[m_dst[5]] <= sat24(56'(base_re) + sh_re);
         end
         FIN_V: begin
-          work_re[m_dst[4]] <= sat24(diff_re);
-          work_im[m_dst[4]] <= sat24(diff_im);
+          work_re[m_dst[5]] <= sat24(diff_re);
+          work_im[m_dst[5]] <= sat24(diff_im);
         end
         FIN_X: begin
-          work_re[m_dst[4]] <= 24'(sat18(-sh_re));
-          work_im[m_dst[4]] <= 24'(sat18(-sh_im));
+          work_re[m_dst[5]] <= 24'(sat18(-sh_re));
+          work_im[m_dst[5]] <= 24'(sat18(-sh_im));
         end
         default: begin
-          work_re[m_dst[4]] <= 24'(sh_re);
-          work_im[m_dst[4]] <= 24'sd0;
+          work_re[m_dst[5]] <= 24'(sh_re);
+          if (!diag36(m_dst[5])) begin
+            work_im[m_dst[5]] <= 24'sd0;
+          end
         end
       endcase
     end
-    if (fin_now && m_fin[4] == FIN_L) begin
-      l_re[slot][m_dst[4][4:0]] <= sat18(sh_re);
-      l_im[slot][m_dst[4][4:0]] <= sat18(sh_im);
+    if (fin_now && m_fin[5] == FIN_L) begin
+      l_re[slot][m_dst[5][4:0]] <= sat18(sh_re);
+      l_im[slot][m_dst[5][4:0]] <= sat18(sh_im);
     end
-    if (fin_now && m_fin[4] == FIN_N) begin
-      noise[m_dst[4][2:0]] <= usat24(sh_re);
+    if (fin_now && m_fin[5] == FIN_N) begin
+      noise[m_dst[5][2:0]] <= usat24(sh_re);
     end
   end
 
@@ -709,12 +754,12 @@ module det_ldl (
       n_pend    <= '0;
     end else begin
       if (fin_now) begin
-        case (m_fin[4])
-          FIN_L:   l_pend[m_dst[4][4:0]] <= 1'b0;
-          FIN_N:   n_pend[m_dst[4][2:0]] <= 1'b0;
+        case (m_fin[5])
+          FIN_L:   l_pend[m_dst[5][4:0]] <= 1'b0;
+          FIN_N:   n_pend[m_dst[5][2:0]] <= 1'b0;
           FIN_D:   ;
           FIN_P:   ;
-          default: work_pend[m_dst[4]] <= 1'b0;
+          default: work_pend[m_dst[5]] <= 1'b0;
         endcase
       end
       if (ldl_resp_valid && resp_tag[3]) begin
@@ -740,14 +785,14 @@ module det_ldl (
     if (rst) begin
       ldl_req_valid <= 1'b0;
     end else begin
-      ldl_req_valid <= (!e_issue[3]) || (fin_now && m_fin[4] == FIN_D);
+      ldl_req_valid <= (!e_issue[3] && !e_gap) || (fin_now && m_fin[5] == FIN_D);
     end
-    if (!e_issue[3]) begin
+    if (!e_issue[3] && !e_gap) begin
       ldl_req_value <= 24'(e_value);
       ldl_req_tag   <= {1'b0, e_issue[2:0]};
     end else begin
       ldl_req_value <= d_value;
-      ldl_req_tag   <= {1'b1, m_col[4]};
+      ldl_req_tag   <= {1'b1, m_col[5]};
     end
   end
 
@@ -775,12 +820,12 @@ module det_ldl (
     if (rst) begin
       pv_valid <= 1'b0;
     end else begin
-      pv_valid <= fin_now && m_fin[4] == FIN_P;
+      pv_valid <= fin_now && m_fin[5] == FIN_P;
     end
     pv_slot  <= slot;
-    pv_index <= m_dst[4][2:0];
+    pv_index <= m_dst[5][2:0];
     pv_value <= usat24(sh_re);
-    pv_ie    <= q_e[m_dst[4][2:0]] >> p_e[m_dst[4][2:0]];
+    pv_ie    <= q_e[m_dst[5][2:0]] >> p_e[m_dst[5][2:0]];
   end
 
   // ==========================================================================

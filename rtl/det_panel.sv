@@ -28,10 +28,12 @@ module det_panel
   input  logic                 chn_in_avail,
   input  logic                 chn_in_lost,
   input  logic [2*CHAIN_W-1:0] chn_in_data,
+  input  logic                 chn_in_kind,
   output logic                 chn_out_valid,
   output logic                 chn_out_avail,
   output logic                 chn_out_lost,
   output logic [2*CHAIN_W-1:0] chn_out_data,
+  output logic                 chn_out_kind,
 
   input  logic                 scan_en,
   input  logic [3:0]           scan_in,
@@ -115,6 +117,7 @@ module det_panel
     .ing_ready   (ing_ready),
     .clk_core    (clk_core),
     .rst_core    (rst),
+    .core_arst   (core_rst_sync),
     .rd_req      (rd_req),
     .rd_zero     (rd_zero),
     .rd_data     (rd_data),
@@ -177,6 +180,7 @@ module det_panel
 
   logic                 push;
   logic [2*CHAIN_W-1:0] push_data;
+  logic                 push_kind;
 
   pnl_seq u_seq (
     .clk          (clk_core),
@@ -231,7 +235,8 @@ module det_panel
     .mr_cap_tag   (mr_cap_tag),
     .mr_cap_data  (mr_cap_data),
     .push         (push),
-    .push_data    (push_data)
+    .push_data    (push_data),
+    .push_kind    (push_kind)
   );
 
   // ==========================================================================
@@ -323,16 +328,19 @@ module det_panel
     .rst           (rst),
     .push          (push),
     .push_data     (push_data),
+    .push_kind     (push_kind),
     .own_avail     (own_avail),
     .own_lost      (own_lost),
     .chn_in_valid  (chn_in_valid),
     .chn_in_avail  (chn_in_avail),
     .chn_in_lost   (chn_in_lost),
     .chn_in_data   (chn_in_data),
+    .chn_in_kind   (chn_in_kind),
     .chn_out_valid (chn_out_valid),
     .chn_out_avail (chn_out_avail),
     .chn_out_lost  (chn_out_lost),
-    .chn_out_data  (chn_out_data)
+    .chn_out_data  (chn_out_data),
+    .chn_out_kind  (chn_out_kind)
   );
 
 endmodule

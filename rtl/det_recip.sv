@@ -22,28 +22,53 @@ module det_recip (
   output logic [4:0]  resp_p
 );
 
-  localparam int STEPS = 12;
+  // Six radix-4 stages, passed twice
+  localparam int STAGES = 6;
 
   // ==========================================================================
   // Arbiter, LDL first
   // ==========================================================================
 
+  // New requests enter the stages only in every other cycle, and a request
+  // that returns for its second pass takes the cycles between them. An LDL
+  // request in the wrong cycle waits one cycle in the late register, which
+  // is enough because the LDL never requests in two consecutive cycles.
+  logic        phase;
+  logic        late_valid;
+  logic [3:0]  late_tag;
+  logic [23:0] late_value;
+  logic        ldl_now;
   logic        in_valid;
   logic        in_owner;
   logic [3:0]  in_tag;
   logic [23:0] in_value;
 
-  assign extr_req_ready = !ldl_req_valid;
+  assign extr_req_ready = !phase && !ldl_req_valid && !late_valid;
+  assign ldl_now        = (ldl_req_valid && !phase) || late_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_valid <= 1'b0;
+      phase      <= 1'b0;
+      late_valid <= 1'b0;
+      in_valid   <= 1'b0;
     end else begin
-      in_valid <= ldl_req_valid || extr_req_valid;
+      phase      <= !phase;
+      late_valid <= ldl_req_valid && phase;
+      in_valid   <= ldl_now || (extr_req_valid && extr_req_ready);
     end
-    in_owner <= !ldl_req_valid;
-    in_tag   <= ldl_req_valid ? ldl_req_tag : extr_req_tag;
-    in_value <= ldl_req_valid ? ldl_req_value : extr_req_value;
+    late_tag   <= ldl_req_tag;
+    late_value <= ldl_req_value;
+    in_owner   <= !ldl_now;
+    if (late_valid) begin
+      in_tag   <= late_tag;
+      in_value <= late_value;
+    end else if (ldl_req_valid) begin
+      in_tag   <= ldl_req_tag;
+      in_value <= ldl_req_value;
+    end else begin
+      in_tag   <= extr_req_tag;
+      in_value <= extr_req_value;
+    end
   end
 
   // ==========================================================================
@@ -85,33 +110,71 @@ module det_recip (
   end
 
   // ==========================================================================
-  // Divisor multiples
+  // Divisor multiples and the return path
   // ==========================================================================
 
-  logic [STEPS:0]       st_valid;
-  logic [STEPS:0]       st_owner;
-  logic [3:0]           st_tag      [STEPS+1];
-  logic [4:0]           st_p        [STEPS+1];
-  logic                 st_special  [STEPS+1];
-  logic [23:0]          st_m        [STEPS+1];
-  logic [25:0]          st_m3       [STEPS+1];
-  logic [24:0]          st_rem      [STEPS+1];
-  logic [23:0]          st_q        [STEPS+1];
+  logic [STAGES:0]      st_valid;
+  logic [STAGES:0]      st_pass;
+  logic [STAGES:0]      st_owner;
+  logic [3:0]           st_tag      [STAGES+1];
+  logic [4:0]           st_p        [STAGES+1];
+  logic                 st_special  [STAGES+1];
+  logic [23:0]          st_m        [STAGES+1];
+  logic [25:0]          st_m3       [STAGES+1];
+  logic [24:0]          st_rem      [STAGES+1];
+  logic [23:0]          st_q        [STAGES+1];
+
+  logic                 back_valid;
+  logic                 back_owner;
+  logic [3:0]           back_tag;
+  logic [4:0]           back_p;
+  logic                 back_special;
+  logic [23:0]          back_m;
+  logic [25:0]          back_m3;
+  logic [24:0]          back_rem;
+  logic [23:0]          back_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      st_valid[0] <= 1'b0;
+      back_valid <= 1'b0;
     end else begin
-      st_valid[0] <= norm_valid;
+      back_valid <= st_valid[STAGES] && !st_pass[STAGES];
     end
-    st_owner[0]   <= norm_owner;
-    st_tag[0]     <= norm_tag;
-    st_p[0]       <= norm_zero ? 5'd0 : norm_p;
-    st_special[0] <= norm_zero || (norm_m == 24'h800000);
-    st_m[0]       <= norm_m;
-    st_m3[0]      <= {2'b00, norm_m} + {1'b0, norm_m, 1'b0};
-    st_rem[0]     <= 25'h0800000;
-    st_q[0]       <= 24'd0;
+    back_owner   <= st_owner[STAGES];
+    back_tag     <= st_tag[STAGES];
+    back_p       <= st_p[STAGES];
+    back_special <= st_special[STAGES];
+    back_m       <= st_m[STAGES];
+    back_m3      <= st_m3[STAGES];
+    back_rem     <= st_rem[STAGES];
+    back_q       <= st_q[STAGES];
+  end
+
+  // The first stage takes a returning request or a new one, never both
+  always_comb begin
+    if (back_valid) begin
+      st_valid[0]   = 1'b1;
+      st_pass[0]    = 1'b1;
+      st_owner[0]   = back_owner;
+      st_tag[0]     = back_tag;
+      st_p[0]       = back_p;
+      st_special[0] = back_special;
+      st_m[0]       = back_m;
+      st_m3[0]      = back_m3;
+      st_rem[0]     = back_rem;
+      st_q[0]       = back_q;
+    end else begin
+      st_valid[0]   = norm_valid;
+      st_pass[0]    = 1'b0;
+      st_owner[0]   = norm_owner;
+      st_tag[0]     = norm_tag;
+      st_p[0]       = norm_zero ? 5'd0 : norm_p;
+      st_special[0] = norm_zero || (norm_m == 24'h800000);
+      st_m[0]       = norm_m;
+      st_m3[0]      = {2'b00, norm_m} + {1'b0, norm_m, 1'b0};
+      st_rem[0]     = 25'h0800000;
+      st_q[0]       = 24'd0;
+    end
   end
 
   // ==========================================================================
@@ -119,7 +182,7 @@ module det_recip (
   // ==========================================================================
 
   // The remainder stays below the mantissa, so the digit is at most 3.
-  for (genvar s = 0; s < STEPS; s++) begin : g_step
+  for (genvar s = 0; s < STAGES; s++) begin : g_step
     logic [26:0] shifted;
     // Bit 25 of a difference is zero whenever it is selected
     /* verilator lint_off UNUSEDSIGNAL */
@@ -157,6 +220,7 @@ module det_recip (
       end else begin
         st_valid[s+1] <= st_valid[s];
       end
+      st_pass[s+1]    <= st_pass[s];
       st_owner[s+1]   <= st_owner[s];
       st_tag[s+1]     <= st_tag[s];
       st_p[s+1]       <= st_p[s];
@@ -168,14 +232,18 @@ module det_recip (
     end
   end
 
+  // The late register holds one request only
+  ldl_spacing: assert property (@(posedge clk) disable iff (rst)
+    ldl_req_valid |=> !ldl_req_valid);
+
   // ==========================================================================
   // Response
   // ==========================================================================
 
-  assign ldl_resp_valid  = st_valid[STEPS] && !st_owner[STEPS];
-  assign extr_resp_valid = st_valid[STEPS] && st_owner[STEPS];
-  assign resp_tag        = st_tag[STEPS];
-  assign resp_p          = st_p[STEPS];
-  assign resp_q          = st_special[STEPS] ? 24'hFFFFFF : st_q[STEPS];
+  assign ldl_resp_valid  = st_valid[STAGES] && st_pass[STAGES] && !st_owner[STAGES];
+  assign extr_resp_valid = st_valid[STAGES] && st_pass[STAGES] && st_owner[STAGES];
+  assign resp_tag        = st_tag[STAGES];
+  assign resp_p          = st_p[STAGES];
+  assign resp_q          = st_special[STAGES] ? 24'hFFFFFF : st_q[STAGES];
 
 endmodule

@@ -4,8 +4,7 @@
 
 module det_seq #(
   parameter int BLANK_CYCLES = 16,
-  parameter int START_CYCLES = 16,
-  parameter int FREE_DELAY   = 4
+  parameter int START_CYCLES = 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -26,8 +25,11 @@ module det_seq #(
 
   output logic        cmd_push,
   output logic        cmd_resid,
+  input  logic        gram_start,
   input  logic        gram_done,
   input  logic        gram_lost,
+  input  logic        res_arrive,
+  input  logic        res_lost,
 
   output logic        first_pass,
   output logic        prior_expect,
@@ -37,7 +39,6 @@ module det_seq #(
   output logic        xb_rd_slot,
   output logic [6:0]  xb_rd_index,
   input  logic [31:0] xb_rd_data,
-  input  logic [1:0]  factor_free,
   input  logic [1:0]  solve_space,
   output logic        res_issue,
 
@@ -57,19 +58,16 @@ module det_seq #(
   // ==========================================================================
 
   logic       avail_q;
-  logic [1:0] factor_free_q;
   logic [1:0] solve_space_q;
   logic [5:0] llr_credit_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       avail_q       <= 1'b0;
-      factor_free_q <= 2'd0;
       solve_space_q <= 2'd0;
       llr_credit_q  <= 6'd0;
     end else begin
       avail_q       <= avail_west & avail_east;
-      factor_free_q <= factor_free;
       solve_space_q <= solve_space;
       llr_credit_q  <= llr_credit;
     end
@@ -94,6 +92,12 @@ module det_seq #(
   logic [2:0] passes;
   logic [1:0] pass;
   logic [15:0] loss_mask;
+
+  // Residual words of the pass as they arrive, 96 per RB-symbol
+  localparam int RB_RESID_WORDS = SUBCARRIERS * LAYERS;
+
+  logic [6:0]  res_words;
+  logic [3:0]  res_arr_rb;
 
   // Issue pointers of the running pass
   logic [4:0] gram_next;
@@ -122,7 +126,7 @@ module det_seq #(
   logic       start_group;
   logic       issue_done;
   logic       drained;
-  logic [1:0] gram_pending;
+  logic       gram_waiting;
   logic [4:0] blank_count;
   logic [3:0] qm;
 
@@ -132,7 +136,9 @@ module det_seq #(
 
   assign gram_turn  = ~gram_next[4] & (gram_next < res_rb + 5'd2);
 
-  assign gram_ready = (factor_free_q > gram_pending)
+  // det_join holds the G words of a GRAM until det_ldl has a free factor
+  // slot, so a GRAM needs only the GRAM before it to have started there.
+  assign gram_ready = ~gram_waiting
                     & (first_pass ? (avail_q & (blank_count == 5'd0))
                                   : (done_ord > {1'b0, pass, gram_next[3:0]}));
 
@@ -141,7 +147,11 @@ module det_seq #(
                      & (llr_credit_q >= {2'd0, qm});
 
   assign issue_gram  = (state == S_RUN) & ~group_active & gram_turn & gram_ready;
-  assign start_group = (state == S_RUN) & ~group_active & ~gram_turn & ~issue_done & group_ready;
+  // In later passes a GRAM that waits for its priors lets the RESIDs of the
+  // RB-symbol before it go ahead. Not so in the first pass, where a RESID
+  // waits in the panels for its matched filter and would hold the GRAM
+  // behind it off the lanes.
+  assign start_group = (state == S_RUN) & ~group_active & ~(gram_turn & (first_pass | gram_ready)) & ~issue_done & group_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -242,22 +252,22 @@ module det_seq #(
   // Credits and progress
   // ==========================================================================
 
-  logic [FREE_DELAY-1:0] gram_free_pipe;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      gram_pending   <= 2'd0;
-      gram_free_pipe <= '0;
+      gram_waiting   <= 1'b0;
       blank_count    <= 5'd0;
       gram_arrived   <= 5'd0;
       demap_count    <= 7'd0;
       loss_mask      <= 16'd0;
       loss_event     <= 1'b0;
+      info_valid     <= 1'b0;
+      res_words      <= 7'd0;
+      res_arr_rb     <= 4'd0;
     end else begin
-      // Factor slots claimed by GRAMs whose words are still on the chain;
-      // the release is delayed so that factor_free has dropped by then.
-      gram_free_pipe <= {gram_free_pipe[FREE_DELAY-2:0], gram_done};
-      gram_pending   <= gram_pending + {1'b0, issue_gram} - {1'b0, gram_free_pipe[FREE_DELAY-1]};
+      if (issue_gram)
+        gram_waiting <= 1'b1;
+      else if (gram_start)
+        gram_waiting <= 1'b0;
 
       if (issue_gram && first_pass)
         blank_count <= 5'(BLANK_CYCLES);
@@ -279,6 +289,33 @@ module det_seq #(
         if (first_pass && gram_lost) begin
           loss_mask[gram_arrived[3:0]] <= 1'b1;
           loss_event                   <= 1'b1;
+        end
+      end
+
+      // The matched filter reads the ingress after the G words have left, so
+      // a loss during it shows only on the RB-symbol's first residual word.
+      // Every residual word of an RB-symbol is computed before its first one
+      // leaves the panel, and no LLR of it is out yet, so the whole
+      // RB-symbol is then taken as lost.
+      info_valid <= 1'b0;
+      if (state == S_BATCH || (state == S_DRAIN && drained)) begin
+        res_words  <= 7'd0;
+        res_arr_rb <= 4'd0;
+      end else if (res_arrive) begin
+        if (res_words == 7'(RB_RESID_WORDS - 1)) begin
+          res_words  <= 7'd0;
+          res_arr_rb <= res_arr_rb + 4'd1;
+        end else begin
+          res_words <= res_words + 7'd1;
+        end
+        if (res_words == 7'd0) begin
+          info_valid <= 1'b1;
+          info_lost  <= loss_mask[res_arr_rb] | (first_pass & res_lost);
+          info_tag   <= {symbol, pass, res_arr_rb};
+          if (first_pass && res_lost) begin
+            loss_mask[res_arr_rb] <= 1'b1;
+            loss_event            <= 1'b1;
+          end
         end
       end
     end
@@ -390,15 +427,11 @@ module det_seq #(
       cmd_push   <= 1'b0;
       cmd_resid  <= 1'b0;
       res_issue  <= 1'b0;
-      info_valid <= 1'b0;
     end else begin
       cmd_push   <= issue_gram | start_group;
       cmd_resid  <= start_group;
       res_issue  <= start_group;
-      info_valid <= start_group & (res_sc == 4'd0);
     end
-    info_lost <= loss_mask[res_rb[3:0]];
-    info_tag  <= {symbol, pass, res_rb[3:0]};
   end
 
   // ==========================================================================
@@ -406,7 +439,10 @@ module det_seq #(
   // ==========================================================================
 
   a_gram_credit: assert property (@(posedge clk) disable iff (rst)
-    issue_gram |-> factor_free_q > gram_pending);
+    issue_gram |-> !gram_waiting);
+
+  a_gram_start: assert property (@(posedge clk) disable iff (rst)
+    gram_start |-> gram_waiting);
 
   a_group_credit: assert property (@(posedge clk) disable iff (rst)
     start_group |-> (solve_space_q != 2'd0) && (llr_credit_q >= {2'd0, qm}));

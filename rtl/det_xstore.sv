@@ -10,7 +10,10 @@ module det_xstore (
   input  logic        wen,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
+  // Only bits 0 and 32 of the mask are read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] wmask
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   // Word {slot, index}: index 0 to 47 holds two entries of one slot

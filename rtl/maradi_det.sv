@@ -111,41 +111,49 @@ module maradi_det (
   logic        chn_avail_0;
   logic        chn_lost_0;
   logic [47:0] chn_data_0;
+  logic        chn_kind_0;
 
   logic        chn_valid_1;
   logic        chn_avail_1;
   logic        chn_lost_1;
   logic [47:0] chn_data_1;
+  logic        chn_kind_1;
 
   logic        chn_valid_2;
   logic        chn_avail_2;
   logic        chn_lost_2;
   logic [47:0] chn_data_2;
+  logic        chn_kind_2;
 
   logic        chn_valid_3;
   logic        chn_avail_3;
   logic        chn_lost_3;
   logic [47:0] chn_data_3;
+  logic        chn_kind_3;
 
   logic        chn_valid_4;
   logic        chn_avail_4;
   logic        chn_lost_4;
   logic [47:0] chn_data_4;
+  logic        chn_kind_4;
 
   logic        chn_valid_5;
   logic        chn_avail_5;
   logic        chn_lost_5;
   logic [47:0] chn_data_5;
+  logic        chn_kind_5;
 
   logic        chn_valid_6;
   logic        chn_avail_6;
   logic        chn_lost_6;
   logic [47:0] chn_data_6;
+  logic        chn_kind_6;
 
   logic        chn_valid_7;
   logic        chn_avail_7;
   logic        chn_lost_7;
   logic [47:0] chn_data_7;
+  logic        chn_kind_7;
 
   det_panel u_panel_0 (
     .clk_core      (clk_core),
@@ -168,10 +176,12 @@ module maradi_det (
     .chn_in_avail  (1'b1),
     .chn_in_lost   (1'b0),
     .chn_in_data   (48'd0),
+    .chn_in_kind   (1'b0),
     .chn_out_valid (chn_valid_0),
     .chn_out_avail (chn_avail_0),
     .chn_out_lost  (chn_lost_0),
     .chn_out_data  (chn_data_0),
+    .chn_out_kind  (chn_kind_0),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0])
@@ -198,10 +208,12 @@ module maradi_det (
     .chn_in_avail  (chn_avail_0),
     .chn_in_lost   (chn_lost_0),
     .chn_in_data   (chn_data_0),
+    .chn_in_kind   (chn_kind_0),
     .chn_out_valid (chn_valid_1),
     .chn_out_avail (chn_avail_1),
     .chn_out_lost  (chn_lost_1),
     .chn_out_data  (chn_data_1),
+    .chn_out_kind  (chn_kind_1),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4])
@@ -228,10 +240,12 @@ module maradi_det (
     .chn_in_avail  (chn_avail_1),
     .chn_in_lost   (chn_lost_1),
     .chn_in_data   (chn_data_1),
+    .chn_in_kind   (chn_kind_1),
     .chn_out_valid (chn_valid_2),
     .chn_out_avail (chn_avail_2),
     .chn_out_lost  (chn_lost_2),
     .chn_out_data  (chn_data_2),
+    .chn_out_kind  (chn_kind_2),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8])
@@ -258,10 +272,12 @@ module maradi_det (
     .chn_in_avail  (chn_avail_2),
     .chn_in_lost   (chn_lost_2),
     .chn_in_data   (chn_data_2),
+    .chn_in_kind   (chn_kind_2),
     .chn_out_valid (chn_valid_3),
     .chn_out_avail (chn_avail_3),
     .chn_out_lost  (chn_lost_3),
     .chn_out_data  (chn_data_3),
+    .chn_out_kind  (chn_kind_3),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12])
@@ -288,10 +304,12 @@ module maradi_det (
     .chn_in_avail  (chn_avail_5),
     .chn_in_lost   (chn_lost_5),
     .chn_in_data   (chn_data_5),
+    .chn_in_kind   (chn_kind_5),
     .chn_out_valid (chn_valid_4),
     .chn_out_avail (chn_avail_4),
     .chn_out_lost  (chn_lost_4),
     .chn_out_data  (chn_data_4),
+    .chn_out_kind  (chn_kind_4),
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:16]),
     .scan_out      (scan_out[19:16])
@@ -318,10 +336,12 @@ module maradi_det (
     .chn_in_avail  (chn_avail_6),
     .chn_in_lost   (chn_lost_6),
     .chn_in_data   (chn_data_6),
+    .chn_in_kind   (chn_kind_6),
     .chn_out_valid (chn_valid_5),
     .chn_out_avail (chn_avail_5),
     .chn_out_lost  (chn_lost_5),
     .chn_out_data  (chn_data_5),
+    .chn_out_kind  (chn_kind_5),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:20]),
     .scan_out      (scan_out[23:20])
@@ -348,10 +368,12 @@ module maradi_det (
     .chn_in_avail  (chn_avail_7),
     .chn_in_lost   (chn_lost_7),
     .chn_in_data   (chn_data_7),
+    .chn_in_kind   (chn_kind_7),
     .chn_out_valid (chn_valid_6),
     .chn_out_avail (chn_avail_6),
     .chn_out_lost  (chn_lost_6),
     .chn_out_data  (chn_data_6),
+    .chn_out_kind  (chn_kind_6),
     .scan_en       (scan_en),
     .scan_in       (scan_in[27:24]),
     .scan_out      (scan_out[27:24])
@@ -378,10 +400,12 @@ module maradi_det (
     .chn_in_avail  (1'b1),
     .chn_in_lost   (1'b0),
     .chn_in_data   (48'd0),
+    .chn_in_kind   (1'b0),
     .chn_out_valid (chn_valid_7),
     .chn_out_avail (chn_avail_7),
     .chn_out_lost  (chn_lost_7),
     .chn_out_data  (chn_data_7),
+    .chn_out_kind  (chn_kind_7),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:28]),
     .scan_out      (scan_out[31:28])
@@ -401,11 +425,13 @@ module maradi_det (
 
   logic        cmd_push;
   logic        cmd_resid;
+  logic        gram_start;
   logic        gram_done;
   logic        gram_lost;
   logic        gram_valid;
   logic [47:0] gram_data;
   logic        res_valid;
+  logic        res_lost;
   logic [47:0] res_data;
 
   logic        first_pass;
@@ -466,8 +492,11 @@ module maradi_det (
     .avail_east    (chn_avail_4),
     .cmd_push      (cmd_push),
     .cmd_resid     (cmd_resid),
+    .gram_start    (gram_start),
     .gram_done     (gram_done),
     .gram_lost     (gram_lost),
+    .res_arrive    (res_valid),
+    .res_lost      (res_lost),
     .first_pass    (first_pass),
     .prior_expect  (prior_expect),
     .prior_tag     (prior_tag),
@@ -476,7 +505,6 @@ module maradi_det (
     .xb_rd_slot    (xb_rd_slot),
     .xb_rd_index   (xb_rd_index),
     .xb_rd_data    (xb_rd_data),
-    .factor_free   (factor_free),
     .solve_space   (solve_space),
     .res_issue     (res_issue),
     .llr_credit    (llr_credit),
@@ -493,15 +521,20 @@ module maradi_det (
     .west_valid    (chn_valid_3),
     .west_lost     (chn_lost_3),
     .west_data     (chn_data_3),
+    .west_kind     (chn_kind_3),
     .east_valid    (chn_valid_4),
     .east_lost     (chn_lost_4),
     .east_data     (chn_data_4),
+    .east_kind     (chn_kind_4),
     .cmd_push      (cmd_push),
     .cmd_resid     (cmd_resid),
+    .factor_free   (factor_free),
     .gram_valid    (gram_valid),
     .gram_data     (gram_data),
     .res_valid     (res_valid),
     .res_data      (res_data),
+    .res_lost      (res_lost),
+    .gram_start    (gram_start),
     .gram_done     (gram_done),
     .gram_lost     (gram_lost)
   );

@@ -10,6 +10,7 @@ module pnl_chain
 
   input  logic                 push,
   input  logic [2*CHAIN_W-1:0] push_data,
+  input  logic                 push_kind,
   input  logic                 own_avail,
   input  logic                 own_lost,
 
@@ -17,16 +18,19 @@ module pnl_chain
   input  logic                 chn_in_avail,
   input  logic                 chn_in_lost,
   input  logic [2*CHAIN_W-1:0] chn_in_data,
+  input  logic                 chn_in_kind,
   output logic                 chn_out_valid,
   output logic                 chn_out_avail,
   output logic                 chn_out_lost,
-  output logic [2*CHAIN_W-1:0] chn_out_data
+  output logic [2*CHAIN_W-1:0] chn_out_data,
+  output logic                 chn_out_kind
 );
 
   localparam int DEPTH = 8;
 
   // Alignment FIFO
   logic [2*CHAIN_W-1:0] mem [DEPTH];
+  logic                 kind_mem [DEPTH];
   logic [2:0]           wr_ptr;
   logic [2:0]           rd_ptr;
   logic [3:0]           count;
@@ -38,7 +42,8 @@ module pnl_chain
 
   always_ff @(posedge clk) begin
     if (push) begin
-      mem[wr_ptr] <= push_data;
+      mem[wr_ptr]      <= push_data;
+      kind_mem[wr_ptr] <= push_kind;
     end
   end
 
@@ -91,6 +96,7 @@ module pnl_chain
   always_ff @(posedge clk) begin
     if (pop) begin
       chn_out_data <= {clip(sum_im), clip(sum_re)};
+      chn_out_kind <= kind_mem[rd_ptr];
     end
   end
 
@@ -112,5 +118,8 @@ module pnl_chain
 
   a_fifo_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == 4'(DEPTH)))
     else $error("chain alignment FIFO overflow");
+
+  a_kind_match: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(inner_seen && pop && chn_in_kind != kind_mem[rd_ptr]))
+    else $error("chain word kind differs from the outer panels");
 
 endmodule

@@ -16,6 +16,7 @@ module pnl_ingress
   // Core side
   input  logic         clk_core,
   input  logic         rst_core,
+  input  logic         core_arst,
   input  logic         rd_req,
   input  logic         rd_zero,
   output logic [127:0] rd_data,
@@ -56,9 +57,11 @@ module pnl_ingress
   logic core_caught;
   logic core_seen;
 
+  // The synchronizer output asserts with the raw reset, so the catch acts
+  // while clk_core is stopped.
   rst_sync u_core_catch (
     .clk    (clk_fe),
-    .arst_n (~rst_core),
+    .arst_n (~(rst_core | core_arst)),
     .rst    (core_caught)
   );
 
@@ -124,7 +127,9 @@ module pnl_ingress
   logic [PW-1:0] wr_ptr;
   logic [PW:0]   occupancy;
 
-  assign ing_ready = ready_q & ~fe_down;
+  // The caught core reset masks the port at once, ahead of its synchronizer,
+  // so that no word is taken while the read side is in reset.
+  assign ing_ready = ready_q & ~fe_down & ~core_caught;
   assign accept    = ing_valid & ing_ready;
 
   always_ff @(posedge clk_fe) begin

@@ -69,7 +69,8 @@ module pnl_seq
 
   // Chain
   output logic                 push,
-  output logic [2*CHAIN_W-1:0] push_data
+  output logic [2*CHAIN_W-1:0] push_data,
+  output logic                 push_kind
 );
 
   // ==========================================================================
@@ -85,7 +86,6 @@ module pnl_seq
   localparam int M_OPS       = SUBCARRIERS * ANTENNAS * 2;
   localparam int Y_START     = M_START - 3;
   localparam int Y_PAIRS     = Y_WORDS / 2;
-  localparam int GW_END      = M_START + 13;
   localparam int GRAM_END    = M_START + M_OPS + 18;
   localparam int R_START     = 19;
   localparam int R_OPS       = 2 * LAYERS;
@@ -260,7 +260,6 @@ module pnl_seq
 
   typedef enum logic [2:0] {
     C_IDLE,
-    C_GRAMF,
     C_GRAML,
     C_RESF,
     C_RESL
@@ -287,16 +286,31 @@ module pnl_seq
   logic        job_start_gram;
   logic        job_start_res;
   logic        job_gload;
+  logic        resf_push;
+
+  // First-pass GRAM waiting for the lanes
+  logic        wait_valid;
+  logic [3:0]  wait_rb;
+  logic        wait_zero;
+  logic        wait_take;
+  logic        wait_start;
 
   logic [31:0] xbar [LAYERS];
   logic [2:0]  xbar_index;
 
-  assign lane_idle = (lstate == L_IDLE);
+  assign lane_idle  = (lstate == L_IDLE);
+  assign wait_start = wait_valid & lane_idle;
 
+  // A first-pass GRAM leaves the queue at once and waits for the lanes
+  // beside it, so that the first-pass RESIDs behind it, which only read the
+  // MF SRAMs, go ahead. The residual words may then pass the G words on the
+  // chain. Later-pass commands still wait for the lanes and the waiting
+  // GRAM, because they share the Gram SRAM port and the lanes.
   always_comb begin
     cq_pop         = 1'b0;
     job_start_gram = 1'b0;
     job_start_res  = 1'b0;
+    wait_take      = 1'b0;
     y_start        = 1'b0;
     if (cstate == C_IDLE && head_valid) begin
       case (head_op)
@@ -304,20 +318,23 @@ module pnl_seq
           cq_pop = 1'b1;
         end
         OP_GRAM: begin
-          if (!head_gram_first) begin
+          if (head_gram_first) begin
+            if (!wait_valid) begin
+              cq_pop         = 1'b1;
+              job_start_gram = lane_idle;
+              wait_take      = ~lane_idle;
+            end
+          end else if (lane_idle && !wait_valid) begin
             cq_pop = 1'b1;
-          end else if (lane_idle) begin
-            cq_pop         = 1'b1;
-            job_start_gram = 1'b1;
           end
         end
         OP_RESID: begin
           if (head_res_first) begin
-            if (!(lstate == L_GRAM && job_rb == head_rb)) begin
+            if (!(lstate == L_GRAM && job_rb == head_rb) && !(wait_valid && wait_rb == head_rb)) begin
               cq_pop  = 1'b1;
               y_start = 1'b1;
             end
-          end else if (lane_idle) begin
+          end else if (lane_idle && !wait_valid) begin
             cq_pop        = 1'b1;
             y_start       = 1'b1;
             job_start_res = 1'b1;
@@ -349,18 +366,15 @@ module pnl_seq
                 xbar_index <= xbar_index + 3'd1;
               end
               OP_GRAM: begin
-                cstate <= head_gram_first ? C_GRAMF : C_GRAML;
+                if (!head_gram_first) begin
+                  cstate <= C_GRAML;
+                end
               end
               default: begin
                 xbar_index <= '0;
                 cstate     <= head_res_first ? C_RESF : C_RESL;
               end
             endcase
-          end
-        end
-        C_GRAMF: begin
-          if (lcnt == 10'(GW_END)) begin
-            cstate <= C_IDLE;
           end
         end
         C_GRAML: begin
@@ -370,7 +384,7 @@ module pnl_seq
           end
         end
         C_RESF: begin
-          if (y_done) begin
+          if (resf_push) begin
             ccnt <= ccnt + 6'd1;
             if (ccnt == 6'd7) begin
               cstate <= C_IDLE;
@@ -392,6 +406,23 @@ module pnl_seq
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_valid <= 1'b0;
+    end else if (wait_take) begin
+      wait_valid <= 1'b1;
+    end else if (wait_start) begin
+      wait_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_take) begin
+      wait_rb   <= head_rb;
+      wait_zero <= head_zero;
+    end
+  end
+
   // ==========================================================================
   // Lane engine
   // ==========================================================================
@@ -405,10 +436,10 @@ module pnl_seq
     end else begin
       case (lstate)
         L_IDLE: begin
-          if (job_start_gram) begin
+          if (job_start_gram || wait_start) begin
             lstate   <= L_GRAM;
             lcnt     <= '0;
-            job_zero <= head_zero | lost;
+            job_zero <= (wait_start ? wait_zero : head_zero) | lost;
             g_loaded <= 1'b0;
           end else if (job_start_res) begin
             lstate      <= L_RES;
@@ -435,7 +466,9 @@ module pnl_seq
   end
 
   always_ff @(posedge clk) begin
-    if (lane_idle && (job_start_gram || job_start_res)) begin
+    if (wait_start) begin
+      job_rb <= wait_rb;
+    end else if (lane_idle && (job_start_gram || job_start_res)) begin
       job_rb <= head_rb;
     end
   end
@@ -909,11 +942,13 @@ module pnl_seq
   // Chain pushes
   // ==========================================================================
 
-  logic resf_push;
   logic resl_push;
 
-  assign resf_push = (cstate == C_RESF) & y_done;
+  // G words leave the lanes on fixed cycles, so a first-pass residual word
+  // gives way to them
+  assign resf_push = (cstate == C_RESF) & y_done & ~dr_valid;
   assign resl_push = out_res;
+  assign push_kind = resf_push | resl_push;
 
   always_comb begin
     push      = 1'b0;
@@ -939,5 +974,12 @@ module pnl_seq
   // Checks
   a_y_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(resl_push && !y_done))
     else $error("residual finished before its matched-filter words");
+
+  a_one_push: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                               32'(dr_valid) + 32'(gl_valid) + 32'(resf_push) + 32'(resl_push) <= 1)
+    else $error("two chain words in one cycle");
+
+  a_wait_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wait_start && (job_start_gram || job_start_res)))
+    else $error("lane job started beside the waiting GRAM");
 
 endmodule
