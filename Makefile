@@ -116,6 +116,22 @@ $(PANEL)/det_panel_fast.lib: $(PANEL)/3_place.odb $(PANEL)/abstract.sdc
 	$(call write_abstract,fast,$(FAST_LIBS),)
 
 # ----------------------------------------------------------------------------
+# det_panel equivalence
+# ----------------------------------------------------------------------------
+
+# The placed netlist against the RTL, with scan held in functional mode
+PANEL_EQ := $(PANEL)/eqcheck
+
+.PHONY: det_panel-eqcheck
+det_panel-eqcheck: $(PANEL_EQ)/proof.txt
+
+$(PANEL)/eqcheck.sum: $(PANEL)/3_place.odb FORCE
+	$(call write_sum,$(PANEL)/3_place.odb $(PANEL)/synth.v $(PANEL_SOURCES) tools/flow.mk tools/eqcheck_job.yaml,$(SLOW_LIBS) $(MACRO_LIBS))
+
+$(PANEL_EQ)/proof.txt: $(PANEL)/eqcheck.sum
+	$(call run_eqcheck,det_panel,$(PANEL)/3_place.odb,$(PANEL)/stages,$(PANEL_SOURCES),$(MACRO_LIBS),clk_core clk_fe,scan_out,$(PANEL_EQ))
+
+# ----------------------------------------------------------------------------
 # maradi_det
 # ----------------------------------------------------------------------------
 
@@ -184,7 +200,8 @@ $(TOP)/check_floorplan.txt: $(TOP)/placed.def scripts/check_floorplan.tcl flow/m
 
 .PHONY: check-bad-inputs
 BAD_FLOORPLAN_RULES := outline/height macro/orientation macro/pin_edge macro/keep_out \
-                       pins/side pins/track pins/partners scan/complete threshold/slvt
+                       pins/side pins/track pins/partners scan/complete threshold/slvt \
+                       supply/connected macro/overlap
 
 # Each bad input must fail, and on the rules that it breaks, not by a crash.
 check-bad-inputs:
@@ -199,3 +216,29 @@ check-bad-inputs:
 	  then echo "FAIL: the threshold check passed a bad netlist"; exit 1; fi
 	@grep -q '^FAIL SLVT share' $(BUILD)/flow/bad_vt.txt || { echo "FAIL: bad netlist not caught"; exit 1; }
 	@echo "PASS bad netlist rejected"
+
+# ----------------------------------------------------------------------------
+# Model, sign-off and CI
+# ----------------------------------------------------------------------------
+
+SIGNOFF := signoff
+CI      := $(BUILD)/ci
+
+.PHONY: model-test function-check early-check ci
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py --check
+
+# The testbench, coverage of the plan's runs and mutants, on the RTL of both levels
+function-check:
+	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --only lock,design,bench,mutants --out $(CI)/function_top
+	$(SIGNOFF) run -j 8 signoff/det_panel.toml --only lock,design --out $(CI)/function_panel
+
+# Constraints and taps before routing: the placed panel, the synthesized top
+early-check: $(PANEL)/placed.def $(TOP)/synth.v
+	$(SIGNOFF) run -j 8 signoff/det_panel.toml --early $(PANEL)/placed.def --out $(CI)/early_panel
+	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --early $(TOP)/synth.v --out $(CI)/early_top
+
+ci: model-test function-check det_panel-place det_panel-check check-bad-inputs det_panel-eqcheck early-check
+	@echo "CI checks passed"

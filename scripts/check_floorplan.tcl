@@ -431,6 +431,47 @@ set plan_level [[$tech findLayer [dict get $target supply_layer]] getRoutingLeve
 verdict [expr { $supply_top == $plan_level }] layers/supply "supply wires up to $supply_name, plan [dict get $target supply_layer]"
 
 # ----------------------------------------------------------------------------
+# Supplies and macro overlap
+# ----------------------------------------------------------------------------
+
+set floating 0
+set floating_example ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } { continue }
+    if { [$iterm getNet] eq "NULL" } {
+      incr floating
+      if { $floating_example eq "" } {
+        set floating_example "([$inst getName]/[[$iterm getMTerm] getName])"
+      }
+    }
+  }
+}
+verdict [expr { $floating == 0 }] supply/connected "$floating supply pins on no net $floating_example"
+
+set overlaps 0
+set overlap_example ""
+set blocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend blocks $inst
+  }
+}
+for { set i 0 } { $i < [llength $blocks] } { incr i } {
+  lassign [box_um [[lindex $blocks $i] getBBox]] ax0 ay0 ax1 ay1
+  for { set j [expr { $i + 1 }] } { $j < [llength $blocks] } { incr j } {
+    lassign [box_um [[lindex $blocks $j] getBBox]] bx0 by0 bx1 by1
+    if { $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1 } {
+      incr overlaps
+      if { $overlap_example eq "" } {
+        set overlap_example "([[lindex $blocks $i] getName] and [[lindex $blocks $j] getName])"
+      }
+    }
+  }
+}
+verdict [expr { $overlaps == 0 }] macro/overlap "$overlaps overlapping macro pairs $overlap_example"
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 

@@ -119,9 +119,9 @@ place_row clk_core [concat {rst_core_n scan_en} [bus scan_in 4]] [bus scan_out 4
 
 # West and east: each pin has its partner at the same height
 set west_pins [concat {bc_in_valid bc_in_rst} [bus bc_in_cmd 4] [bus bc_in_data 32] \
-                      {chn_out_valid chn_out_avail chn_out_lost} [bus chn_out_data 48]]
+                      {chn_out_valid chn_out_avail chn_out_lost chn_out_kind} [bus chn_out_data 48]]
 set east_pins [concat {bc_out_valid bc_out_rst} [bus bc_out_cmd 4] [bus bc_out_data 32] \
-                      {chn_in_valid chn_in_avail chn_in_lost} [bus chn_in_data 48]]
+                      {chn_in_valid chn_in_avail chn_in_lost chn_in_kind} [bus chn_in_data 48]]
 set side_first 89.292
 set side_spacing 4
 for { set i 0 } { $i < [llength $west_pins] } { incr i } {

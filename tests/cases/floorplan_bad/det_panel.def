@@ -13,7 +13,7 @@ COMPONENTS 7 ;
     - u_mf0.u_mem fakeram_256x128 + FIXED ( 22000 540 ) N ;
     - u_mf1.u_mem fakeram_256x128 + FIXED ( 60000 540 ) E ;
     - u_ing0.u_mem fakeregfile_128x64 + FIXED ( 45522 106380 ) N ;
-    - u_ing1.u_mem fakeregfile_128x64 + FIXED ( 67878 106380 ) N ;
+    - u_ing1.u_mem fakeregfile_128x64 + FIXED ( 50000 106380 ) N ;
     - u_reg SDFHx1_ASAP7_75t_R + PLACED ( 17800 540 ) FS ;
     - u_buf BUFx2_ASAP7_75t_SL + PLACED ( 30000 90000 ) N ;
 END COMPONENTS
