@@ -37,9 +37,10 @@ DONT_USE        := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_*
 # run_synth: level, netlist, sources, sdc, macro libs, macro lefs, black boxes
 define run_synth
 	@mkdir -p $(dir $(2))reports
+	@rm -rf $(dir $(2))stages
 	@echo "synthesis of $(1) into $(2)"
 	@env DESIGN_NAME=$(1) SYNTH_OUTPUT=$(abspath $(2)).tmp \
-	  SYNTH_REPORTS=$(abspath $(dir $(2))reports) \
+	  SYNTH_REPORTS=$(abspath $(dir $(2))reports) SYNTH_STAGES=$(abspath $(dir $(2))stages) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=medium SYNTH_MEMORY_BITS=1000000 \
 	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(5)" \
 	  TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(PLATFORM_LEFS) $(6)" \
@@ -51,6 +52,43 @@ define run_synth
 	  || { tail -30 $(dir $(2))synth.log; exit 1; }
 	@mv $(2).tmp $(2)
 	@grep -h 'FLOW-040' $(dir $(2))synth.log | tail -1
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQCHECK_EXE     := $(shell command -v eqcheck)
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL    ?= 1800
+
+comma           := ,
+space           := $(subst ,, )
+yaml_list        = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
+
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real path of the folder, with its inputs in in/.
+# The copy of the netlist that it reads has lost the scan outputs, which the
+# reference lacks too.
+# run_eqcheck: level, odb, stages, sources, macro libs, clocks, scan outputs, folder
+define run_eqcheck
+	@rm -rf $(8) && mkdir -p $(8)/in $(8)/out
+	@printf '%s\n' 'read_db $(abspath $(2))' 'write_verilog out/placed.v' \
+	  'foreach port [[ord::get_db_block] getBTerms] {' \
+	  '  if { [lsearch -exact {$(7)} [regsub {\[[0-9]+\]$$} [$$port getName] {}]] >= 0 } { odb::dbBTerm_destroy $$port }' \
+	  '}' 'write_verilog in/net.v' > $(8)/write_netlist.tcl
+	cd $$(realpath $(8)) && timeout 600 $(OPENROAD_EXE) -no_init -exit write_netlist.tcl > out/write_netlist.log 2>&1 \
+	  || { tail -20 out/write_netlist.log; exit 1; }
+	cd $$(realpath $(8)) && timeout 600 $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(5)) \
+	  $(addprefix --remove-port ,$(7)) --ignore-assertions --threads $(EQCHECK_THREADS) \
+	  --findings out/ref_findings.txt -o in/ref.v $(abspath $(4)) > out/ref.log 2>&1 \
+	  || { tail -20 out/ref.log; exit 1; }
+	cp -r $(3) $(8)/in/stages
+	sed -e 's|@TOP@|$(1)|' -e 's|@LIBS@|$(call yaml_list,$(SLOW_LIBS) $(5))|' -e 's|@CLOCKS@|$(call yaml_list,$(6))|' \
+	  -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck_job.yaml > $(8)/job.yaml
+	cd $$(realpath $(8)) && timeout $$(( $(EQCHECK_WALL) + 300 )) $(EQCHECK_EXE) --config job.yaml > out/run.log 2>&1 \
+	  || { echo "equivalence of $(1) not proved (exit $$?)"; grep -a 'Verdict' out/run.log || tail -20 out/run.log; exit 1; }
+	@grep -a 'Verdict: EQUIVALENT' $(8)/out/run.log | sed 's/.*Verdict/Verdict/' | tee $(8)/proof.txt
 endef
 
 # ----------------------------------------------------------------------------

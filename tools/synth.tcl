@@ -52,7 +52,7 @@ if { [llength $gates] > 0 } {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results                           > $reports/synth_results.txt
 report_cell_usage -flat                  > $reports/synth_cells.txt
