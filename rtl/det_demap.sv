@@ -112,8 +112,12 @@ module det_demap (
       if (mj[2] == 2'd0) begin
         next = 64'd0;
       end
-      next[16*mj[2] +: 8]     = sat8(p_re >>> 18);
-      next[16*mj[2] + 8 +: 8] = sat8(p_im >>> 18);
+      for (int pair = 0; pair < 4; pair++) begin
+        if (mj[2] == 2'(pair)) begin
+          next[16*pair +: 8]     = sat8(p_re >>> 18);
+          next[16*pair + 8 +: 8] = sat8(p_im >>> 18);
+        end
+      end
       llr_acc <= next;
     end
     if (rst) begin
