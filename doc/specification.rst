@@ -134,7 +134,7 @@ east kinds must agree.
 ``chn_out_lost`` is ``chn_in_lost`` OR its own lost flag, both registered.
 A panel's own avail is high when its ingress holds 160 words beyond those
 claimed by first-pass GRAM commands already received, or when the panel is
-in loss mode (section 7.3).
+in loss mode (section 6.4).
 
 The GRAM words of a command are sent in the order of the lower triangle by
 columns: (0,0), (1,0), ..., (7,0), (1,1), (2,1), ..., (7,7). Diagonal entries
@@ -389,7 +389,7 @@ has its own clock gate.
 
 ``pnl_lane`` is one complex MAC lane, and the panel has LANES copies. A
 lane registers its operands, forms the partial products and the complex
-product in two pipelined stages, and accumulates exactly in 40 bits.
+product in five pipelined stages, and accumulates exactly in 40 bits.
 It serves the Gram and matched-filter sums of pass 1 and the products Ĝ x̄
 of the residual.
 
@@ -397,7 +397,9 @@ of the residual.
 each one: H load with Gram accumulation, Gram store and send, matched
 filter, Gram read in later passes, and the residual. Its queue holds 32
 commands, and BATCH is decoded on arrival without entering it. It takes the
-commands in their arrival order, so every panel emits word n of a command
+commands in their arrival order, except that a first-pass GRAM waits for the
+lanes beside the queue while later first-pass RESIDs go ahead (section 2.2).
+Every panel sees the same commands, so every panel emits word n of a command
 the same number of cycles after the command reaches it. The words of a RESID
 and of a later-pass GRAM enter the chain FIFO on consecutive cycles. The
 36 words of a first-pass GRAM come in 9 groups of 4 consecutive words, one
@@ -478,9 +480,10 @@ arithmetic units read the pass type and the settings as levels.
 
 ``det_join`` registers the sums arriving from panels 3 and 4, aligns the
 two streams in small FIFOs, adds them with sat_24 and passes each summed word
-to det_ldl as a G word or to det_solve as a residual, in the order in which
-det_seq issued the commands. It reports the end of every GRAM and whether
-its RB-symbol was lost.
+to det_ldl as a G word or to det_solve as a residual, by the kind bit that
+travels with it. G words wait in a buffer of 36 words until det_ldl can take
+a new RB-symbol. It reports the start and end of every GRAM, and the lost
+flag of each word, from which det_seq marks lost RB-symbols.
 
 ``det_ldl`` forms A from G, N0 and E, factors it as L D L^H, keeps the
 factors of two RB-symbols and forms the posterior variances P_k from them.

@@ -105,6 +105,9 @@ dict for { clock chains } $chains_of {
   }
 }
 
+# Supplies of the new output buffers
+global_connect
+
 puts "scan stitch:"
 foreach line $report { puts "  $line" }
 if { [info exists ::env(REPORTS_DIR)] } {

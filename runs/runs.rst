@@ -1,0 +1,31 @@
+..
+   ===========================================================================
+   runs.rst : table of the runs
+   ===========================================================================
+
+=================================
+Maradi-DET Runs
+=================================
+
+Each run that decided something has a record in this folder. The table
+lists them in order. Timing is at the slow corner with ideal clocks, from
+the placed database, and a dash means that the stage was not reached. No
+run has reached routing yet, so overflow and DRC counts are not measured.
+
+===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
+Run  Record                Level      Stage reached     WNS          TNS           Hold      Overflow  DRC   Area (cells)
+===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
+01   first synthesis       panel      synthesis         n/a          n/a           n/a       n/a       n/a   49,263
+01   first synthesis       top        synthesis         n/a          n/a           n/a       n/a       n/a   115,091
+02   first placement       panel      global placement  +5.5 ps      0             +13.6 ps  n/a       n/a   45,086
+02   first placement       top        global placement  -789.3 ps    -214,603 ps   n/a       n/a       n/a   113,594
+03   testbench             RTL        simulation        n/a          n/a           n/a       n/a       n/a   n/a
+04   first-pass rate       RTL        simulation        n/a          n/a           n/a       n/a       n/a   n/a
+05   top area              top units  synthesis         n/a          n/a           n/a       n/a       n/a   102,480
+06   reset runs            RTL        simulation        n/a          n/a           n/a       n/a       n/a   n/a
+07   placement again       panel      global placement  -16.9 ps     -48.4 ps      +3.4 ps   n/a       n/a   44,388
+07   placement again       top        global placement  -956.2 ps    -447,124 ps   +27.2 ps  n/a       n/a   116,943
+===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
+
+Cell counts are those of synthesis, except run 05, which sums the
+arithmetic units synthesized one by one.
