@@ -88,6 +88,12 @@ set_output_delay {*}$fe   -min 0   [chain_ports scan_out $fe_chains]
 set_output_delay {*}$reg  -max 100 [chain_ports scan_out $reg_chains]
 set_output_delay {*}$reg  -min 0   [chain_ports scan_out $reg_chains]
 
+# With scan_en held at 0 no scan_in value is sampled and no scan_out value is
+# read, so the chain ends carry no timed data in this mode. They run up to
+# 700 um to the west edge and are timed with their 4 ns budget in shift.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

@@ -225,7 +225,9 @@ open.
      - high
      - A lost flag runs on the chain beside ``avail``. The top keeps a loss
        mask per RB and forces zero LLRs for those RB-symbols in every pass
-       of the batch.
+       of the batch. A loss that meets the matched filter after the G words
+       have left is taken at the RB-symbol's first residual word, before any
+       of its LLRs leave.
      - ``+test=rst_fe`` checks zero LLRs in every pass and STATUS bit 0.
    * - DR-18
      - The decoder links had no framing, so a core reset in mid-stream
