@@ -61,6 +61,12 @@ same relative time and follows the same rules, so every panel emits word n
 of a command, and interleaves the two kinds, the same number of cycles after
 the command reaches it. The chain sums stay aligned because of this.
 
+A panel holds x̄ of two subcarriers, so the XBARs behind a later-pass RESID
+or GRAM are taken while that command still runs. A later-pass RESID that
+needs no new G18 entries starts on the lanes 17 cycles after a later-pass
+GRAM has left the queue, which puts its first residual word after the last
+G word.
+
 The commands are listed below.
 
 ======  =========  ==========================================  =============
@@ -96,7 +102,9 @@ GRAM, so that the factorization of RB r+1 overlaps the solve of RB r::
    XBAR x 8, RESID 15 11
 
 In later passes a GRAM that waits for its priors lets the RESIDs of the
-RB-symbol before it go ahead, so RESID r+1 s can precede GRAM r+2 there.
+RB-symbol before it go ahead, so RESID r+1 s can precede GRAM r+2 there. A
+GRAM can also fall between the XBARs of a subcarrier and its RESID there,
+while that RESID waits for LLR space.
 
 The top keeps the factors of at most two RB-symbols and starts a command only
 with credit for it. The G words of a GRAM wait at the top until the
@@ -108,10 +116,24 @@ of one GRAM.
   round trip to reflect the words that the previous GRAM claimed.
 * GRAM needs the previous GRAM to have started its factorization, so that
   the buffer is free.
-* RESID of RB r needs the factors of RB r, x̄ of RB r in later passes, a free
-  subcarrier buffer in det_solve, and space for that subcarrier's LLR words in
-  the output FIFO. The sum chain has no back-pressure, so this credit is what
-  keeps LLRs from being lost while ``dec_llr_ready`` is low.
+* RESID of RB r needs the factors of RB r, x̄ of RB r in later passes, one
+  of the three subcarrier buffers in det_solve, and space for that
+  subcarrier's LLR words in the output FIFO. The sum chain has no
+  back-pressure, so this credit is what keeps LLRs from being lost while
+  ``dec_llr_ready`` is low.
+
+A group of eight XBARs and a RESID takes its credit when its first XBAR is
+issued. In later passes a group that finds a free subcarrier buffer but too
+little LLR space issues its XBARs anyway and takes the credit with its RESID.
+LLR space is held for less time that way, which matters at 256-QAM, where the
+output FIFO covers the fewest subcarriers.
+
+The priors of RB r are requested once RB r - 3 has been demapped, one
+request at a time. The x̄ store holds two RB-symbols (RB mod 2), so x̄ of
+RB r pass through a queue of 16 entries, and each entry is written only
+after det_extr has read the same entry of RB r - 2. E and ``prior_done`` do
+not wait for the queue, so the GRAM of RB r can go out while the last x̄
+entries of RB r still wait.
 
 2.3 Sum chain
 -------------
@@ -504,7 +526,8 @@ from P and E, and the extrinsic means of every subcarrier from x̂ and x̄.
 
 ``det_llr_out`` packs the LLRs into words in the order of section 4.6,
 marks the first word of every RB-symbol with its tag, zeroes the LLRs of a
-lost RB-symbol and drives the output link from a FIFO of 16 words. Its free
+lost RB-symbol and drives the output link from a FIFO of 32 words, with a
+skid and an output register, so its credit is 34 words. Its free
 space is the LLR credit that det_seq needs before each RESID.
 
 The timing of the control units is listed below.
@@ -514,7 +537,7 @@ Event                                Timing
 ===================================  =========================================
 command on bc_* after det_seq's      2 cycles for GRAM, 3 + k for XBAR k,
 decision                             11 for RESID
-next decision                        1 cycle after a GRAM, 10 after a group
+next decision                        1 cycle after a GRAM, 10 or more after a group
                                      of eight XBAR and one RESID
 summed word to det_ldl or det_solve  4 cycles after both halves reach the top
 LLR word on the link                 4 cycles after the symbol that completes

@@ -54,7 +54,7 @@ xb_rd_data            32     x̄ {Q, I}, one cycle after xb_rd_en
 prior_done            1      strobe: the priors of prior_tag are in their slot
 prior_discard         1      strobe: a prior word was dropped for a wrong tag
 factor_free           2      free factor slots in det_ldl (0 to 2)
-solve_space           2      subcarriers det_solve can still accept (0 to 2)
+solve_space           2      subcarriers det_solve can still accept (0 to 3)
 sym_valid             1      one demapped symbol, in order s, then k
 sym_llr               64     Qm LLRs of the symbol, bit j in byte j
 ====================  =====  ===================================================
@@ -65,9 +65,10 @@ issued by det_seq (``res_issue`` strobe from control, 1 bit), and frees the
 space when the subcarrier's last residual word has been used.
 
 The x̄ store in det_prior has two slots, one per RB-symbol in flight, selected
-by RB mod 2. det_seq issues ``prior_expect`` for RB r only after every
-symbol of RB r - 2 has been demapped, so a slot is never overwritten while in
-use. In later passes det_seq issues GRAM for RB r only after ``prior_done``
+by RB mod 2. det_seq issues ``prior_expect`` for RB r once RB r - 3 has been
+demapped. Converted entries wait in a queue of 16 in det_prior, and each
+entry of RB r is written only after det_extr has read the same entry of
+RB r - 2, so a slot entry is never overwritten while in use. In later passes det_seq issues GRAM for RB r only after ``prior_done``
 of RB r, since A needs E of that RB-symbol.
 
 det_llr_out packs the symbols' LLRs into 64-bit words, LLR n of the RB-symbol

@@ -182,6 +182,23 @@ module det_prior (
   // LLR byte buffer
   // ==========================================================================
 
+  // Free places in the x̄ write queue, taken by each symbol
+  localparam int WQ_DEPTH = 16;
+
+  logic [4:0] wq_free;
+  logic       wq_drain;
+  logic       take_hold;
+
+  assign take_hold = (wq_free == 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wq_free <= 5'(WQ_DEPTH);
+    end else begin
+      wq_free <= wq_free - {4'd0, take} + {4'd0, wq_drain};
+    end
+  end
+
   logic [7:0] buffer [16];
   logic       sym_valid;
   logic       sym_phase;
@@ -190,7 +207,7 @@ module det_prior (
   logic [4:0] base;
   logic [3:0] shift;
 
-  assign take  = fill >= 5'(qm_bytes) && (!sym_valid || sym_phase);
+  assign take  = fill >= 5'(qm_bytes) && (!sym_valid || sym_phase) && !take_hold;
   assign shift = take ? qm_bytes : 4'd0;
   assign base  = fill - 5'(shift);
 
@@ -543,10 +560,84 @@ module det_prior (
   logic [63:0] store_rdata;
   logic        read_half;
 
-  assign store_wen   = dv[VS] && dq[VS];
-  assign store_waddr = {cur_slot, dentry[VS][6:1]};
-  assign store_wdata = {xbar_q, xbar_i, xbar_q, xbar_i};
-  assign store_wmask = dentry[VS][0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  // ==========================================================================
+  // x̄ write queue
+  // ==========================================================================
+
+  // A slot is refilled while det_extr still reads the RB-symbol two before
+  // from it, so entry n waits here until det_extr has read entry n of that
+  // RB-symbol. det_extr reads every entry of a later pass once, in entry
+  // order. E_k and prior_done do not wait for the queue, so the Gram matrix
+  // of the RB-symbol can be sent while its last x̄ entries are queued.
+  logic [39:0] wq_mem [WQ_DEPTH];
+  logic [3:0]  wq_wr;
+  logic [3:0]  wq_rd;
+  logic [4:0]  wq_count;
+  logic        wq_push;
+  logic [39:0] wq_head;
+  logic        wq_slot;
+  logic [6:0]  wq_entry;
+  logic [1:0]  slot_busy;
+  logic [6:0]  slot_reads [2];
+
+  assign wq_push  = dv[VS] && dq[VS];
+  assign wq_head  = wq_mem[wq_rd];
+  assign wq_slot  = wq_head[39];
+  assign wq_entry = wq_head[38:32];
+  assign wq_drain = (wq_count != 5'd0)
+                  && !(slot_busy[wq_slot] && slot_reads[wq_slot] <= wq_entry);
+
+  always_ff @(posedge clk) begin
+    if (wq_push) begin
+      wq_mem[wq_wr] <= {cur_slot, dentry[VS], xbar_q, xbar_i};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wq_wr    <= 4'd0;
+      wq_rd    <= 4'd0;
+      wq_count <= 5'd0;
+    end else begin
+      if (wq_push) begin
+        wq_wr <= wq_wr + 4'd1;
+      end
+      if (wq_drain) begin
+        wq_rd <= wq_rd + 4'd1;
+      end
+      wq_count <= wq_count + {4'd0, wq_push} - {4'd0, wq_drain};
+    end
+  end
+
+  // Reads still owed by the RB-symbol last stored in each slot. The count
+  // starts when its last entry leaves the queue, which is after the reads of
+  // the RB-symbol before it are complete.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_busy <= 2'b00;
+      for (int q = 0; q < 2; q++) begin
+        slot_reads[q] <= 7'd0;
+      end
+    end else begin
+      if (xi_rd_gnt && slot_busy[xi_rd_slot]) begin
+        if (slot_reads[xi_rd_slot] == 7'(ENTRIES - 1)) begin
+          slot_busy[xi_rd_slot]  <= 1'b0;
+          slot_reads[xi_rd_slot] <= 7'd0;
+        end else begin
+          slot_reads[xi_rd_slot] <= slot_reads[xi_rd_slot] + 7'd1;
+        end
+      end
+      if (wq_drain && wq_entry == 7'(ENTRIES - 1)) begin
+        slot_busy[wq_slot]  <= 1'b1;
+        slot_reads[wq_slot] <= 7'd0;
+      end
+    end
+  end
+
+  assign store_wen   = wq_drain;
+  assign store_waddr = {wq_slot, wq_entry[6:1]};
+  assign store_wdata = {wq_head[31:0], wq_head[31:0]};
+  assign store_wmask = wq_entry[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // Read port, broadcast first
   assign xi_rd_gnt   = xi_rd_req && !xb_rd_en;
@@ -675,5 +766,18 @@ module det_prior (
 
   assign expect_pop = conv_done;
   assign prior_done = conv_done;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_wq_overflow: assert property (@(posedge clk) disable iff (rst)
+    wq_push |-> wq_count != 5'(WQ_DEPTH));
+
+  a_wq_credit: assert property (@(posedge clk) disable iff (rst)
+    32'(wq_free) + 32'(wq_count) <= WQ_DEPTH);
+
+  a_read_owed: assert property (@(posedge clk) disable iff (rst)
+    wq_drain && wq_entry == 7'(ENTRIES - 1) |-> !slot_busy[wq_slot]);
 
 endmodule

@@ -119,6 +119,12 @@ module det_seq #(
   logic [3:0] group_step;
 
   // Command decision
+  logic       credit_ok;
+  logic       credit_fresh;
+  logic [2:0] pay_recent;
+  logic       pay_start;
+  logic       group_paid;
+  logic       group_hold;
   logic       gram_turn;
   logic       gram_ready;
   logic       group_ready;
@@ -142,11 +148,18 @@ module det_seq #(
                     & (first_pass ? (avail_q & (blank_count == 5'd0))
                                   : (done_ord > {1'b0, pass, gram_next[3:0]}));
 
-  assign group_ready = (gram_arrived > res_rb)
-                     & (solve_space_q != 2'd0)
-                     & (llr_credit_q >= {2'd0, qm});
+  // A group takes its credit when it starts. In later passes a group that
+  // has solve space but lacks LLR space sends its XBARs anyway and takes the
+  // credit at its RESID, so the LLR space is held for less time, and a GRAM
+  // may go out while that RESID waits. The credit inputs lag a RESID by
+  // three cycles, so a group starting within them does not take credit.
+  assign credit_ok    = (solve_space_q != 2'd0) & (llr_credit_q >= {2'd0, qm});
+  assign credit_fresh = credit_ok & (pay_recent == 3'd0);
+  assign group_hold   = group_active & (group_step == 4'd8) & ~group_paid & ~credit_ok;
+  assign group_ready  = (gram_arrived > res_rb) & (first_pass ? credit_ok : (solve_space_q != 2'd0));
+  assign pay_start    = start_group & credit_fresh;
 
-  assign issue_gram  = (state == S_RUN) & ~group_active & gram_turn & gram_ready;
+  assign issue_gram  = (state == S_RUN) & (~group_active | group_hold) & gram_turn & gram_ready;
   // In later passes a GRAM that waits for its priors lets the RESIDs of the
   // RB-symbol before it go ahead. Not so in the first pass, where a RESID
   // waits in the panels for its matched filter and would hold the GRAM
@@ -167,6 +180,7 @@ module det_seq #(
       res_sc       <= 4'd0;
       group_active <= 1'b0;
       group_step   <= 4'd0;
+      group_paid   <= 1'b0;
     end else begin
       batch_start <= 1'b0;
 
@@ -208,7 +222,8 @@ module det_seq #(
           if (start_group) begin
             group_active <= 1'b1;
             group_step   <= 4'd0;
-          end else if (group_active) begin
+            group_paid   <= pay_start;
+          end else if (group_active && !group_hold) begin
             group_step <= group_step + 4'd1;
             if (group_step == 4'd8) begin
               group_active <= 1'b0;
@@ -326,7 +341,8 @@ module det_seq #(
   // ==========================================================================
 
   // One request is outstanding at a time. The x̄ slot of RB r is reused
-  // from RB r - 2, so the request waits until that RB-symbol is demapped.
+  // from RB r - 2, and det_prior converts each entry only after det_extr has
+  // read it there, so the request waits only for RB r - 3 to be demapped.
   logic       expect_ready;
   logic [6:0] expect_end;
 
@@ -334,7 +350,7 @@ module det_seq #(
   assign expect_ready = (state == S_RUN || state == S_DRAIN)
                       & (expect_ord < expect_end)
                       & (done_ord == expect_ord)
-                      & (demap_count + 7'd1 >= expect_ord);
+                      & (demap_count + 7'd2 >= expect_ord);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -371,9 +387,11 @@ module det_seq #(
 
   logic        step_xbar;
   logic        step_resid;
+  logic        resid_take;
 
   assign step_xbar  = group_active & (group_step < 4'd8);
-  assign step_resid = group_active & (group_step == 4'd8);
+  assign step_resid = group_active & (group_step == 4'd8) & ~group_hold;
+  assign resid_take = pay_start | (step_resid & ~group_paid);
 
   assign xb_rd_en    = step_xbar & ~first_pass;
   assign xb_rd_slot  = res_rb[0];
@@ -427,10 +445,12 @@ module det_seq #(
       cmd_push   <= 1'b0;
       cmd_resid  <= 1'b0;
       res_issue  <= 1'b0;
+      pay_recent <= 3'd0;
     end else begin
-      cmd_push   <= issue_gram | start_group;
-      cmd_resid  <= start_group;
-      res_issue  <= start_group;
+      pay_recent <= {pay_recent[1:0], resid_take};
+      cmd_push   <= issue_gram | resid_take;
+      cmd_resid  <= resid_take;
+      res_issue  <= resid_take;
     end
   end
 
@@ -445,10 +465,13 @@ module det_seq #(
     gram_start |-> gram_waiting);
 
   a_group_credit: assert property (@(posedge clk) disable iff (rst)
-    start_group |-> (solve_space_q != 2'd0) && (llr_credit_q >= {2'd0, qm}));
+    resid_take |-> (solve_space_q != 2'd0) && (llr_credit_q >= {2'd0, qm}));
+
+  a_first_pass_paid: assert property (@(posedge clk) disable iff (rst)
+    start_group && first_pass |-> pay_start);
 
   a_one_command: assert property (@(posedge clk) disable iff (rst)
-    !(issue_gram && (group_active || start_group)));
+    !(issue_gram && (step_xbar || step_resid || start_group)));
 
   a_gram_order: assert property (@(posedge clk) disable iff (rst)
     gram_done |-> gram_arrived < 5'd16);

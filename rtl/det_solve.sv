@@ -60,13 +60,15 @@ module det_solve (
 
   // The forward engine overwrites rho_i with u_i in the buffer it runs on, so
   // the buffer also serves as the u array of that subcarrier.
-  logic signed [23:0] res_re [2][8];
-  logic signed [23:0] res_im [2][8];
-  logic [1:0]         res_full;
-  logic               res_wsel;
+  localparam int RES_BUFFERS = 3;
+
+  logic signed [23:0] res_re [RES_BUFFERS][8];
+  logic signed [23:0] res_im [RES_BUFFERS][8];
+  logic [RES_BUFFERS-1:0] res_full;
+  logic [1:0]         res_wsel;
   logic [2:0]         res_word;
   logic               fwd_release;
-  logic               fwd_sel;
+  logic [1:0]         fwd_sel;
   logic [1:0]         outstanding;
   logic               u_write;
   logic [2:0]         u_row;
@@ -75,8 +77,8 @@ module det_solve (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_full    <= 2'b00;
-      res_wsel    <= 1'b0;
+      res_full    <= '0;
+      res_wsel    <= 2'd0;
       res_word    <= 3'd0;
       outstanding <= 2'd0;
     end else begin
@@ -84,7 +86,7 @@ module det_solve (
         res_word <= res_word + 3'd1;
         if (res_word == 3'd7) begin
           res_full[res_wsel] <= 1'b1;
-          res_wsel           <= !res_wsel;
+          res_wsel           <= (res_wsel == 2'(RES_BUFFERS - 1)) ? 2'd0 : res_wsel + 2'd1;
         end
       end
       if (fwd_release) begin
@@ -106,7 +108,7 @@ module det_solve (
     end
   end
 
-  assign solve_space = 2'd2 - outstanding;
+  assign solve_space = 2'(RES_BUFFERS) - outstanding;
 
   // ==========================================================================
   // Forward substitution
@@ -264,7 +266,7 @@ module det_solve (
     logic [2:0] next_k;
     if (rst) begin
       fwd_state <= F_IDLE;
-      fwd_sel   <= 1'b0;
+      fwd_sel   <= 2'd0;
       fwd_slot  <= 1'b0;
       fwd_sub   <= 4'd0;
       u_ok      <= '0;
@@ -315,7 +317,7 @@ module det_solve (
         default: begin
           if (hand) begin
             fwd_state <= F_IDLE;
-            fwd_sel   <= !fwd_sel;
+            fwd_sel   <= (fwd_sel == 2'(RES_BUFFERS - 1)) ? 2'd0 : fwd_sel + 2'd1;
             if (fwd_sub == 4'd11) begin
               fwd_sub  <= 4'd0;
               fwd_slot <= !fwd_slot;
@@ -537,5 +539,15 @@ module det_solve (
 
   assign zo_valid = out_busy;
   assign zo_data  = {zo_im[zo_index], zo_re[zo_index]};
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_res_overflow: assert property (@(posedge clk) disable iff (rst)
+    res_valid |-> !res_full[res_wsel]);
+
+  a_space_overflow: assert property (@(posedge clk) disable iff (rst)
+    res_issue && !fwd_release |-> outstanding != 2'(RES_BUFFERS));
 
 endmodule

@@ -92,6 +92,12 @@ module pnl_seq
   localparam int RES_END     = R_START + R_OPS + 17;
   localparam int GL_END      = GRAM_ENTRIES + 6;
 
+  // A later-pass RESID that needs no Gram SRAM reads may start on the lanes
+  // during a later-pass GRAM, late enough that its first residual word is
+  // pushed after the last G word.
+  localparam int RES_PUSH    = RES_END - 8;
+  localparam int GL_RES_OPEN = GL_END - (RES_PUSH - R_START) - 1;
+
   localparam logic [1:0] OP_XBAR  = 2'd0;
   localparam logic [1:0] OP_GRAM  = 2'd1;
   localparam logic [1:0] OP_RESID = 2'd2;
@@ -261,8 +267,7 @@ module pnl_seq
   typedef enum logic [2:0] {
     C_IDLE,
     C_GRAML,
-    C_RESF,
-    C_RESL
+    C_RESF
   } cstate_t;
 
   typedef enum logic [1:0] {
@@ -295,8 +300,12 @@ module pnl_seq
   logic        wait_take;
   logic        wait_start;
 
-  logic [31:0] xbar [LAYERS];
+  // x̄ of the next subcarrier lands in one bank while the lanes read the
+  // other
+  logic [31:0] xbar [2][LAYERS];
   logic [2:0]  xbar_index;
+  logic        xbar_bank;
+  logic        job_bank;
 
   assign lane_idle  = (lstate == L_IDLE);
   assign wait_start = wait_valid & lane_idle;
@@ -304,8 +313,9 @@ module pnl_seq
   // A first-pass GRAM leaves the queue at once and waits for the lanes
   // beside it, so that the first-pass RESIDs behind it, which only read the
   // MF SRAMs, go ahead. The residual words may then pass the G words on the
-  // chain. Later-pass commands still wait for the lanes and the waiting
-  // GRAM, because they share the Gram SRAM port and the lanes.
+  // chain. Later-pass GRAM and RESID commands still wait for the lanes and
+  // the waiting GRAM, because they share the Gram SRAM port and the lanes,
+  // but the XBARs behind them go ahead into the free x̄ bank.
   always_comb begin
     cq_pop         = 1'b0;
     job_start_gram = 1'b0;
@@ -345,6 +355,17 @@ module pnl_seq
         end
       endcase
     end
+    if (cstate == C_GRAML && head_valid) begin
+      if (head_op == OP_XBAR) begin
+        cq_pop = 1'b1;
+      end
+      if (head_op == OP_RESID && !head_res_first && lane_idle && !wait_valid && !job_gload
+          && ccnt >= 6'(GL_RES_OPEN)) begin
+        cq_pop        = 1'b1;
+        y_start       = 1'b1;
+        job_start_res = 1'b1;
+      end
+    end
   end
 
   assign job_gload = ~(g_loaded & (g_loaded_rb == head_rb));
@@ -354,13 +375,17 @@ module pnl_seq
       cstate     <= C_IDLE;
       ccnt       <= '0;
       xbar_index <= '0;
+      xbar_bank  <= 1'b0;
+      job_bank   <= 1'b0;
       cur_rb     <= '0;
     end else begin
       case (cstate)
         C_IDLE: begin
           ccnt <= '0;
-          if (cq_pop) begin
+          if (cq_pop && head_op != OP_XBAR) begin
             cur_rb <= head_rb;
+          end
+          if (cq_pop) begin
             case (head_op)
               OP_XBAR: begin
                 xbar_index <= xbar_index + 3'd1;
@@ -372,7 +397,11 @@ module pnl_seq
               end
               default: begin
                 xbar_index <= '0;
-                cstate     <= head_res_first ? C_RESF : C_RESL;
+                xbar_bank  <= ~xbar_bank;
+                job_bank   <= xbar_bank;
+                if (head_res_first) begin
+                  cstate <= C_RESF;
+                end
               end
             endcase
           end
@@ -381,6 +410,14 @@ module pnl_seq
           ccnt <= ccnt + 6'd1;
           if (ccnt == 6'(GL_END)) begin
             cstate <= C_IDLE;
+          end
+          if (cq_pop && head_op == OP_XBAR) begin
+            xbar_index <= xbar_index + 3'd1;
+          end
+          if (cq_pop && head_op == OP_RESID) begin
+            xbar_index <= '0;
+            xbar_bank  <= ~xbar_bank;
+            job_bank   <= xbar_bank;
           end
         end
         C_RESF: begin
@@ -392,17 +429,15 @@ module pnl_seq
           end
         end
         default: begin
-          if (lane_idle) begin
-            cstate <= C_IDLE;
-          end
+          cstate <= C_IDLE;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cstate == C_IDLE && cq_pop && head_op == OP_XBAR) begin
-      xbar[xbar_index] <= head_data;
+    if (cq_pop && head_op == OP_XBAR) begin
+      xbar[xbar_bank][xbar_index] <= head_data;
     end
   end
 
@@ -594,7 +629,7 @@ module pnl_seq
       row_t0    = r_step;
       first_t0  = (r_step[3:1] == 3'd0);
       last_t0   = (r_step[3:1] == 3'd7);
-      shared_t0 = xbar[r_step[3:1]];
+      shared_t0 = xbar[job_bank][r_step[3:1]];
       for (int l = 0; l < LANES; l++) begin
         a_sel_t0[4*l +: 4] = 4'd8;
         b_sel_t0[4*l +: 4] = 4'd8;
@@ -776,6 +811,7 @@ module pnl_seq
   logic [2:0] y_back;
   logic [5:0] y_base;
   logic [1:0] y_offset;
+  logic [3:0] y_rb;
 
   assign y_done = (y_back == 3'd4);
 
@@ -789,6 +825,7 @@ module pnl_seq
         y_active <= 1'b1;
         y_issued <= '0;
         y_back   <= '0;
+        y_rb     <= head_rb;
         y_base   <= 6'((8 * int'(head_sc)) / 3);
         y_offset <= 2'((8 * int'(head_sc)) % 3);
       end else begin
@@ -806,7 +843,7 @@ module pnl_seq
   end
 
   assign mr_req  = y_active & (y_issued < 3'd4);
-  assign mr_rb   = cur_rb;
+  assign mr_rb   = y_rb;
   assign mr_word = y_base + 6'(y_issued);
   assign mr_tag  = y_issued[1:0];
 
@@ -978,6 +1015,10 @@ module pnl_seq
   a_one_push: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                32'(dr_valid) + 32'(gl_valid) + 32'(resf_push) + 32'(resl_push) <= 1)
     else $error("two chain words in one cycle");
+
+  a_xbar_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                               !(cq_pop && head_op == OP_XBAR && xbar_bank == job_bank && in_res_ops))
+    else $error("x̄ bank written while the lanes read it");
 
   a_wait_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wait_start && (job_start_gram || job_start_res)))
     else $error("lane job started beside the waiting GRAM");
