@@ -123,6 +123,8 @@ module det_extr (
   logic [23:0] rr_value;
   logic [23:0] rr_q;
   logic [4:0]  rr_p;
+  logic [23:0] rr_ie;
+  logic [23:0] rr_ip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,6 +136,39 @@ module det_extr (
     rr_value <= resp_q >> resp_p;
     rr_q     <= resp_q;
     rr_p     <= resp_p;
+    rr_ie    <= tmp_e[resp_tag[2:0]];
+    rr_ip    <= tmp_p[resp_tag[2:0]];
+  end
+
+  // Extrinsic precision in two cycles, low half first
+  logic        lam_valid;
+  logic [2:0]  lam_tag;
+  logic [12:0] lam_low;
+  logic [11:0] lam_value_high;
+  logic [11:0] lam_ie_high;
+  logic [12:0] lam_high;
+  logic [24:0] lam_diff;
+  logic        gl_valid;
+  logic [2:0]  gl_tag;
+  logic [23:0] gl_value;
+
+  assign lam_high = {1'b0, lam_value_high} - {1'b0, lam_ie_high} - 13'(lam_low[12]);
+  assign lam_diff = {lam_high, lam_low[11:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lam_valid <= 1'b0;
+      gl_valid  <= 1'b0;
+    end else begin
+      lam_valid <= rr_valid && !rr_tag[3];
+      gl_valid  <= lam_valid;
+    end
+    lam_tag        <= rr_tag[2:0];
+    lam_low        <= {1'b0, rr_value[11:0]} - {1'b0, rr_ie[11:0]};
+    lam_value_high <= rr_value[23:12];
+    lam_ie_high    <= rr_ie[23:12];
+    gl_tag         <= lam_tag;
+    gl_value       <= (lam_diff[24] || lam_diff == 25'd0) ? 24'd1 : lam_diff[23:0];
   end
 
   logic build_done;
@@ -199,10 +234,10 @@ module det_extr (
       build_slot      <= pv_slot;
     end
     if (rr_valid && !rr_tag[3]) begin
-      logic signed [24:0] diff;
-      diff = $signed({1'b0, rr_value}) - $signed({1'b0, tmp_e[rr_tag[2:0]]});
       tmp_p[rr_tag[2:0]] <= rr_value;
-      tmp_l[rr_tag[2:0]] <= (diff < 25'sd1) ? 24'd1 : diff[23:0];
+    end
+    if (gl_valid) begin
+      tmp_l[gl_tag] <= gl_value;
     end
   end
 
@@ -248,14 +283,17 @@ module det_extr (
   det_mul #(.A_W(19), .B_W(16)) u_mul_1 (.clk(clk), .a(m1_a), .b(m1_b), .p(p1));
 
   // L requests go out every other cycle, so that the second gain of each
-  // response can take the wide multiplier in the cycle after it.
+  // response can take the wide multiplier in the cycle after it. The gain
+  // from a P response comes two cycles after it, when no L response can be
+  // in flight.
   logic        coef_use;
   logic        gain_b_next;
   logic [23:0] hold_q;
+  logic [23:0] hold_ie;
   logic [2:0]  hold_tag;
   logic [4:0]  hold_p;
 
-  assign coef_use = rr_valid || gain_b_next;
+  assign coef_use = (rr_valid && rr_tag[3]) || gain_b_next || gl_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -264,6 +302,7 @@ module det_extr (
       gain_b_next <= rr_valid && rr_tag[3];
     end
     hold_q   <= rr_q;
+    hold_ie  <= rr_ie;
     hold_tag <= rr_tag[2:0];
     hold_p   <= rr_p;
   end
@@ -351,21 +390,21 @@ module det_extr (
   always_ff @(posedge clk) begin
     if (coef_use) begin
       if (gain_b_next) begin
-        m0_a  <= $signed({1'b0, hold_q});
-        m0_b  <= $signed({1'b0, tmp_e[hold_tag]});
-        mk[0] <= K_GAIN_B;
-      end else if (!rr_tag[3]) begin
-        logic signed [24:0] diff;
-        diff = $signed({1'b0, rr_value}) - $signed({1'b0, tmp_e[rr_tag[2:0]]});
-        m0_a  <= (diff < 25'sd1) ? 25'sd1 : diff;
-        m0_b  <= 25'(scale_c);
-        mk[0] <= K_GAIN_L;
+        m0_a   <= $signed({1'b0, hold_q});
+        m0_b   <= $signed({1'b0, hold_ie});
+        mk[0]  <= K_GAIN_B;
+        mkk[0] <= hold_tag;
+      end else if (gl_valid) begin
+        m0_a   <= $signed({1'b0, gl_value});
+        m0_b   <= 25'(scale_c);
+        mk[0]  <= K_GAIN_L;
+        mkk[0] <= gl_tag;
       end else begin
-        m0_a  <= $signed({1'b0, rr_q});
-        m0_b  <= $signed({1'b0, tmp_p[rr_tag[2:0]]});
-        mk[0] <= K_GAIN_A;
+        m0_a   <= $signed({1'b0, rr_q});
+        m0_b   <= $signed({1'b0, rr_ip});
+        mk[0]  <= K_GAIN_A;
+        mkk[0] <= rr_tag[2:0];
       end
-      mkk[0] <= gain_b_next ? hold_tag : rr_tag[2:0];
       msl[0] <= build_slot;
       mp[0]  <= gain_b_next ? hold_p : rr_p;
     end else if (mu_state == M_MUL0 || mu_state == M_MUL1) begin

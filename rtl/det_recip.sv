@@ -25,6 +25,29 @@ module det_recip (
   // Six radix-4 stages, passed twice
   localparam int STAGES = 6;
 
+  // Sum of 27 bits in three blocks of 9, the upper two formed for both
+  // carries and selected. The blocks are kept apart so that no carry chain
+  // is longer than 9 bits, whatever adder synthesis builds.
+  function automatic logic [26:0] add_select(input logic [26:0] a,
+                                             input logic [26:0] b,
+                                             input logic        carry);
+    logic [9:0] low;
+    logic [9:0] mid_0;
+    logic [9:0] mid_1;
+    logic [8:0] high_0;
+    logic [8:0] high_1;
+    logic [9:0] mid;
+    logic [8:0] high;
+    low    = {1'b0, a[8:0]} + {1'b0, b[8:0]} + 10'(carry);
+    mid_0  = {1'b0, a[17:9]} + {1'b0, b[17:9]};
+    mid_1  = {1'b0, a[17:9]} + {1'b0, b[17:9]} + 10'd1;
+    high_0 = a[26:18] + b[26:18];
+    high_1 = a[26:18] + b[26:18] + 9'd1;
+    mid    = low[9] ? mid_1 : mid_0;
+    high   = mid[9] ? high_1 : high_0;
+    add_select = {high, mid[8:0], low[8:0]};
+  endfunction
+
   // ==========================================================================
   // Arbiter, LDL first
   // ==========================================================================
@@ -120,7 +143,6 @@ module det_recip (
   logic [4:0]           st_p        [STAGES+1];
   logic                 st_special  [STAGES+1];
   logic [23:0]          st_m        [STAGES+1];
-  logic [25:0]          st_m3       [STAGES+1];
   logic [24:0]          st_rem      [STAGES+1];
   logic [23:0]          st_q        [STAGES+1];
 
@@ -130,7 +152,6 @@ module det_recip (
   logic [4:0]           back_p;
   logic                 back_special;
   logic [23:0]          back_m;
-  logic [25:0]          back_m3;
   logic [24:0]          back_rem;
   logic [23:0]          back_q;
 
@@ -145,7 +166,6 @@ module det_recip (
     back_p       <= st_p[STAGES];
     back_special <= st_special[STAGES];
     back_m       <= st_m[STAGES];
-    back_m3      <= st_m3[STAGES];
     back_rem     <= st_rem[STAGES];
     back_q       <= st_q[STAGES];
   end
@@ -160,7 +180,6 @@ module det_recip (
       st_p[0]       = back_p;
       st_special[0] = back_special;
       st_m[0]       = back_m;
-      st_m3[0]      = back_m3;
       st_rem[0]     = back_rem;
       st_q[0]       = back_q;
     end else begin
@@ -171,7 +190,6 @@ module det_recip (
       st_p[0]       = norm_zero ? 5'd0 : norm_p;
       st_special[0] = norm_zero || (norm_m == 24'h800000);
       st_m[0]       = norm_m;
-      st_m3[0]      = {2'b00, norm_m} + {1'b0, norm_m, 1'b0};
       st_rem[0]     = 25'h0800000;
       st_q[0]       = 24'd0;
     end
@@ -182,8 +200,14 @@ module det_recip (
   // ==========================================================================
 
   // The remainder stays below the mantissa, so the digit is at most 3.
+  // Every difference adds the complements, and the one by three times the
+  // mantissa reduces its three rows to two first.
   for (genvar s = 0; s < STAGES; s++) begin : g_step
     logic [26:0] shifted;
+    logic [26:0] minus_1;
+    logic [26:0] minus_2;
+    logic [26:0] row_sum;
+    logic [25:0] row_carry;
     // Bit 25 of a difference is zero whenever it is selected
     /* verilator lint_off UNUSEDSIGNAL */
     logic [26:0] diff_1;
@@ -193,10 +217,14 @@ module det_recip (
     logic [1:0]  digit;
     logic [24:0] rem_next;
 
-    assign shifted = {st_rem[s], 2'b00};
-    assign diff_1  = shifted - {3'b000, st_m[s]};
-    assign diff_2  = shifted - {2'b00, st_m[s], 1'b0};
-    assign diff_3  = shifted - {1'b0, st_m3[s]};
+    assign shifted   = {st_rem[s], 2'b00};
+    assign minus_1   = ~{3'b000, st_m[s]};
+    assign minus_2   = ~{2'b00, st_m[s], 1'b0};
+    assign row_sum   = shifted ^ minus_1 ^ minus_2;
+    assign row_carry = 26'((shifted & minus_1) | (shifted & minus_2) | (minus_1 & minus_2));
+    assign diff_1    = add_select(shifted, minus_1, 1'b1);
+    assign diff_2    = add_select(shifted, minus_2, 1'b1);
+    assign diff_3    = add_select(row_sum, {row_carry, 1'b1}, 1'b1);
 
     always_comb begin
       if (!diff_3[26]) begin
@@ -226,7 +254,6 @@ module det_recip (
       st_p[s+1]       <= st_p[s];
       st_special[s+1] <= st_special[s];
       st_m[s+1]       <= st_m[s];
-      st_m3[s+1]      <= st_m3[s];
       st_rem[s+1]     <= rem_next;
       st_q[s+1]       <= {st_q[s][21:0], digit};
     end
