@@ -116,6 +116,96 @@ $(PANEL)/det_panel_fast.lib: $(PANEL)/3_place.odb $(PANEL)/abstract.sdc
 	$(call write_abstract,fast,$(FAST_LIBS),)
 
 # ----------------------------------------------------------------------------
+# det_panel clock tree and routing
+# ----------------------------------------------------------------------------
+
+# Each stage starts the flow with the results of the stages before it held
+# fixed, and keeps a copy of its database beside the earlier ones.
+PANEL_LOGS       := $(PANEL_ORFS)/logs/asap7/det_panel/base
+PANEL_LATE_FLOW  := $(PANEL_FLOW) flow/det_panel/cts_pre.tcl flow/det_panel/cts_post.tcl \
+                    flow/det_panel/route_pre.tcl flow/det_panel/route_post.tcl
+PANEL_PLACED_RES := 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_floorplan.odb \
+                    2_floorplan.sdc 3_place.odb 3_place.sdc
+PANEL_CTS_RES    := $(PANEL_PLACED_RES) 4_1_cts.odb 4_cts.odb 4_cts.sdc
+PANEL_GRT_RES    := $(PANEL_CTS_RES) 5_1_grt.odb 5_1_grt.sdc
+PANEL_ROUTE_RES  := $(PANEL_GRT_RES) 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+panel_keep        = $(foreach f,$(1),-o $(PANEL_RES)/$(f))
+
+# Stage report at one corner, slow for setup and fast for hold
+# panel_report: odb, parasitics (placement, global, extracted), libs, report
+define panel_report
+	env VIEW_LIBS="$(3) $(MACRO_LIBS)" VIEW_ODB=$(abspath $(1)) VIEW_SDC=$(abspath $(PANEL_SDC)) \
+	  VIEW_PARASITICS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout 1800 $(OPENROAD_EXE) -no_init -exit flow/det_panel/report_stage.tcl > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+	@grep -a '^worst slack\|^tns\|^cells\|^Design area' $(4)
+endef
+
+.PHONY: det_panel-cts det_panel-route det_panel-final
+det_panel-cts:   $(PANEL)/4_cts.odb $(PANEL)/cts_timing_slow.txt $(PANEL)/cts_timing_fast.txt
+det_panel-route: $(PANEL)/5_1_grt.odb $(PANEL)/grt_timing_slow.txt $(PANEL)/grt_timing_fast.txt \
+                 $(PANEL)/5_route.odb $(PANEL)/route_timing_slow.txt $(PANEL)/route_timing_fast.txt
+det_panel-final: $(PANEL)/6_final.odb $(PANEL)/final.def $(PANEL)/final.gds
+
+$(PANEL)/cts.sum: $(PANEL)/3_place.odb FORCE
+	$(call write_sum,$(PANEL)/3_place.odb $(PANEL_SDC) $(PANEL_LATE_FLOW),)
+
+$(PANEL)/4_cts.odb: $(PANEL)/cts.sum
+	rm -f $(PANEL_RES)/[456]_* $(PANEL_RES)/route.guide $(PANEL_LOGS)/[456]_*
+	$(PANEL_ORFS_MAKE) $(call panel_keep,$(PANEL_PLACED_RES)) cts > $(PANEL)/cts.log 2>&1 \
+	  || { tail -40 $(PANEL)/cts.log; exit 1; }
+	cp $(PANEL_RES)/4_cts.odb $@
+
+$(PANEL)/cts_timing_slow.txt: $(PANEL)/4_cts.odb $(PANEL_SDC) flow/det_panel/report_stage.tcl
+	$(call panel_report,$<,placement,$(SLOW_LIBS),$@)
+$(PANEL)/cts_timing_fast.txt: $(PANEL)/4_cts.odb $(PANEL_SDC) flow/det_panel/report_stage.tcl
+	$(call panel_report,$<,placement,$(FAST_LIBS),$@)
+
+$(PANEL)/grt.sum: $(PANEL)/4_cts.odb FORCE
+	$(call write_sum,$(PANEL)/4_cts.odb $(PANEL_LATE_FLOW),)
+
+$(PANEL)/5_1_grt.odb: $(PANEL)/grt.sum
+	rm -f $(PANEL_RES)/[56]_* $(PANEL_RES)/route.guide $(PANEL_LOGS)/[56]_*
+	$(PANEL_ORFS_MAKE) $(call panel_keep,$(PANEL_CTS_RES)) grt > $(PANEL)/grt.log 2>&1 \
+	  || { tail -40 $(PANEL)/grt.log; exit 1; }
+	cp $(PANEL_RES)/5_1_grt.odb $@
+
+$(PANEL)/grt_timing_slow.txt: $(PANEL)/5_1_grt.odb $(PANEL_SDC) flow/det_panel/report_stage.tcl
+	$(call panel_report,$<,global,$(SLOW_LIBS),$@)
+$(PANEL)/grt_timing_fast.txt: $(PANEL)/5_1_grt.odb $(PANEL_SDC) flow/det_panel/report_stage.tcl
+	$(call panel_report,$<,global,$(FAST_LIBS),$@)
+
+$(PANEL)/route.sum: $(PANEL)/5_1_grt.odb FORCE
+	$(call write_sum,$(PANEL)/5_1_grt.odb $(PANEL_LATE_FLOW),)
+
+$(PANEL)/5_route.odb: $(PANEL)/route.sum
+	rm -f $(PANEL_RES)/5_[23]_* $(PANEL_RES)/5_route.* $(PANEL_RES)/6_* $(PANEL_LOGS)/5_[23]_* $(PANEL_LOGS)/6_*
+	$(PANEL_ORFS_MAKE) $(call panel_keep,$(PANEL_GRT_RES)) route > $(PANEL)/route.log 2>&1 \
+	  || { tail -40 $(PANEL)/route.log; exit 1; }
+	cp $(PANEL_RES)/5_route.odb $@
+
+$(PANEL)/route_timing_slow.txt: $(PANEL)/5_route.odb $(PANEL_SDC) flow/det_panel/report_stage.tcl
+	$(call panel_report,$<,extracted,$(SLOW_LIBS),$@)
+$(PANEL)/route_timing_fast.txt: $(PANEL)/5_route.odb $(PANEL_SDC) flow/det_panel/report_stage.tcl
+	$(call panel_report,$<,extracted,$(FAST_LIBS),$@)
+
+$(PANEL)/final.sum: $(PANEL)/5_route.odb FORCE
+	$(call write_sum,$(PANEL)/5_route.odb $(PANEL_LATE_FLOW),)
+
+$(PANEL)/6_final.odb: $(PANEL)/final.sum
+	rm -f $(PANEL_RES)/6_* $(PANEL_LOGS)/6_*
+	$(PANEL_ORFS_MAKE) $(call panel_keep,$(PANEL_ROUTE_RES)) finish > $(PANEL)/final.log 2>&1 \
+	  || { tail -40 $(PANEL)/final.log; exit 1; }
+	cp $(PANEL_RES)/6_final.odb $@
+
+# The DEF is the one that the GDS was merged from.
+$(PANEL)/final.def: $(PANEL)/6_final.odb
+	cp $(PANEL_RES)/6_final.def $@
+
+$(PANEL)/final.gds: $(PANEL)/6_final.odb
+	cp $(PANEL_RES)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
 # det_panel equivalence
 # ----------------------------------------------------------------------------
 

@@ -9,8 +9,9 @@ Maradi-DET Runs
 
 Each run that decided something has a record in this folder. The table
 lists them in order. Timing is at the slow corner with ideal clocks, from
-the placed database, and a dash means that the stage was not reached. No
-run has reached routing yet, so overflow and DRC counts are not measured.
+the placed database, except run 08, whose setup comes from the routed
+panel at the slow corner and hold at the fast one. A dash means that the
+stage was not reached.
 
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 Run  Record                Level      Stage reached     WNS          TNS           Hold      Overflow  DRC   Area (cells)
@@ -25,6 +26,7 @@ Run  Record                Level      Stage reached     WNS          TNS        
 06   reset runs            RTL        simulation        n/a          n/a           n/a       n/a       n/a   n/a
 07   placement again       panel      global placement  -16.9 ps     -48.4 ps      +3.4 ps   n/a       n/a   44,388
 07   placement again       top        global placement  -956.2 ps    -447,124 ps   +27.2 ps  n/a       n/a   116,943
+08   panel route           panel      GDS               +15.9 ps     0             +9.1 ps   0         0     45,240
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the

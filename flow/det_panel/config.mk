@@ -46,3 +46,27 @@ export SKIP_REPORT_METRICS = 0
 # Chain number and the clock port whose flip-flops it takes.
 export SCAN_CHAINS        = 0:clk_core 1:clk_core 2:clk_core 3:clk_fe
 export SCAN_ENABLE        = scan_en
+
+# Clock tree
+# Repair waits for the hook after the tree, where the constraints are read
+# again and the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow clears SDC_FILE before the tree step; the hook reads this copy.
+export PANEL_SDC_FILE     = $(SDC_FILE)
+# Clock wire estimate on M5
+export PRE_CTS_TCL        = $(FLOW_DIR)/det_panel/cts_pre.tcl
+# Constraints again, repair, legalization
+export POST_CTS_TCL       = $(FLOW_DIR)/det_panel/cts_post.tcl
+# Tree buffers
+export CTS_BUF_LIST       = BUFx12f_ASAP7_75t_L
+
+# Repair
+# The memories' 50 ps hold is in their view. The margin covers the panel's
+# hold loss in flat timing at the top.
+export HOLD_SLACK_MARGIN  = 10
+
+# Detailed route
+# M5 is kept off the macros' pin edges (Layout Flow, section 8).
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/det_panel/route_pre.tcl
+# The blocks are removed again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/det_panel/route_post.tcl

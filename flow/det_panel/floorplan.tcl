@@ -16,11 +16,15 @@ set die_w   [dbu_to_um [$die xMax]]
 set die_h   [dbu_to_um [$die yMax]]
 set centre  [expr { $die_w / 2 }]
 
-# Macro origins sit on a row that puts their M4 pins on the M4 tracks
-# (y = 0.54 + k * 2.16 um), and on the site grid in x.
+# Macro origins start from a row boundary (y = 0.54 + k * 2.16 um) and the
+# site grid in x, and are then moved onto a multiple of 0.048 um in y. That
+# puts the memories' M4 pins, centred 0.06 um above the origin, on the M4
+# tracks. Their M4 blockage covers the pins, so an off-track pin leaves the
+# router no access point.
 set site_w   0.054
 set row_grid 2.16
 set row_base 0.54
+set pin_grid 0.048
 
 # ----------------------------------------------------------------------------
 # SRAMs of the south band
@@ -40,6 +44,7 @@ set x_a $core_x0
 set x_b [snap_down [expr { $x_a + $ram_w + $ram_channel }] $site_w $core_x0]
 set x_c [snap_down [expr { $core_x1 - $ram_w }] $site_w $core_x0]
 set y_ram [expr { $row_base + ceil(($core_y0 - $row_base) / $row_grid - 1e-6) * $row_grid }]
+set y_ram [expr { ceil($y_ram / $pin_grid - 1e-6) * $pin_grid }]
 
 place_macro_at [lindex $rams 0] $x_a $y_ram [orient_facing $ram_master east]
 place_macro_at [lindex $rams 1] $x_b $y_ram [orient_facing $ram_master west]
@@ -61,6 +66,7 @@ if { [llength $rfs] != 2 } {
 }
 
 set y_rf [snap_down [expr { $core_y1 - $rf_h }] $row_grid $row_base]
+set y_rf [snap_down $y_rf $pin_grid]
 set x_rf0 [snap_down [expr { $centre - $rf_channel / 2 - $rf_w }] $site_w $core_x0]
 set x_rf1 [snap_down [expr { $centre + $rf_channel / 2 }] $site_w $core_x0]
 
