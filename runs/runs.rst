@@ -10,8 +10,8 @@ Maradi-DET Runs
 Each run that decided something has a record in this folder. The table
 lists them in order. Timing is at the slow corner with ideal clocks, from
 the placed database, except run 08, whose setup comes from the routed
-panel at the slow corner and hold at the fast one. A dash means that the
-stage was not reached.
+panel at the slow corner and hold at the fast one. n/a marks a figure that
+the stage reached does not give.
 
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 Run  Record                Level      Stage reached     WNS          TNS           Hold      Overflow  DRC   Area (cells)
@@ -27,6 +27,8 @@ Run  Record                Level      Stage reached     WNS          TNS        
 07   placement again       panel      global placement  -16.9 ps     -48.4 ps      +3.4 ps   n/a       n/a   44,388
 07   placement again       top        global placement  -956.2 ps    -447,124 ps   +27.2 ps  n/a       n/a   116,943
 08   panel route           panel      GDS               +15.9 ps     0             +9.1 ps   0         0     45,240
+09   placement, rate fix   panel      global placement  +6.9 ps      0             +0.7 ps   n/a       n/a   45,240
+09   placement, rate fix   top        global placement  -715.8 ps    -503,172 ps   +30.4 ps  n/a       n/a   121,136
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the

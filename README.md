@@ -17,11 +17,12 @@ block is built for ASAP7 at 1.1 GHz.
 
 ![Placed top level: panels 0 to 3 mirrored, the top logic, panels 4 to 7](doc/images/maradi_det_place.png)
 
-The picture is the placed top level of run 07, drawn by `make maradi_det-place`.
+The picture is the placed top level of run 09, drawn by `make maradi_det-place`.
 
 **Status: not signed off.** Both levels are placed with the real clock and
-stitched scan. Clock trees, routing, GDS and the whole sign-off run are not
-done yet, and every open check stands in `signoff/pending` with its reason.
+stitched scan, and the panel is routed to GDS. The top's clock trees and
+routing and a whole sign-off run of either level are not done yet, and every
+open check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -31,20 +32,20 @@ the RTL that the run used.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, placed WNS at SS, panel | 909 ps, within 45 ps before routing | -16.9 ps (TNS -48 ps) | 07, e750c68 | met for placement |
-| Core clock, placed WNS at SS, top | 909 ps, within 45 ps before routing | -325 ps register to register (`u_recip`), -956 ps on the raw reset to the far panels | 07, e750c68 | open |
-| Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 566 in the first pass, 716 in later passes (figure 716) | sign-off bench, e750c68 | open |
-| Real time, 3-pass batch | 39,285 cycles a symbol | 42,417 for the 3-pass batch of the workload, with two 4,000-cycle decoder turnarounds | 06, e750c68 | open (follows the later-pass throughput) |
+| Core clock, panel at SS | 909 ps; within 45 ps after placement | +6.9 ps after placement (run 09); routed +15.9 ps setup at SS, +9.1 ps hold at FF, no router violation (run 08) | 09, 08 | met in the flow |
+| Core clock, top at SS after placement | 909 ps; within 45 ps after placement | -716 ps on the raw reset nets, -367 ps register to register in the factorization accumulator | 09, 6f57604 | open |
+| Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 566 in the first pass, 577 in later passes, 595 at 256-QAM (figure 577) | workload and allmod runs, af9d860 | met |
+| Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload, with two 4,000-cycle decoder turnarounds | workload run, af9d860 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs, Verilator and the four-state simulator | 06, e750c68 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | see `runs/runs.rst` | sign-off, e750c68 | see pending |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (3 more proved equivalent), control group passed | sign-off, e750c68 | open |
 | Equivalence, placed panel to RTL | proved | proved (scan_en at 0) | `make det_panel-eqcheck`, dd9f2d1 | met |
-| Panel utilization | at most 54% | 45.8% | 07 | met |
-| Top channels | at most 12 um | 5.208 um widest | 07 | met |
-| SLVT share | at most 35% at each level | panel 5.5%, top 7.2% | 07 | met |
-| Cells, panel | 48,000 planned, 72,000 allowed | 44,388 after synthesis | 07 | met |
-| Cells, top logic | 34,000 planned, 51,000 allowed | 116,943 after synthesis | 07 | open |
-| Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | as set in the flow, held by the floorplan check | 07 | set, not routed |
-| Core skew | 100 ps through the hierarchy | no clock tree yet | none | not run |
+| Panel utilization | at most 54% | 46.5% placed, 48% routed | 09, 08 | met |
+| Top channels | at most 12 um | 5.208 um widest | 09 | met |
+| SLVT share | at most 35% at each level | panel 5.1%, top 6.9% | 09 | met |
+| Cells, panel | 48,000 planned, 72,000 allowed | 45,240 after synthesis, 54,041 routed | 09, 08 | met |
+| Cells, top logic | 34,000 planned, 51,000 allowed | 121,136 after synthesis | 09 | open |
+| Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | panel routed on M1 to M5; top set in the flow and held by the floorplan check | 08, 09 | panel met, top not routed |
+| Core skew | 100 ps through the hierarchy | panel alone 68.6 ps spread at its registers after routing; no top tree yet | 08 | open |
 | Static IR drop | 3% (0.5% panel, 2.5% top) | not run | none | not run |
 | Setup and hold at SS and FF, both modes, extracted | no violation | not run | none | not run |
 | Kit update ECO | zero banned cells, pins kept | not started | none | not run |
