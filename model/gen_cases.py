@@ -65,6 +65,37 @@ def full_scale(batch, rng, extreme):
     batch.frame()
 
 
+def cancelled_clip(batch, rng, gain, noise):
+    """Matched-filter outputs clipped on one panel and cancelled on another.
+
+    In RB-symbol r, panel r mod 8 drives both parts of Y20 for stream s mod 8
+    of subcarrier s to the negative limit, and panel (r + 3) mod 8 nearly
+    cancels it. The summed residual stays small, so a change of one in the
+    clipped value reaches the LLRs. Both panels carry the same orthogonal
+    Hadamard columns, and the other panels no channel.
+    """
+    hadamard = np.array([[1]])
+    while hadamard.shape[0] < dm.ANTENNAS:
+        hadamard = np.block([[hadamard, hadamard], [hadamard, -hadamard]])
+    columns = hadamard[:, :dm.LAYERS]
+    batch.h = np.zeros(batch.h.shape, dtype=complex)
+    batch.y = np.zeros(batch.y.shape, dtype=complex)
+    level = int(round((1 << 28) / (dm.ANTENNAS * gain)))
+    for rb in range(dm.RBS):
+        for panel, sign in ((rb % dm.PANELS, -1), ((rb + 3) % dm.PANELS, 1)):
+            antennas = slice(panel * dm.ANTENNAS, (panel + 1) * dm.ANTENNAS)
+            batch.h[rb, antennas, :] = gain * columns
+            for s in range(dm.SUBCARRIERS):
+                pattern = columns[:, s % dm.LAYERS]
+                if sign < 0:
+                    batch.y[rb, s, antennas] = -32767 * pattern * (1 + 1j)
+                else:
+                    amplitude = level + rng.integers(-4, 5, size=2)
+                    spread = rng.integers(-noise, noise + 1, size=(2, dm.ANTENNAS))
+                    batch.y[rb, s, antennas] = (amplitude[0] * pattern + spread[0]) + 1j * (amplitude[1] * pattern + spread[1])
+    batch.frame()
+
+
 def opposed_columns(batch, rng, magnitude):
     """Streams 0 and 1 alike on panels 0, 1, 6, 7 and opposed on 2 to 5.
 
@@ -128,6 +159,14 @@ def case_fullscale():
     return [(uniform, rule_decoder(uniform)), (extreme, rule_decoder(extreme))]
 
 
+def case_mfclip():
+    rng = np.random.default_rng(600)
+    batch = dm.Batch(rng, 0, 2, 20.0)
+    cancelled_clip(batch, rng, 600, 20)
+    batch.n0 = 8
+    return [(batch, rule_decoder(batch))]
+
+
 def case_random(seed):
     rng = np.random.default_rng(seed)
     batches = []
@@ -147,6 +186,7 @@ CASES = {
     "saturated": case_saturated,
     "fullscale": case_fullscale,
     "chainorder": case_chainorder,
+    "mfclip":    case_mfclip,
     "random_1":  lambda: case_random(1),
     "random_2":  lambda: case_random(2),
     "random_3":  lambda: case_random(3),

@@ -328,12 +328,16 @@ module maradi_det_tb;
   int  fe_resume_word = 0;
   int  fe_end_word    = 0;
   bit  fe_kick        = 1'b0;
-  bit  fe_restart [LANES_FE];
+  bit  fe_keep_place  = 1'b0;
   int  lane_word   [LANES_FE];
   int  lane_credit [LANES_FE];
   longint batch_ingress_cycle [0:MAX_BATCHES-1];
+  int     batch_first_lanes   [0:MAX_BATCHES-1];
+  longint batch_first_cycle   [0:MAX_BATCHES-1];
 
-  // A reset on either side of the ingress buffers restarts the batch at fe_resume_word
+  // A reset on either side of the ingress buffers restarts the batch at
+  // fe_resume_word, unless the front end keeps its place because it was not
+  // reset itself
   function automatic bit fe_in_reset();
     return !rst_fe_n || !rst_core_n;
   endfunction
@@ -351,12 +355,17 @@ module maradi_det_tb;
       end else if (fe_in_reset() || !fe_enable) begin
         ing_valid[p] <= 1'b0;
         ing_first[p] <= 1'b0;
-        lane_word[p] = fe_resume_word;
+        if (!fe_keep_place) lane_word[p] = fe_resume_word;
         lane_credit[p] = 0;
       end else begin
         if (ing_valid[p] && ing_ready[p]) begin
           if (lane_word[p] % BATCH_WORDS == 0 && batch_ingress_cycle[lane_word[p] / BATCH_WORDS] < 0)
             batch_ingress_cycle[lane_word[p] / BATCH_WORDS] = core_cycle;
+          if (lane_word[p] % BATCH_WORDS == 0) begin
+            batch_first_lanes[lane_word[p] / BATCH_WORDS]++;
+            if (batch_first_lanes[lane_word[p] / BATCH_WORDS] == LANES_FE)
+              batch_first_cycle[lane_word[p] / BATCH_WORDS] = core_cycle;
+          end
           lane_word[p] = lane_word[p] + 1;
           progress_cycle = core_cycle;
         end
@@ -367,10 +376,6 @@ module maradi_det_tb;
         if (ing_valid[p] && !ing_ready[p]) begin
           may_send = 1'b0;
         end else begin
-          if (fe_restart[p]) begin
-            lane_word[p]  = fe_resume_word;
-            fe_restart[p] = 1'b0;
-          end
           may_send = lane_word[p] < fe_end_word;
           if (fe_slow && lane_credit[p] < 1000) may_send = 1'b0;
           if (fe_stall && $urandom_range(99) < 35) may_send = 1'b0;
@@ -404,9 +409,12 @@ module maradi_det_tb;
     for (int p = 0; p < LANES_FE; p++) begin
       lane_word[p] = 0;
       lane_credit[p] = 0;
-      fe_restart[p] = 1'b0;
     end
-    for (int b = 0; b < MAX_BATCHES; b++) batch_ingress_cycle[b] = -1;
+    for (int b = 0; b < MAX_BATCHES; b++) begin
+      batch_ingress_cycle[b] = -1;
+      batch_first_lanes[b]   = 0;
+      batch_first_cycle[b]   = -1;
+    end
   end
 
   // Present the next word in the first cycle after a reset ends
@@ -491,6 +499,10 @@ module maradi_det_tb;
 
   // Loss check for one batch after a front-end reset
   int  loss_batch  = -1;
+
+  // A batch dropped whole at ingress is never detected, so both streams jump
+  // over it and the block numbers the batches after it one lower
+  int  skip_batch  = -1;
   bit  group_exact [0:MAX_GROUPS-1];
   bit  group_zero  [0:MAX_GROUPS-1];
   longint batch_last_cycle [0:MAX_BATCHES-1];
@@ -538,6 +550,11 @@ module maradi_det_tb;
       llr_group_done[group]       = 1'b1;
       llr_group_done_cycle[group] = core_cycle;
       batch_last_cycle[batch]     = core_cycle;
+    end
+    if (skip_batch >= 0 && llr_word == llr_group_start[batch_first_group[skip_batch]]) begin
+      llr_word      = llr_group_start[batch_first_group[skip_batch + 1]];
+      prior_word    = prior_group_start[batch_first_prior[skip_batch + 1]];
+      symbol_offset = symbol_offset - 1;
     end
   endtask
 
@@ -633,6 +650,16 @@ module maradi_det_tb;
   // Register host
   // ==========================================================================
 
+  // Without a request the host drives other values, which the block must ignore
+  int reg_idle_count = 0;
+
+  task automatic reg_lines_idle();
+    reg_idle_count++;
+    reg_we    = 1'b0;
+    reg_addr  = 16'(4 * (reg_idle_count % 8));
+    reg_wdata = {16'(reg_idle_count) ^ 16'hA5C3, 13'd0, 3'(reg_idle_count / 8 % 4 + 1)};
+  endtask
+
   // A register reset ends the access, so ok is low
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit ok, input bit at_once = 1'b0);
@@ -656,11 +683,13 @@ module maradi_det_tb;
     end while (!reg_ack && rst_reg_n);
     if (!rst_reg_n) begin
       reg_req = 1'b0;
+      reg_lines_idle();
       return;
     end
     rdata = reg_rdata;
     #0.5;
     reg_req = 1'b0;
+    reg_lines_idle();
     wait_cycles = 0;
     do begin
       @(posedge clk_reg);
@@ -938,25 +967,37 @@ module maradi_det_tb;
     finish_status(32'h7, 32'h0);
   endtask
 
-  // Front-end reset alone in pass 1 of batch 0. Rules checked: every LLR word
-  // keeps its order, first and tag; in batch 0 the RB-symbols from some L on
-  // are zero in every pass and the others exact, with L at least the number of
-  // pass-1 RB-symbols already delivered and at most the number that every lane
-  // had sent in full; STATUS bit 0 is set; batch 1 is bit-exact. Words offered
-  // in loss mode are dropped, so batch 1 is sent again from its first word
-  // once pass 1 of batch 0 has delivered its last LLR word.
+  // Front-end reset alone in pass 1 of batch 0, with the front end itself
+  // not reset. Rules checked: every LLR word keeps its order, first and tag;
+  // in batch 0 the RB-symbols from some L on are zero in every pass and the
+  // others exact, with L at least the number of pass-1 RB-symbols already
+  // delivered and at most the number that every lane had sent in full;
+  // STATUS bit 0 is set. The lanes go on with the rest of batch 0 and then
+  // send batch 1 of the case while pass 1 still runs, so the panels must drop
+  // all of it, ing_first included. Batch 2 of the case follows once pass 1
+  // has delivered its last LLR word, and the block must detect it exactly as
+  // its own batch 1.
   task automatic run_rst_fe(input string name, input realtime length);
     int delivered;
     int sent;
     int found;
-    start_run(name, 2);
+    start_run(name, 3);
+    if (batch_stop < 3) bench_fail($sformatf("case %s has fewer than 3 batches", name));
+    fe_end_word   = 2 * BATCH_WORDS;
+    fe_keep_place = 1'b1;
+    skip_batch    = 1;
     bring_up(400.0);
     program_batch(0);
     reg_write(ADDR_CONTROL, 32'd1);
     fork
-      sequence_batches(0, 2);
       begin
-        wait (llr_group_done[batch_first_group[0] + 2] || finished);
+        wait_commit_applied(0);
+        program_batch(2);
+        wait_commit_applied(2);
+        status_offset[2] = -1;
+      end
+      begin
+        wait (llr_group_done[batch_first_group[0]] || finished);
         repeat ($urandom_range(300)) @(posedge clk_fe);
         #0.37;
         delivered = 0;
@@ -964,8 +1005,7 @@ module maradi_det_tb;
           if (llr_group_done[g]) delivered++;
         sent = lane_full_rbs_min(0);
         if (sent >= RB_COUNT) bench_fail("front-end reset came after the whole batch was sent");
-        loss_batch     = 0;
-        fe_resume_word = BATCH_WORDS;
+        loss_batch = 0;
         rst_fe_n = 1'b0;
         $display("NOTE front-end reset at %0.3f ns for %0.2f ns, %0d RB-symbols delivered, %0d sent",
                  $realtime, length, delivered, sent);
@@ -973,9 +1013,16 @@ module maradi_det_tb;
         rst_fe_n = 1'b1;
         fe_present_now();
 
+        // Batch 1 must start on every lane well inside pass 1, or nothing tests its drop
+        wait (llr_group_first_cycle[batch_first_group[0] + RB_COUNT - 3] >= 0 || finished);
+        if (batch_first_cycle[1] < 0)
+          bench_fail("batch 1 had not started on every lane three RB-symbols before the end of pass 1");
+        $display("NOTE batch 1 started on every lane at core cycle %0d, pass-1 RB-symbol 13 at %0d",
+                 batch_first_cycle[1], llr_group_first_cycle[batch_first_group[0] + RB_COUNT - 3]);
+
         wait (llr_group_done[batch_first_group[0] + RB_COUNT - 1] || finished);
         repeat (200) @(posedge clk_core);
-        for (int p = 0; p < LANES_FE; p++) fe_restart[p] = 1'b1;
+        fe_end_word = 3 * BATCH_WORDS;
       end
     join
     wait_llr_done();
@@ -1000,7 +1047,8 @@ module maradi_det_tb;
                            delivered, sent));
     end
     $display("NOTE RB-symbols %0d to 15 of batch 0 lost", found);
-    expect_status_symbols(0, 2);
+    expect_status_symbols(0, 1);
+    expect_status_symbols(2, 3);
     reg_expect(ADDR_STATUS, 32'h7, 32'h1, "STATUS after the front-end reset");
     reg_write(ADDR_STATUS, 32'h1);
     finish_status(32'h7, 32'h0);
@@ -1106,11 +1154,18 @@ module maradi_det_tb;
       rst_fe_n = 1'b1;
     end
     fe_present_now();
+
+    // Panels p and 7 - p are mirror images at the same distance from the top
+    // on the broadcast chain, so they leave a reset in the same cycle
     begin
       logic [7:0] seen;
       seen = '0;
       for (int cycle = 0; cycle < 240 && seen != 8'hFF; cycle++) begin
         @(posedge clk_fe);
+        for (int p = 0; p < LANES_FE / 2; p++)
+          if (ing_ready[p] != ing_ready[LANES_FE - 1 - p] && !seen[p] && !seen[LANES_FE - 1 - p])
+            bench_fail($sformatf("ing_ready %02h after reset %0d at offset %0d: lanes %0d and %0d rise apart",
+                                 ing_ready, which, offset, p, LANES_FE - 1 - p));
         seen = seen | ing_ready;
       end
       if (seen != 8'hFF)
@@ -1324,6 +1379,7 @@ module maradi_det_tb;
       end
       "allmod":   run_case(name == "" ? "allmod" : name, batch_limit, "allmod_");
       "saturated": run_case(name == "" ? "saturated" : name, batch_limit, "saturated_");
+      "mfclip":   run_case(name == "" ? "mfclip" : name, batch_limit, "mfclip_");
       "stalls": begin
         fe_stall          = 1'b1;
         prior_stall       = 1'b1;
@@ -1338,7 +1394,7 @@ module maradi_det_tb;
         run_case(name == "" ? "workload" : name, batch_limit == 0 ? 1 : batch_limit, "slow_fe_");
       end
       "rst_core": run_rst_core(name == "" ? "random_2" : name, CORE_RESET_MIN);
-      "rst_fe":   run_rst_fe(name == "" ? "random_3" : name, FE_RESET_MIN);
+      "rst_fe":   run_rst_fe(name == "" ? "allmod" : name, FE_RESET_MIN);
       "rst_reg":  run_rst_reg(name == "" ? "allmod" : name, REG_RESET_MIN);
       "rst_min":  run_rst_min(name == "" ? "random_3" : name);
       "regs":     run_regs(name == "" ? "fullscale" : name);
