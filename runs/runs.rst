@@ -10,8 +10,9 @@ Maradi-DET Runs
 Each run that decided something has a record in this folder. The table
 lists them in order. Timing is at the slow corner with ideal clocks, from
 the placed database, except run 08, whose setup comes from the routed
-panel at the slow corner and hold at the fast one. n/a marks a figure that
-the stage reached does not give.
+panel at the slow corner and hold at the fast one, and run 10, whose setup
+is the sign-off command's functional mode at SS and whose hold is its worst,
+in the shift mode. n/a marks a figure that the stage reached does not give.
 
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 Run  Record                Level      Stage reached     WNS          TNS           Hold      Overflow  DRC   Area (cells)
@@ -29,6 +30,7 @@ Run  Record                Level      Stage reached     WNS          TNS        
 08   panel route           panel      GDS               +15.9 ps     0             +9.1 ps   0         0     45,240
 09   placement, rate fix   panel      global placement  +6.9 ps      0             +0.7 ps   n/a       n/a   45,240
 09   placement, rate fix   top        global placement  -715.8 ps    -503,172 ps   +30.4 ps  n/a       n/a   121,136
+10   panel sign-off        panel      sign-off, part    +21.2 ps     0             -48.1 ps  0         0     54,041 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the

@@ -85,8 +85,8 @@ reason = "raw resets, asserted asynchronously and released through rst_sync on e
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_ingress.fe_busy_q", "rst"]
-reason = "each side of the ingress buffer catches the other side's reset state in an asynchronously asserting rst_sync, so it masks its fill at once"
+from   = ["u_ingress.fe_busy_q", "rst", "u_core_rst_sync.rst"]
+reason = "each side of the ingress buffer catches the other side's reset state in an asynchronously asserting rst_sync, so it masks its fill at once; the core side's catch also takes the core reset synchronizer's output, which asserts while clk_core is stopped"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,3 +111,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and chains are stitched after global placement; the RTL ties scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["chn_in_kind"]
+reason = "every panel interleaves its chain words alike, so the incoming kind equals the panel's own by construction; only an assertion reads it"

@@ -20,9 +20,11 @@ block is built for ASAP7 at 1.1 GHz.
 The picture is the placed top level of run 09, drawn by `make maradi_det-place`.
 
 **Status: not signed off.** Both levels are placed with the real clock and
-stitched scan, and the panel is routed to GDS. The top's clock trees and
-routing and a whole sign-off run of either level are not done yet, and every
-open check stands in `signoff/pending` with its reason.
+stitched scan, and the panel is routed to GDS. The routed panel passed
+sign-off's layout, decks, equivalence and clock checks in a partial run
+(run 10) and misses one shift-mode hold path on scan_en. The top's clock
+trees and routing and a whole sign-off run of either level are not done yet,
+and every open check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -46,8 +48,8 @@ the RTL that the run used.
 | Cells, top logic | 34,000 planned, 51,000 allowed | 121,136 after synthesis | 09 | open |
 | Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | panel routed on M1 to M5; top set in the flow and held by the floorplan check | 08, 09 | panel met, top not routed |
 | Core skew | 100 ps through the hierarchy | panel alone 68.6 ps spread at its registers after routing; no top tree yet | 08 | open |
-| Static IR drop | 3% (0.5% panel, 2.5% top) | not run | none | not run |
-| Setup and hold at SS and FF, both modes, extracted | no violation | not run | none | not run |
+| Static IR drop | 3% (0.5% panel, 2.5% top) | panel run started, not finished; top not run | 10 | not run |
+| Setup and hold at SS and FF, both modes, extracted | no violation | panel: functional mode met (setup +21.2 ps at SS, hold +8.9 ps at FF); shift-mode hold -48 ps on scan_en; top not run | 10, 19bc837 | open |
 | Kit update ECO | zero banned cells, pins kept | not started | none | not run |
 
 The die is 1,529.328 x 196.56 um (7.8:1) and the panel 158.976 x 187.92 um,
