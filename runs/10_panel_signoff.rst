@@ -40,7 +40,7 @@ lvs            pass        metal and vias traced to the cells' pins; the
                            memories are black boxes taken as their LEF pins
 drc            pass        the deck ran on 61 of 304 windows; 25,389 markers
                            in 8 rules that stock blocks break too
-slack          open        hold/shift/SS: -0.048 ns, scan_en to
+slack          open        setup +0.021 ns; hold/shift/SS: -0.048 ns, scan_en to
                            g_lane[3].u_lane.s3_ir[20]/SE; 1 of 39,428
                            endpoints
 electrical     open        port_buffers: scan_en meets logic with no buffer
@@ -49,7 +49,9 @@ exceptions     open        2 of 15 exceptions match no path (the shift SDC's
 structure      open        unread_input: chn_in_kind
 crossings      open        u_core_rst_sync.rst (clk_core) to
                            u_ingress.u_core_catch.rst (clk_fe) unlisted
-power, ir      not done    still running when this record was written
+power          pass        52.2 mW on the workload's activity; memories at
+                           their stated 3 and 1.5 mW
+ir             pass        0.28% (1.9 mV) against the panel's 0.5% share
 =============  ==========  ==================================================
 
 2 Diagnosis and Follow-up

@@ -48,7 +48,7 @@ the RTL that the run used.
 | Cells, top logic | 34,000 planned, 51,000 allowed | 121,136 after synthesis | 09 | open |
 | Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | panel routed on M1 to M5; top set in the flow and held by the floorplan check | 08, 09 | panel met, top not routed |
 | Core skew | 100 ps through the hierarchy | panel alone 68.6 ps spread at its registers after routing; no top tree yet | 08 | open |
-| Static IR drop | 3% (0.5% panel, 2.5% top) | panel run started, not finished; top not run | 10 | not run |
+| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.28% at 52.2 mW; top not run | 10 | panel met, top not run |
 | Setup and hold at SS and FF, both modes, extracted | no violation | panel: functional mode met (setup +21.2 ps at SS, hold +8.9 ps at FF); shift-mode hold -48 ps on scan_en; top not run | 10, 19bc837 | open |
 | Kit update ECO | zero banned cells, pins kept | not started | none | not run |
 
