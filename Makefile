@@ -326,7 +326,8 @@ function-check:
 	$(SIGNOFF) run -j 8 signoff/det_panel.toml --only lock,design --out $(CI)/function_panel
 
 # Constraints and taps before routing: the placed panel, the synthesized top
-early-check: $(PANEL)/placed.def $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib $(TOP)/synth.v
+early-check: $(PANEL)/placed.def $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib \
+             $(PANEL)/det_panel_typical.lib $(PANEL)/det_panel_fast.lib $(TOP)/synth.v
 	$(SIGNOFF) run -j 8 signoff/det_panel.toml --early $(PANEL)/placed.def --out $(CI)/early_panel
 	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --early $(TOP)/synth.v --out $(CI)/early_top
 
