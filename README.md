@@ -38,8 +38,8 @@ the RTL that the run used.
 | Core clock, top at SS after placement | 909 ps; within 45 ps after placement | -716 ps on the raw reset nets, -367 ps register to register in the factorization accumulator | 09, 6f57604 | open |
 | Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 566 in the first pass, 577 in later passes, 595 at 256-QAM (figure 577) | workload and allmod runs, af9d860 | met |
 | Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload, with two 4,000-cycle decoder turnarounds | workload run, af9d860 | met |
-| Testbench on RTL | every run passes | 12 of 12 runs, Verilator and the four-state simulator | 06, e750c68 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (3 more proved equivalent), control group passed | sign-off, e750c68 | open |
+| Testbench on RTL | every run passes | 12 of 12 runs in Verilator and in the four-state simulator | 06, 42ef691 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 in control | sign-off, 1ca0388 | met |
 | Equivalence, placed panel to RTL | proved | proved (scan_en at 0) | `make det_panel-eqcheck`, dd9f2d1 | met |
 | Panel utilization | at most 54% | 46.5% placed, 48% routed | 09, 08 | met |
 | Top channels | at most 12 um | 5.208 um widest | 09 | met |
