@@ -788,21 +788,26 @@ inside its margin, the top region of 7,500 um2 at the panel's height, and
 height give a panel of about 122 x 143 um, a top region about 52 um wide and
 a die of about 1,085 x 155 um.
 
-The first floorplan puts these figures on the grid as listed below. It
-narrows the channels to 5.184 um between the regions and 4.32 um at the
-north and south edges, which brings the die to 7.1:1. The values are the
-layout settings of the two levels, not yet figures of a placed run.
+The first synthesis gave 49,263 cells (7,906 um2) for the panel and
+115,091 cells (17,208 um2) for the top logic, far above the estimates, so
+the outline was sized again from those figures with the same 40% allowance,
+the panel at 54% and the top region at 60% (run 01 of the run records). The
+floorplan now uses the values listed below, which are the layout settings
+of the two levels.
 
 ===============================  =====================  ======================
 Item                             Value                  Grid
 ===============================  =====================  ======================
-Panel outline                    121.824 x 142.56 um    282 x 0.432, 66 x 2.16
-Panel core                       120.096 x 141.48 um    53.8% at the estimate
-Top logic region                 52.32 x 142.56 um      7,459 um2
+Panel outline                    158.976 x 187.92 um    368 x 0.432, 87 x 2.16
+Panel core                       157.248 x 186.84 um    46.5% placed (run 09)
+Top logic region                 205.632 um wide        476 x 0.432
 Channels between regions         5.184 um               12 x 0.432
 Channels north and south         4.32 um                2 x 2.16
-Die                              1,078.752 x 151.2 um   7.1:1
+Die                              1,529.328 x 196.56 um  7.8:1
 ===============================  =====================  ======================
+
+The die is longer than 7:1 because the top region grew more than the
+panels. The outline is not frozen yet.
 
 The panel height is a multiple of 2.16 um, so that it is a whole number of
 rows (0.27 um) and of M4 tracks (0.048 um). The width is a multiple of
