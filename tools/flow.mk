@@ -120,8 +120,8 @@ endef
 # Abstract and timing view of the panel, one corner a session
 # write_abstract: corner, libs, lef or empty
 define write_abstract
-	env VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_ODB=$(abspath $(PANEL)/3_place.odb) \
-	  VIEW_SDC=$(abspath $(PANEL)/abstract.sdc) VIEW_NAME=det_panel_$(1) \
+	env VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_ODB=$(abspath $(PANEL)/6_final.odb) \
+	  VIEW_SPEF=$(abspath $(PANEL)/final.spef) VIEW_SDC=$(abspath $(PANEL)/abstract.sdc) VIEW_NAME=det_panel_$(1) \
 	  VIEW_LIB=$(abspath $(PANEL)/det_panel_$(1).lib) VIEW_LEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  timeout 1200 $(OPENROAD_EXE) -no_init -exit flow/write_abstract.tcl > $(PANEL)/abstract_$(1).log 2>&1 \
 	  || { tail -20 $(PANEL)/abstract_$(1).log; exit 1; }
