@@ -138,3 +138,7 @@ endef
 
 # Floorplan checks read the DEF in OpenROAD.
 CHECK_EXE := $(VIEWER_EXE)
+
+# Names the rest of the project uses for the equivalence step
+EQUIV_FILES := tools/flow.mk tools/eqcheck_job.yaml
+run_equiv    = $(call run_eqcheck,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
