@@ -119,12 +119,27 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # scan_en is budgeted above against each domain's own edge. Launched on one
 # domain's clock and caught on another's it is no path, so such pairs keep the
 # shift period in place of any crossing bound, and no hold check.
-foreach launch {clk_core clk_fe clk_reg} {
-    foreach capture {clk_core clk_fe clk_reg} {
-        if {$launch eq $capture} continue
-        # scan_en launched on a foreign clock: bounded by the shift period
-        set_max_delay 10000 -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-        # scan_en launched on a foreign clock: no hold relation
-        set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-    }
-}
+# scan_en launched on clk_core and caught by clk_fe: bounded by the shift period
+set_max_delay 10000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
+# scan_en launched on clk_core and caught by clk_fe: no hold relation
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
+# scan_en launched on clk_core and caught by clk_reg: bounded by the shift period
+set_max_delay 10000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# scan_en launched on clk_core and caught by clk_reg: no hold relation
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# scan_en launched on clk_fe and caught by clk_core: bounded by the shift period
+set_max_delay 10000 -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en launched on clk_fe and caught by clk_core: no hold relation
+set_false_path -hold -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en launched on clk_fe and caught by clk_reg: bounded by the shift period
+set_max_delay 10000 -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# scan_en launched on clk_fe and caught by clk_reg: no hold relation
+set_false_path -hold -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# scan_en launched on clk_reg and caught by clk_core: bounded by the shift period
+set_max_delay 10000 -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en launched on clk_reg and caught by clk_core: no hold relation
+set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en launched on clk_reg and caught by clk_fe: bounded by the shift period
+set_max_delay 10000 -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_fe]
+# scan_en launched on clk_reg and caught by clk_fe: no hold relation
+set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_fe]

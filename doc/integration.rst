@@ -32,7 +32,7 @@ clk_fe       491.52 MHz    write side of the eight ingress buffers
 clk_reg      100 MHz       register port
 ===========  ============  ================================================
 
-All three pins are on the west edge. The block builds its own trees from
+All three clock pins are on the west edge, and the three reset pins on the south edge beside the register port. The block builds its own trees from
 these pins. Its timing views include the insertion from each clock pin to
 the port registers, because the port budgets are counted from the mean clock
 arrival at those registers, so the chip times its paths to the block with

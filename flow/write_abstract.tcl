@@ -6,9 +6,12 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+
+# Port budgets follow the built tree.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # The model keeps no source latency of its own.
 set_clock_latency -source 0 [all_clocks]

@@ -208,7 +208,7 @@ if { $level eq "det_panel" } {
   set side_band {89.0 107.0}
 } else {
   set side_rules {
-    clk_* west *  rst_* west *  scan_* west *  ing_* north *
+    clk_* west *  scan_* west *  ing_* north *  rst_* south *
     dec_* south *  reg_* south *
   }
   set side_band {}

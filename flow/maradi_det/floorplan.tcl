@@ -122,13 +122,13 @@ set ingress [dict create]
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } { continue }
   set name [$bterm getName]
-  if { [regexp {^(clk|rst|scan)_} $name] } {
+  if { [regexp {^(clk|scan)_} $name] } {
     lappend west $name
   } elseif { [regexp {^ing_data} $name] } {
     dict lappend ingress [expr { [bit_index $name] / 64 }] $name
   } elseif { [regexp {^ing_} $name] } {
     dict lappend ingress [bit_index $name] $name
-  } elseif { [regexp {^(dec|reg)_} $name] } {
+  } elseif { [regexp {^(dec|reg|rst)_} $name] } {
     lappend south $name
   } else {
     error "port $name has no side in the pin plan"
@@ -145,11 +145,12 @@ for { set p 0 } { $p < 8 } { incr p } {
   place_pin_row [concat $control $data] $centre $die_h 8
 }
 
-# South centre: decoder and register ports under the top logic
+# South centre: decoder and register ports under the top logic, and the
+# resets, which reach all eight panels and so start from the middle of the row
 set south [lsort -dictionary $south]
 place_pin_row $south [expr { ($region_x0 + $region_x1) / 2 }] 0 4
 
-# West: clocks, resets and scan, around mid-height on M4 tracks
+# West: clocks and scan, around mid-height on M4 tracks
 set west [lsort -dictionary $west]
 set start [expr { $die_h / 2 - [llength $west] * 8 * $::track_pitch / 2 }]
 set n [expr { round(($start - $::track_offset) / $::track_pitch) }]

@@ -40,7 +40,7 @@ the RTL that the run used.
 | Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload, with two 4,000-cycle decoder turnarounds | workload run, af9d860 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs in Verilator and in the four-state simulator | 06, 42ef691 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 in control | sign-off, 1ca0388 | met |
-| Equivalence, placed panel to RTL | proved | proved (scan_en at 0) | `make det_panel-eqcheck`, dd9f2d1 | met |
+| Equivalence, placed panel to RTL | proved | proved (scan_en at 0) | `make det_panel-equiv`, dd9f2d1 | met |
 | Panel utilization | at most 54% | 46.5% placed, 48% routed | 09, 08 | met |
 | Top channels | at most 12 um | 5.208 um widest | 09 | met |
 | SLVT share | at most 35% at each level | panel 5.1%, top 6.9% | 09 | met |
