@@ -13,6 +13,8 @@ export ADDITIONAL_LEFS    = $(PANEL_DIR)/det_panel.lef \
                             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS    = $(PANEL_DIR)/det_panel_slow.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_GDS     = $(PANEL_DIR)/final.gds
+export GDS_ALLOW_EMPTY    = fake.*
 
 # Corners
 export CORNER             = WC
@@ -50,3 +52,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Chains 0 to 31 belong to the panels and are joined in the RTL.
 export SCAN_CHAINS        = 32:clk_core 33:clk_core 34:clk_reg
 export SCAN_ENABLE        = scan_en
+
+# Clock tree
+# The tree builder serves the top logic alone. The trunk to the panels and
+# the top logic's branch are built by script after it, and repair waits for
+# that hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow clears SDC_FILE before the tree step; the hook reads this copy.
+export TOP_SDC_FILE       = $(SDC_FILE)
+export PRE_CTS_TCL        = $(FLOW_DIR)/maradi_det/cts_pre.tcl
+export POST_CTS_TCL       = $(FLOW_DIR)/maradi_det/cts_post.tcl
+export CTS_BUF_LIST       = BUFx12f_ASAP7_75t_L
+# Mean clk_core insertion from the panel's pin to its registers at SS, which
+# the top logic's branch is lengthened to match (routed panel, run 11)
+export PANEL_INSERTION_PS = 245
+
+# Repair
+# The margin covers hold lost between the abstract and flat timing.
+export HOLD_SLACK_MARGIN  = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/maradi_det/final_pre.tcl
