@@ -84,6 +84,16 @@ module det_ldl (
     end
   endfunction
 
+  function automatic logic signed [26:0] sat27(input logic signed [55:0] value);
+    if (value > 56'sd67108863) begin
+      sat27 = 27'sd67108863;
+    end else if (value < -56'sd67108864) begin
+      sat27 = -27'sd67108864;
+    end else begin
+      sat27 = 27'(value);
+    end
+  endfunction
+
   function automatic logic [23:0] usat24(input logic signed [55:0] value);
     if (value > 56'sd16777215) begin
       usat24 = 24'hFFFFFF;
@@ -649,37 +659,58 @@ module det_ldl (
   assign pipe_empty = (pv == 6'd0) && !issue;
 
   // Accumulate, products of stage 3
+  // Each product is selected by gating, not by a multiplexer after a sum, so
+  // that the accumulator and the three products meet in one carry-save tree
+  // ahead of a single carry-propagate add. A subtracted product is inverted
+  // and its carry enters as a separate one.
   logic signed [55:0] acc_re;
   logic signed [55:0] acc_im;
 
   always_ff @(posedge clk) begin
-    logic signed [55:0] sum_re;
-    logic signed [55:0] sum_im;
-    if (m_real[3]) begin
-      sum_re = 56'(prod_2);
-      sum_im = 56'(prod_3);
-    end else if (m_conj[3]) begin
-      sum_re = 56'(prod_1) + 56'(prod_3);
-      sum_im = 56'(prod_1) + 56'(prod_2);
-    end else begin
-      sum_re = 56'(prod_1) - 56'(prod_3);
-      sum_im = 56'(prod_1) + 56'(prod_2);
-    end
+    logic signed [55:0] base_acc_re;
+    logic signed [55:0] base_acc_im;
+    logic signed [55:0] re_1;
+    logic signed [55:0] re_2;
+    logic signed [55:0] re_3;
+    logic signed [55:0] im_1;
+    logic signed [55:0] im_2;
+    logic signed [55:0] im_3;
+    logic               re_carry;
+    base_acc_re = m_first[3] ? 56'sd0 : acc_re;
+    base_acc_im = m_first[3] ? 56'sd0 : acc_im;
+    re_1        = m_real[3] ? 56'sd0 : 56'(prod_1);
+    re_2        = m_real[3] ? 56'(prod_2) : 56'sd0;
+    re_3        = m_real[3] ? 56'sd0 : (m_conj[3] ? 56'(prod_3) : ~56'(prod_3));
+    re_carry    = !m_real[3] && !m_conj[3];
+    im_1        = m_real[3] ? 56'sd0 : 56'(prod_1);
+    im_2        = m_real[3] ? 56'sd0 : 56'(prod_2);
+    im_3        = m_real[3] ? 56'(prod_3) : 56'sd0;
     if (pv[3]) begin
-      acc_re <= (m_first[3] ? 56'sd0 : acc_re) + sum_re;
-      acc_im <= (m_first[3] ? 56'sd0 : acc_im) + sum_im;
+      acc_re <= base_acc_re + re_1 + re_2 + re_3 + 56'(re_carry);
+      acc_im <= base_acc_im + im_1 + im_2 + im_3;
     end
   end
 
   // Shift and base read, stage 4
+  // The clamped copies feed the 24-bit results. A shifted value beyond 27 bits
+  // saturates any sum or difference with a 24-bit base all the same, so the
+  // clamp keeps the add of stage 5 short.
   logic signed [55:0] sh_re;
   logic signed [55:0] sh_im;
+  logic signed [26:0] shc_re;
+  logic signed [26:0] shc_im;
   logic signed [23:0] base_re;
   logic signed [23:0] base_im;
 
   always_ff @(posedge clk) begin
-    sh_re   <= acc_re >>> m_shift[4];
-    sh_im   <= acc_im >>> m_shift[4];
+    logic signed [55:0] shifted_re;
+    logic signed [55:0] shifted_im;
+    shifted_re = acc_re >>> m_shift[4];
+    shifted_im = acc_im >>> m_shift[4];
+    sh_re   <= shifted_re;
+    sh_im   <= shifted_im;
+    shc_re  <= sat27(shifted_re);
+    shc_im  <= sat27(shifted_im);
     base_re <= work_re[m_dst[4]];
     base_im <= diag36(m_dst[4]) ? 24'sd0 : work_im[m_dst[4]];
   end
@@ -687,17 +718,19 @@ module det_ldl (
   // Results, stage 5
   logic        wr_en;
   logic        fin_now;
-  logic signed [55:0] diff_re;
-  logic signed [55:0] diff_im;
+  logic signed [27:0] diff_re;
+  logic signed [27:0] diff_im;
+  logic signed [27:0] sum_re;
   logic signed [23:0] d_value;
 
   assign fin_now = pv[5] && m_last[5];
-  assign diff_re = 56'(base_re) - sh_re;
-  assign diff_im = 56'(base_im) - sh_im;
+  assign diff_re = 28'(base_re) - 28'(shc_re);
+  assign diff_im = 28'(base_im) - 28'(shc_im);
+  assign sum_re  = 28'(base_re) + 28'(shc_re);
 
   always_comb begin
     logic signed [23:0] d_sat;
-    d_sat   = sat24(diff_re);
+    d_sat   = sat24(56'(diff_re));
     d_value = (d_sat < 24'sd1) ? 24'sd1 : d_sat;
   end
 
@@ -715,11 +748,11 @@ module det_ldl (
     end else if (wr_en) begin
       case (m_fin[5])
         FIN_AD: begin
-          work_re[m_dst[5]] <= sat24(56'(base_re) + sh_re);
+          work_re[m_dst[5]] <= sat24(56'(sum_re));
         end
         FIN_V: begin
-          work_re[m_dst[5]] <= sat24(diff_re);
-          work_im[m_dst[5]] <= sat24(diff_im);
+          work_re[m_dst[5]] <= sat24(56'(diff_re));
+          work_im[m_dst[5]] <= sat24(56'(diff_im));
         end
         FIN_X: begin
           work_re[m_dst[5]] <= 24'(sat18(-sh_re));
