@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=allmod",
       "+test=saturated",
-      "+test=mfclip",
+      "+test=wrong_tag +case=mfclip",
       "+test=stalls +seed=1",
       "+test=llr_hold",
       "+test=slow_fe",

@@ -118,3 +118,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and chains are stitched after global placement; the RTL ties scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "det_extr"
+text   = ["if (value > 51'sd16777215) begin"]
+reason = "usat24 takes only GL = (lambda C) >> 14 of unsigned operands, and with lambda below 2^24 and C at most 11585 that stays below 2^24"
+
+[[coverage.exclude]]
+module = "det_seq"
+text   = ["default: state <= S_IDLE;"]
+reason = "the state register is loaded only with the six codes of state_t"

@@ -456,6 +456,18 @@ module maradi_det_tb;
     return {symbol, file_tag[5:0]};
   endfunction
 
+  // Words that do not open the awaited RB-symbol, sent ahead of a prior group
+  localparam int WRONG_WORDS = 1024;
+
+  logic [76:0] wrong_mem   [0:WRONG_WORDS-1];
+  int          wrong_first [0:MAX_GROUPS-1];
+  int          wrong_count [0:MAX_GROUPS-1];
+  int          wrong_sent  [0:MAX_GROUPS-1];
+  int          wrong_total   = 0;
+  int          wrong_dropped = 0;
+  bit          wrong_on      = 1'b0;
+  bit          prior_group_hold [0:MAX_GROUPS-1];
+
   function automatic bit prior_may_send(input int word);
     int group;
     int gate;
@@ -464,6 +476,7 @@ module maradi_det_tb;
       gate = gate_by_pass ? prior_group_pass_gate[group] : prior_group_gate[group];
       if (!llr_group_done[gate]) return 1'b0;
       if (core_cycle < llr_group_done_cycle[gate] + prior_turnaround[group]) return 1'b0;
+      if (prior_group_hold[group]) return 1'b0;
     end
     if (prior_stall && $urandom_range(99) < 30) return 1'b0;
     return 1'b1;
@@ -473,18 +486,46 @@ module maradi_det_tb;
     if (!rst_core_n || !prior_enable) begin
       dec_prior_valid <= 1'b0;
     end else begin
-      if (dec_prior_valid && dec_prior_ready) prior_word = prior_word + 1;
+      if (dec_prior_valid && dec_prior_ready) begin
+        if (wrong_on) begin
+          wrong_sent[prior_word_group[prior_word]]++;
+          wrong_dropped++;
+        end else begin
+          prior_word = prior_word + 1;
+        end
+      end
       if (dec_prior_valid && !dec_prior_ready) begin
       end else if (prior_word < prior_end && prior_may_send(prior_word)) begin
+        logic [76:0] word;
+        int          group;
+        group = prior_word_group[prior_word];
+        if (prior_word == prior_group_start[group] && wrong_sent[group] < wrong_count[group]) begin
+          word     = wrong_mem[wrong_first[group] + wrong_sent[group]];
+          wrong_on <= 1'b1;
+        end else begin
+          word     = prior_mem[prior_word];
+          wrong_on <= 1'b0;
+        end
         dec_prior_valid <= 1'b1;
-        dec_prior_first <= prior_mem[prior_word][76];
-        dec_prior_tag   <= dut_tag(prior_mem[prior_word][75:64]);
-        dec_prior_data  <= prior_mem[prior_word][63:0];
+        dec_prior_first <= word[76];
+        dec_prior_tag   <= dut_tag(word[75:64]);
+        dec_prior_data  <= word[63:0];
       end else begin
         dec_prior_valid <= 1'b0;
       end
     end
   end
+
+  // Wrong words of one group are added together, in the order they are sent
+  task automatic add_wrong(input int group, input logic [76:0] word);
+    if (wrong_total >= WRONG_WORDS) bench_fail("too many wrong prior words");
+    if (wrong_count[group] == 0) wrong_first[group] = wrong_total;
+    else if (wrong_first[group] + wrong_count[group] != wrong_total)
+      bench_fail($sformatf("wrong prior words of group %0d added apart", group));
+    wrong_mem[wrong_total] = word;
+    wrong_total++;
+    wrong_count[group]++;
+  endtask
 
   // ==========================================================================
   // Decoder: LLR words
@@ -793,6 +834,9 @@ module maradi_det_tb;
       group_exact[g]          = 1'b1;
       group_zero[g]           = 1'b1;
       prior_turnaround[g]     = turnaround_random ? $urandom_range(800) : turnaround;
+      wrong_count[g]          = 0;
+      wrong_sent[g]           = 0;
+      prior_group_hold[g]     = 1'b0;
     end
     for (int b = 0; b < MAX_BATCHES; b++) begin
       batch_last_cycle[b] = -1;
@@ -1273,8 +1317,9 @@ module maradi_det_tb;
   endtask
 
   // Register port cases, then batch 0 of the case to show what was committed
+  // and batch 1 with its own settings
   task automatic run_regs(input string name);
-    start_run(name, 1);
+    start_run(name, 2);
     bring_up(400.0);
 
     // Reset values
@@ -1341,9 +1386,65 @@ module maradi_det_tb;
     // The batch runs with the committed settings
     reg_write(ADDR_CONTROL, 32'd1);
     reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL read back");
-    wait_commit_applied(0);
+    sequence_batches(batch_first, batch_stop);
     wait_llr_done();
+    expect_status_symbols(batch_first, batch_stop);
+    finish_status(32'h7, 32'h0);
+  endtask
+
+  // Prior words that do not open the awaited RB-symbol, ahead of three groups
+  // of pass 2 in batch 0: a word without first that carries the awaited tag,
+  // first words of another batch number and of the LLRs' own pass, the whole
+  // next RB-symbol sent early, and the RB-symbol before sent again. Rules
+  // checked: each such word is accepted and dropped, the block goes on
+  // awaiting the same tag, STATUS bit 1 is set by the drops and cleared by
+  // writing 1, and the LLRs stay bit-exact.
+  task automatic run_wrong_tag(input string name);
+    logic [76:0] head;
+    int first;
+    int skip;
+    int last;
+    start_run(name, 1);
+    if (batch_iter(0) < 2) bench_fail($sformatf("case %s has one pass in batch 0", name));
+    first = batch_first_prior[0];
+    skip  = first + 4;
+    last  = first + RB_COUNT - 1;
+
+    head = prior_mem[prior_group_start[first]];
+    add_wrong(first, {1'b0, head[75:64], prior_mem[prior_group_start[first] + 1][63:0]});
+    add_wrong(first, {1'b1, head[75:70] + 6'd1, head[69:0]});
+    add_wrong(first, {1'b1, head[75:70], 2'd0, head[67:0]});
+    for (int w = prior_group_start[skip + 1]; w < prior_group_start[skip + 2]; w++)
+      add_wrong(skip, prior_mem[w]);
+    for (int w = prior_group_start[last - 1]; w < prior_group_start[last]; w++)
+      add_wrong(last, prior_mem[w]);
+
+    // RB-symbol 1 waits until STATUS has been checked after the first drops
+    prior_group_hold[first + 1] = 1'b1;
+
+    bring_up(400.0);
+    program_batch(0);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_commit_applied(0);
+    if (status_seen[0][1] !== 1'b0) bench_fail("STATUS bit 1 set before any prior word");
+
+    wait (prior_word >= prior_group_start[first + 1] || finished);
+    if (wrong_dropped != wrong_count[first])
+      bench_fail($sformatf("%0d wrong prior words taken ahead of RB-symbol 0, %0d sent", wrong_dropped, wrong_count[first]));
+    // Let the drop events cross before STATUS is read and cleared
+    repeat (50) @(posedge clk_reg);
+    reg_expect(ADDR_STATUS, 32'h7, 32'h2, "STATUS after the first dropped prior words");
+    reg_write(ADDR_STATUS, 32'h2);
+    reg_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS bit 1 after writing 1");
+    prior_group_hold[first + 1] = 1'b0;
+
+    wait_llr_done();
+    if (wrong_dropped != wrong_total)
+      bench_fail($sformatf("%0d of %0d wrong prior words taken", wrong_dropped, wrong_total));
+    $display("NOTE %0d wrong prior words dropped", wrong_dropped);
     expect_status_symbols(0, 1);
+    reg_expect(ADDR_STATUS, 32'h7, 32'h2, "STATUS after the later dropped prior words");
+    reg_write(ADDR_STATUS, 32'h2);
     finish_status(32'h7, 32'h0);
   endtask
 
@@ -1398,6 +1499,7 @@ module maradi_det_tb;
       "rst_reg":  run_rst_reg(name == "" ? "allmod" : name, REG_RESET_MIN);
       "rst_min":  run_rst_min(name == "" ? "random_3" : name);
       "regs":     run_regs(name == "" ? "fullscale" : name);
+      "wrong_tag": run_wrong_tag(name == "" ? "mfclip" : name);
       default:    bench_fail({"unknown test ", test_name});
     endcase
 
