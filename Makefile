@@ -439,10 +439,10 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --check
 
-# The testbench, coverage of the plan's runs and mutants, on the RTL of both levels
+# The testbench, its coverage and mutants, on the RTL of both levels
 function-check:
-	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --only lock,design,bench,mutants --out $(CI)/function_top
-	$(SIGNOFF) run -j 8 signoff/det_panel.toml --only lock,design --out $(CI)/function_panel
+	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --only lock,design,bench,mutants,coverage --out $(CI)/function_top
+	$(SIGNOFF) run -j 8 signoff/det_panel.toml --only lock,design,coverage --out $(CI)/function_panel
 
 # Constraints and taps before routing: the placed panel, the synthesized top
 early-check: $(PANEL)/placed.def $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib \

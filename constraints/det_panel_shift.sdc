@@ -45,7 +45,11 @@ set fe   [at_mean_arrival clk_fe]
 # ingress: top budget 920 + 60 lane wire above a mirrored panel = 980
 set_input_delay  {*}$fe -max 980 [get_ports {ing_data* ing_valid ing_first}]
 set_input_delay  {*}$fe -min 0   [get_ports {ing_data* ing_valid ing_first}]
-set_output_delay {*}$fe -max 980 [get_ports ing_ready]
+# ing_ready: the top times it from the die pin's edge, and the panel launches
+# it after the top's clk_fe trunk (about 800 ps). 2034 - 920 top budget - 60
+# lane wire - 800 trunk leaves about 250 ps from the panel's clock pin, or an
+# output delay of 1850 from its mean arrival, about 75 ps after the pin.
+set_output_delay {*}$fe -max 1850 [get_ports ing_ready]
 set_output_delay {*}$fe -min 0   [get_ports ing_ready]
 
 # broadcast and chain hops, registered at both ends
@@ -100,14 +104,10 @@ set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 # Nor into the write side.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
 
-# scan_en is budgeted above against each domain's own edge. Launched on one
-# domain's clock and caught on another's it is no path, so such pairs keep the
-# shift period in place of any crossing bound, and no hold check.
-# scan_en launched on clk_fe and caught by clk_core: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
-# scan_en launched on clk_fe and caught by clk_core: no hold relation
-set_false_path -hold -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
-# scan_en launched on clk_core and caught by clk_fe: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
-# scan_en launched on clk_core and caught by clk_fe: no hold relation
-set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
+# scan_en is budgeted above against each domain's own edge. Where it reaches
+# the other domain's flip-flops it is no crossing, so the shift period bounds
+# it in place of the crossing bound above. Hold between the domains stays
+# unchecked by the false paths above, and within each domain it is checked.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en into clk_fe: the shift period, as above
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk_fe]

@@ -12,3 +12,15 @@ set_input_delay  {*}$fe   -max 100 [get_ports scan_en] -add_delay
 set_input_delay  {*}$fe   -min 0   [get_ports scan_en] -add_delay
 set_input_delay  {*}$reg  -max 100 [get_ports scan_en] -add_delay
 set_input_delay  {*}$reg  -min 0   [get_ports scan_en] -add_delay
+
+# scan_en changes only in the shift mode, whose constraints time it at the
+# 10 ns tester period. At the core period its tree across the die cannot
+# settle, so layout bounds it at 2 ns from the port, which keeps the tree
+# short and leaves its hold checks as they are.
+set_max_delay 2000 -from [get_ports scan_en]
+
+# scan_en is budgeted against each clock's own edge. Launched on one clock
+# and caught on another it has no hold relation, as in the shift mode.
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_fe clk_reg}]
+set_false_path -hold -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks {clk_core clk_reg}]
+set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks {clk_core clk_fe}]

@@ -116,30 +116,16 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Nor into the register side.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# scan_en is budgeted above against each domain's own edge. Launched on one
-# domain's clock and caught on another's it is no path, so such pairs keep the
-# shift period in place of any crossing bound, and no hold check.
-# scan_en launched on clk_core and caught by clk_fe: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
-# scan_en launched on clk_core and caught by clk_fe: no hold relation
-set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
-# scan_en launched on clk_core and caught by clk_reg: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-# scan_en launched on clk_core and caught by clk_reg: no hold relation
-set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-# scan_en launched on clk_fe and caught by clk_core: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
-# scan_en launched on clk_fe and caught by clk_core: no hold relation
-set_false_path -hold -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
-# scan_en launched on clk_fe and caught by clk_reg: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_reg]
-# scan_en launched on clk_fe and caught by clk_reg: no hold relation
-set_false_path -hold -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_reg]
-# scan_en launched on clk_reg and caught by clk_core: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
-# scan_en launched on clk_reg and caught by clk_core: no hold relation
-set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
-# scan_en launched on clk_reg and caught by clk_fe: bounded by the shift period
-set_max_delay 10000 -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_fe]
-# scan_en launched on clk_reg and caught by clk_fe: no hold relation
-set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_fe]
+# scan_en is budgeted above against each domain's own edge. Where it reaches
+# another domain's flip-flops it is no crossing, so the shift period bounds
+# it in place of any crossing bound above. Within each domain its hold is
+# checked, and between domains it has no hold relation.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en into clk_fe: the shift period, as above
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk_fe]
+# scan_en into clk_reg: the shift period, as above
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk_reg]
+# scan_en into the panels' clk_fe side, launched on clk_core or clk_reg: no hold relation
+set_false_path -hold -from [get_clocks {clk_core clk_reg}] -through [get_pins u_panel_*/scan_en] -to [get_clocks clk_fe]
+# scan_en launched on clk_fe into the top logic: no hold relation between the clocks
+set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks {clk_core clk_reg}]

@@ -604,6 +604,11 @@ shift   all three at 10 ns from the tester  live, with its 4 ns port budget
 In the shift mode the functional port budgets stay in force, so the buffer
 tree of scan_en and the capture edge after shift are timed in that mode.
 
+Layout reads a third set of constraints, the functional mode with scan_en
+live at the core period (300 ps after the clock at a panel pin, 100 ps at
+the die pin). Held at 0, scan_en would get neither a buffer tree at its port
+nor hold repair on the paths that only the shift mode times.
+
 6.3 Reset distribution
 ----------------------
 
@@ -856,7 +861,10 @@ The die's pins are placed as follows. Each panel's ingress lane (64 data
 bits and its three control bits) is on the north edge above that panel, in
 ascending bit order from west to east, with bit 0 of every lane the westmost.
 The decoder links and the register port are on the south edge at the center,
-under the top logic. Clocks, resets and scan are on the west edge.
+under the top logic, and so are the three resets. Each reset reaches all
+eight panels, and from the center of the south edge the farthest panel pin is
+about 700 um away, against 1,450 um from the west edge. Clocks and scan are on
+the west edge.
 
 7.3 Mirrored panels
 -------------------
@@ -915,7 +923,9 @@ From there a binary tree of placed buffers runs along the row and ends at the
 eight panel clock pins. The branch points lie at the middle of each half
 (between P1 and P2, and between P5 and P6) and then between each pair of
 panels, so every pin is the same buffered length from the center, about
-475 um. The top logic's own tree hangs from a ninth branch of that same
+680 um, with a buffer at most every 150 um. clk_core runs in the strip south
+of the row and clk_fe in the strip north of it, so each trunk ends under its
+panel pins. The top logic's own tree hangs from a ninth branch of that same
 length. The script that builds the top's trunk finds the panel pins and the
 top logic's root by query.
 
@@ -930,9 +940,12 @@ Mean insertion of each level against target    30 ps
 Spread of the registers inside one level       50 ps
 =============================================  ==========
 
-The insertion target is 150 ps at SS from the panel's clk_core pin to the mean
-of its registers, and the top logic's tree is built to the same figure from
-the end of its branch. The skew left between two registers on either side of
+The panel's tree gives a mean insertion of about 245 ps at SS from its
+clk_core pin to its registers (routed panel, run 11), above the first
+estimate of 150 ps. The top logic's branch is matched to it by the trunk
+script, which adds delay buffers to the ninth branch until the mean arrival
+at the top registers equals the mean arrival at the panel pins plus that
+insertion. The skew left between two registers on either side of
 a panel boundary is covered by the panel's port budgets (section 9.2), not by
 the tree. That skew is the sum of the first two shares, 50 ps.
 
