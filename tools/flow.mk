@@ -142,3 +142,12 @@ CHECK_EXE := $(VIEWER_EXE)
 # Names the rest of the project uses for the equivalence step
 EQUIV_FILES := tools/flow.mk tools/eqcheck_job.yaml
 run_equiv    = $(call run_eqcheck,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+
+# Abstract and timing view of any routed level, one corner a session
+# write_view: view name, odb, spef, sdc, libs, lib out, lef out or empty, log
+define write_view
+	env VIEW_LIBS="$(5)" VIEW_ODB=$(abspath $(2)) VIEW_SPEF=$(abspath $(3)) VIEW_SDC=$(abspath $(4)) \
+	  VIEW_NAME=$(1) VIEW_LIB=$(abspath $(6)) VIEW_LEF=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout 3600 $(OPENROAD_EXE) -no_init -exit flow/write_abstract.tcl > $(8) 2>&1 \
+	  || { tail -20 $(8); exit 1; }
+endef
