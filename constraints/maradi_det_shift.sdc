@@ -37,6 +37,12 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fe   [at_mean_arrival clk_fe]
+# Every clk_fe register is inside a panel, where the mean arrival is not
+# measured. Once the tree is built the budgets count from a panel's clk_fe
+# pin, which the trunk reaches at the same time in all eight.
+if {[llength $fe] == 2 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend fe -reference_pin [get_pins u_panel_4/clk_fe]
+}
 set reg  [at_mean_arrival clk_reg]
 
 # functional ports keep their functional budgets
