@@ -404,6 +404,67 @@ $(TOP)/final.spef: $(TOP)/6_final.odb
 	cp $(TOP_RES)/6_final.spef $@
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level.
+# The top's timing views are written like the panel's, one corner a session.
+HANDOFF := $(BUILD)/handoff
+
+$(TOP)/abstract.sdc: $(TOP_SDC)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(TOP)/maradi_det.lef: $(TOP)/maradi_det_slow.lib
+$(TOP)/maradi_det_slow.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstract.sdc
+	$(call write_view,maradi_det_slow,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TOP_SLOW_VIEWS),$@,$(abspath $(TOP)/maradi_det.lef),$(TOP)/view_slow.log)
+$(TOP)/maradi_det_typical.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstract.sdc
+	$(call write_view,maradi_det_typical,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PANEL)/det_panel_typical.lib,$@,,$(TOP)/view_typical.log)
+$(TOP)/maradi_det_fast.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstract.sdc
+	$(call write_view,maradi_det_fast,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TOP_FAST_VIEWS),$@,,$(TOP)/view_fast.log)
+
+.PHONY: handoff
+handoff: det_panel-final det_panel-abstract maradi_det-final \
+         $(TOP)/maradi_det.lef $(TOP)/maradi_det_slow.lib $(TOP)/maradi_det_typical.lib $(TOP)/maradi_det_fast.lib
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/det_panel $(HANDOFF)/maradi_det
+	cp $(PANEL)/final.gds $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib $(PANEL)/det_panel_typical.lib \
+	  $(PANEL)/det_panel_fast.lib $(PANEL)/final.v $(PANEL)/final.spef $(HANDOFF)/det_panel/
+	cp constraints/det_panel_func.sdc constraints/det_panel_shift.sdc $(HANDOFF)/det_panel/
+	cp $(TOP)/final.gds $(TOP)/maradi_det.lef $(TOP)/maradi_det_slow.lib $(TOP)/maradi_det_typical.lib \
+	  $(TOP)/maradi_det_fast.lib $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/maradi_det/
+	cp constraints/maradi_det_func.sdc constraints/maradi_det_shift.sdc $(HANDOFF)/maradi_det/
+	@ls -l $(HANDOFF)/*
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Each level is rebuilt to GDS, judged by the sign-off command, and held to
+# the project's own checks of what the command does not measure. Run it as
+# make -k signoff, so that one failure does not hide the others.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-panel signoff-top final-checks
+signoff: signoff-panel signoff-top final-checks scan-flush-panel scan-flush-top reset-x flat-timing
+
+signoff-panel: det_panel-final det_panel-abstract
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/det_panel.toml --out $(BUILD)/signoff/det_panel
+
+signoff-top: maradi_det-final det_panel-abstract
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/maradi_det.toml --out $(BUILD)/signoff/maradi_det
+
+# Utilization, channels, pins, tracks, layers and the SLVT share of the
+# routed layouts
+final-checks: $(PANEL)/check_final.txt $(TOP)/check_final.txt
+	python3 scripts/vt_share.py --max 35 $(PANEL)/final.v
+	python3 scripts/vt_share.py --max 35 $(TOP)/final.v
+
+$(PANEL)/check_final.txt: $(PANEL)/final.def scripts/check_floorplan.tcl flow/det_panel/config.mk
+	$(call check_floorplan,det_panel,$<,$@)
+
+$(TOP)/check_final.txt: $(TOP)/final.def scripts/check_floorplan.tcl flow/maradi_det/config.mk
+	$(call check_floorplan,maradi_det,$<,$@)
+
+# ----------------------------------------------------------------------------
 # Checks of the checks
 # ----------------------------------------------------------------------------
 

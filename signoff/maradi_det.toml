@@ -5,6 +5,10 @@
 include = ["signoff/maradi_det.limits.toml", "signoff/maradi_det_bumps.toml"]
 design  = "design.json"
 
+# The top holds over 130,000 cells besides the panels, so every tool gets
+# three times its usual time.
+patience = 3
+
 [files]
 synth = "build/maradi_det/synth.v"
 def   = "build/maradi_det/final.def"
