@@ -238,7 +238,8 @@ open.
        with a tag other than the awaited one are discarded and set STATUS
        bit 1.
      - ``+test=rst_core`` (framing and tags after a core reset in pass 1),
-       and ``+test=prior_tag`` with priors of a wrong tag (planned).
+       and ``+test=wrong_tag +case=mfclip`` with priors of a wrong tag,
+       batch, pass or RB-symbol ahead of three pass-2 RB-symbols.
    * - DR-19
      - A batch could start between two register writes and run with half of
        a settings change, for example a new MOD with the old N0.
@@ -248,3 +249,39 @@ open.
        commit was applied.
      - ``+test=regs`` (COMMIT while pending) and ``+test=workload``, which
        commits the next batch's settings during the running batch.
+
+3 Layout Review
+===============
+
+The first layout of the top level changed the plan in two places. Each
+change was worked through with the case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - With the resets on the west edge, the raw core reset reached the
+       synchronizer of panel 7 over about 1,450 um of wire, 716 ps later
+       than its one-period bound allows (run 09).
+     - high
+     - The three resets stand at the south center beside the register port,
+       so no panel pin is more than about 700 um away.
+     - Placed top of run 11, where every reset path meets its bound.
+   * - DR-21
+     - The top has no clk_fe register, so its ingress budgets counted from
+       the die pin's clock edge, while every panel's ingress registers sit
+       behind the top's clk_fe trunk of about 800 ps at SS and 590 ps at FF.
+       ``ing_ready`` missed its budget by 205 ps, and ``ing_data`` into the
+       panels missed hold by 566 ps at FF.
+     - high
+     - After the tree, the top's clk_fe budgets count from a panel's clk_fe
+       pin, which the balanced trunk reaches at the same time in all eight.
+       The panel's output budget for ``ing_ready`` (1850 ps from its mean
+       arrival) holds the port within 920 ps even from the die pin's edge.
+     - Top clock tree stage of run 11, and the top's sign-off.
