@@ -160,7 +160,8 @@ endef
 det_panel-cts:   $(PANEL)/4_cts.odb $(PANEL)/cts_timing_slow.txt $(PANEL)/cts_timing_fast.txt
 det_panel-route: $(PANEL)/5_1_grt.odb $(PANEL)/grt_timing_slow.txt $(PANEL)/grt_timing_fast.txt \
                  $(PANEL)/5_route.odb $(PANEL)/route_timing_slow.txt $(PANEL)/route_timing_fast.txt
-det_panel-final: $(PANEL)/6_final.odb $(PANEL)/final.def $(PANEL)/final.gds $(PANEL)/final.v $(PANEL)/final.spef
+det_panel-final: $(PANEL)/6_final.odb $(PANEL)/final.def $(PANEL)/final.gds $(PANEL)/final.v $(PANEL)/final.spef \
+                 $(PANEL)/final.png
 
 $(PANEL)/cts.sum: $(PANEL)/3_place.odb FORCE
 	$(call write_sum,$(PANEL)/3_place.odb $(PANEL_SDC) $(PANEL_LATE_FLOW),)
@@ -222,6 +223,9 @@ $(PANEL)/final.gds: $(PANEL)/6_final.odb
 
 $(PANEL)/final.v: $(PANEL)/6_final.odb
 	cp $(PANEL_RES)/6_final.v $@
+
+$(PANEL)/final.png: $(PANEL)/final.def
+	DRAW_WIDTH=600 $(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS),$<,$@,M4 M5)
 
 $(PANEL)/final.spef: $(PANEL)/6_final.odb
 	cp $(PANEL_RES)/6_final.spef $@
@@ -338,7 +342,8 @@ TOP_FAST_VIEWS := $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $
 maradi_det-cts:   $(TOP)/4_cts.odb $(TOP)/cts_timing_slow.txt $(TOP)/cts_timing_fast.txt
 maradi_det-route: $(TOP)/5_1_grt.odb $(TOP)/grt_timing_slow.txt $(TOP)/grt_timing_fast.txt \
                   $(TOP)/5_route.odb $(TOP)/route_timing_slow.txt $(TOP)/route_timing_fast.txt
-maradi_det-final: $(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
+maradi_det-final: $(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef \
+                  $(TOP)/final.png $(TOP)/final_region.png
 
 $(TOP)/cts.sum: $(TOP)/3_place.odb FORCE
 	$(call write_sum,$(TOP)/3_place.odb $(TOP_SDC) $(PANEL_VIEWS) $(TOP_LATE_FLOW),)
@@ -399,6 +404,12 @@ $(TOP)/final.gds: $(TOP)/6_final.odb
 
 $(TOP)/final.v: $(TOP)/6_final.odb
 	cp $(TOP_RES)/6_final.v $@
+
+$(TOP)/final.png: $(TOP)/final.def
+	DRAW_WIDTH=1600 $(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,M6 M7)
+
+$(TOP)/final_region.png: $(TOP)/final.def
+	$(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,,640 0 890 196.56)
 
 $(TOP)/final.spef: $(TOP)/6_final.odb
 	cp $(TOP_RES)/6_final.spef $@

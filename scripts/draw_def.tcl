@@ -1,5 +1,5 @@
 # ============================================================================
-# draw_def.tcl : picture of a placed DEF
+# draw_def.tcl : picture of a placed or routed DEF
 # ============================================================================
 
 foreach lef $::env(LEFS) {
@@ -18,10 +18,14 @@ proc draw { } {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
+  set width 2400
+  if { [info exists ::env(DRAW_WIDTH)] && $::env(DRAW_WIDTH) ne "" } {
+    set width $::env(DRAW_WIDTH)
+  }
   if { [info exists ::env(DRAW_AREA)] && $::env(DRAW_AREA) ne "" } {
-    save_image -area $::env(DRAW_AREA) -width 2400 $::env(IMAGE)
+    save_image -area $::env(DRAW_AREA) -width $width $::env(IMAGE)
   } else {
-    save_image -width 2400 $::env(IMAGE)
+    save_image -width $width $::env(IMAGE)
   }
 }
 gui::show draw false

@@ -25,7 +25,7 @@ set ::trunk_insts {}
 
 proc trunk_buffer { clock name master x y input } {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master ${clock}_trunk_$name]
+  set inst [odb::dbInst_create $block $master ${clock}_trunk_buf_$name]
   $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${clock}_trunk_$name]
