@@ -747,7 +747,13 @@ det_regs     COMMIT request, CONTROL bit 0, loss    clk_core    4 x 2
              and discard acknowledges
 det_regs     COMMIT acknowledge, loss and discard   clk_reg     3 x 2
              requests
+det_seq      ``bc_rst``, behind the core reset      clk_core    1
+             synchronizer
 ===========  =====================================  ==========  ========
+
+The layout takes every flip-flop whose data input comes straight from a
+synchronizer's output as a further stage, which also leaves ``bc_rst`` off
+the chains. That makes 50 flip-flops in each panel and 19 in the top logic.
 
 A panel thus leaves 50 flip-flops off its chains and the top logic 18. The
 shift simulation of every chain checks the rest.

@@ -337,7 +337,7 @@ if { $level eq "maradi_det" } {
 # ----------------------------------------------------------------------------
 
 # Next stage of a chain: the SI pin or scan output behind a net, also through
-# buffers that repair may have put on it
+# buffers and inverters that repair may have put on it
 proc chain_successor { net chain } {
   set frontier [list $net]
   for { set depth 0 } { $depth < 64 && [llength $frontier] } { incr depth } {
@@ -350,7 +350,7 @@ proc chain_successor { net chain } {
         if { [$iterm isOutputSignal] } { continue }
         set inst [$iterm getInst]
         if { [[$iterm getMTerm] getName] eq "SI" } { return [list flop $inst] }
-        if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        if { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
           set out [[$inst findITerm Y] getNet]
           if { $out ne "NULL" } { lappend next_frontier $out }
         }
