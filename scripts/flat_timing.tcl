@@ -32,7 +32,7 @@ proc section { title } {
 # ----------------------------------------------------------------------------
 
 section "inputs, mode $mode, corner $corner"
-foreach name { FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PANEL_NETLIST FLAT_PANEL_SPEF FLAT_SDC } {
+foreach name { FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PANEL_NETLIST FLAT_PANEL_SPEF FLAT_SDC FLAT_PANEL_CROSSINGS } {
   set path $::env($name)
   if { ![file readable $path] || [file size $path] == 0 } {
     puts "FAIL input $name missing or empty: $path"
@@ -109,6 +109,9 @@ puts "panel SPEF read for [llength $spef_paths] of [llength $panels] instances: 
 # top's SPEF are timed wrongly until that SPEF is read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+# The panels' own crossings between clk_fe and clk_core are seen only flat,
+# so their exceptions, taken from the panel's constraints, are added here.
+read_sdc $::env(FLAT_PANEL_CROSSINGS)
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 

@@ -113,6 +113,21 @@ scheme = "qualified"
 from   = ["u_regs.applied_symbol"]
 reason = "symbol of the applied commit, stable from the acknowledge to the next commit and taken on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_panel_*.scan_in"]
+reason = "chain inputs of the panels, wired straight from the die pins; in the functional mode scan_en holds every scan flip-flop on its data input, and the shift mode times them against each chain's clock"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide and no register holds more than 24 bits, so the top byte of a write is ignored (interface specification, register port)"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
