@@ -342,7 +342,7 @@ TOP_FAST_VIEWS := $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $
 maradi_det-cts:   $(TOP)/4_cts.odb $(TOP)/cts_timing_slow.txt $(TOP)/cts_timing_fast.txt
 maradi_det-route: $(TOP)/5_1_grt.odb $(TOP)/grt_timing_slow.txt $(TOP)/grt_timing_fast.txt \
                   $(TOP)/5_route.odb $(TOP)/route_timing_slow.txt $(TOP)/route_timing_fast.txt
-maradi_det-final: $(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef \
+maradi_det-final: $(TOP)/5_eco.odb $(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef \
                   $(TOP)/final.png $(TOP)/final_region.png
 
 $(TOP)/cts.sum: $(TOP)/3_place.odb FORCE
@@ -387,11 +387,27 @@ $(TOP)/route_timing_slow.txt: $(TOP)/5_route.odb $(TOP_SDC) flow/maradi_det/repo
 $(TOP)/route_timing_fast.txt: $(TOP)/5_route.odb $(TOP_SDC) flow/maradi_det/report_stage.tcl
 	$(call top_report,$<,extracted,$(TOP_FAST_VIEWS),$@)
 
-$(TOP)/final.sum: $(TOP)/5_route.odb $(PANEL)/final.gds FORCE
-	$(call write_sum,$(TOP)/5_route.odb $(PANEL)/final.gds $(TOP_SDC) $(TOP_LATE_FLOW),)
+# ECO on the routed database: hold buffers that sign-off asked for
+TOP_ECO := flow/maradi_det/eco_hold.tcl
+
+$(TOP)/eco.sum: $(TOP)/5_route.odb FORCE
+	$(call write_sum,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_ECO) $(PANEL)/det_panel_slow.lib,)
+
+$(TOP)/5_eco.odb: $(TOP)/eco.sum
+	env ECO_LIBS="$(TOP_SLOW_VIEWS)" ECO_ODB=$(abspath $(TOP)/5_route.odb) ECO_SDC=$(abspath $(TOP_SDC)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
+	  ECO_FILL_CELLS="$(call platform_var,FILL_CELLS)" ECO_OUT=$(abspath $@) \
+	  timeout 1800 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(TOP_ECO) > $(TOP)/eco.log 2>&1 \
+	  || { tail -20 $(TOP)/eco.log; exit 1; }
+	@grep -a '^ECO:' $(TOP)/eco.log
+
+# The finish stage takes the ECO's database in place of the route's.
+$(TOP)/final.sum: $(TOP)/5_eco.odb $(PANEL)/final.gds FORCE
+	$(call write_sum,$(TOP)/5_eco.odb $(PANEL)/final.gds $(TOP_SDC) $(TOP_LATE_FLOW),)
 
 $(TOP)/6_final.odb: $(TOP)/final.sum
 	rm -f $(TOP_RES)/6_* $(TOP_LOGS)/6_*
+	cp $(TOP)/5_eco.odb $(TOP_RES)/5_route.odb
 	$(TOP_ORFS_MAKE) $(call top_keep,$(TOP_ROUTE_RES)) finish > $(TOP)/final.log 2>&1 \
 	  || { tail -40 $(TOP)/final.log; exit 1; }
 	cp $(TOP_RES)/6_final.odb $@
