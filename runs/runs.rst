@@ -31,7 +31,19 @@ Run  Record                Level      Stage reached     WNS          TNS        
 09   placement, rate fix   panel      global placement  +6.9 ps      0             +0.7 ps   n/a       n/a   45,240
 09   placement, rate fix   top        global placement  -715.8 ps    -503,172 ps   +30.4 ps  n/a       n/a   121,136
 10   panel sign-off        panel      sign-off, part    +21.2 ps     0             -48.1 ps  0         0     54,041 routed
+11   scan_en, sign-off     panel      sign-off, whole   +14.2 ps     0             +4.3 ps   10        0     53,583 routed
+12   top trunk and route   top        sign-off, whole   +0.5 ps      0             -0.6 ps   0         0     137,764 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
-arithmetic units synthesized one by one.
+arithmetic units synthesized one by one, and the routed ones. Runs 11 and 12
+give the sign-off command's setup at SS and its worst hold over both modes,
+and the overflow of global routing before its last passes.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7a8f4a3, the last change to ``rtl/``, with the
+testbench and coverage of commit ede738d. Runs 11 and 12 use it. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is recorded here.
