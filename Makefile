@@ -538,7 +538,8 @@ early-check: $(PANEL)/placed.def $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.
 	$(SIGNOFF) run -j 8 signoff/det_panel.toml --early $(PANEL)/placed.def --out $(CI)/early_panel
 	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --early $(TOP)/synth.v --out $(CI)/early_top
 
-ci: model-test function-check det_panel-place det_panel-check check-bad-inputs det_panel-equiv early-check
+ci: model-test function-check det_panel-place det_panel-check check-bad-inputs scan-flush-bad reset-x reset-x-bad \
+    det_panel-equiv early-check
 	@echo "CI checks passed"
 
 # ----------------------------------------------------------------------------

@@ -94,8 +94,8 @@ The test command, which CI runs, is
 
 It runs the model's tests, the testbench, its coverage and mutants under the
 sign-off command, the panel through global placement with its floorplan and
-equivalence checks, the rejection of the checks' bad inputs, and the early
-constraint check of both levels. Stages of the flow are separate targets
+equivalence checks, the four-state reset check, the rejection of the
+project checks' bad inputs, and the early constraint check of both levels. Stages of the flow are separate targets
 (`make det_panel-place`, `make maradi_det-final` and others, listed in the
 layout flow document in `flow/`). Results go to `build/`, which may be a
 link to a cache folder.
