@@ -89,11 +89,24 @@ exceptions     pass        every exception matches a path and has a reason
 record         written     23 figures to ``runs/signoff.csv``
 =============  ==========  ==================================================
 
-4 Open
-======
+4 Verdict
+=========
 
-The rows were removed and the panel was given to the command again (run 12
-records the verdict). Three control mutants survive (``u_seq.cstate[2]``
-stuck at 1 on the GRAM load, the clk_fe catch in ``pnl_ingress`` never
-reset, and the reset term of a lane's accumulator gate stuck at 0). The bar
-is met, and these want better tests.
+The rows were removed and the panel was given to the command again on the
+same layout (``signoff run signoff/det_panel.toml -j 4``), which ended::
+
+   PASS  mutants      2 of 2 items passed, 4250 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS det_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Three control mutants of the panel's draw survive, with the bar met. Worked
+through by hand, none reaches a port in a zero-delay run: ``u_seq.cstate[2]``
+stuck at 1 on the GRAM load stalls the command queue for one cycle in every
+panel alike, so only word timing moves, which no rule at the top's ports
+fixes to the cycle; the clk_fe reset catch without its asynchronous
+assertion catches ``fe_busy_q`` one clk_core cycle later, still about 4 ns
+ahead of the write pointer's clear; and a lane's accumulator gate kept shut
+in reset leaves a value that is never read, since the first operation of
+every sum replaces it. They stay listed as weaknesses of the testbench: a
+panel-level bench with the command latencies of the specification's panel
+section would catch the first.
