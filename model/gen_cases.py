@@ -167,6 +167,14 @@ def case_mfclip():
     return [(batch, rule_decoder(batch))]
 
 
+def case_backsub():
+    # Seed chosen so that a back-substitution sum lies within a few units of a
+    # rounding step and one LLR of pass 1 follows that rounding
+    rng = np.random.default_rng(19)
+    batch = dm.Batch(rng, 3, 2, 25.0)
+    return [(batch, rule_decoder(batch))]
+
+
 def case_random(seed):
     rng = np.random.default_rng(seed)
     batches = []
@@ -187,6 +195,7 @@ CASES = {
     "fullscale": case_fullscale,
     "chainorder": case_chainorder,
     "mfclip":    case_mfclip,
+    "backsub":   case_backsub,
     "random_1":  lambda: case_random(1),
     "random_2":  lambda: case_random(2),
     "random_3":  lambda: case_random(3),

@@ -942,6 +942,27 @@ module maradi_det_tb;
     report_figures(prefix);
   endtask
 
+  // A further case once the first has finished. The block has already started
+  // its next batch with the last settings, so a core reset with CONTROL bit 0
+  // clear drops it and numbers the batches from 0 again.
+  task automatic run_next_case(input string name);
+    fe_enable    = 1'b0;
+    prior_enable = 1'b0;
+    reg_write(ADDR_CONTROL, 32'd0);
+    start_run(name, 0);
+    core_reset_pulse(CORE_RESET_MIN);
+    repeat (2) @(posedge clk_fe);
+
+    program_batch(batch_first);
+    reg_write(ADDR_CONTROL, 32'd1);
+    fe_enable    = 1'b1;
+    prior_enable = 1'b1;
+    sequence_batches(batch_first, batch_stop);
+    wait_llr_done();
+    expect_status_symbols(batch_first, batch_stop);
+    finish_status(32'h7, 32'h0);
+  endtask
+
   task automatic run_llr_hold(input string name);
     start_run(name, 2);
     llr_hold = 1'b1;
@@ -1479,7 +1500,10 @@ module maradi_det_tb;
         run_case(name == "" ? "workload" : name, batch_limit, "");
       end
       "allmod":   run_case(name == "" ? "allmod" : name, batch_limit, "allmod_");
-      "saturated": run_case(name == "" ? "saturated" : name, batch_limit, "saturated_");
+      "saturated": begin
+        run_case(name == "" ? "saturated" : name, batch_limit, "saturated_");
+        run_next_case("backsub");
+      end
       "mfclip":   run_case(name == "" ? "mfclip" : name, batch_limit, "mfclip_");
       "stalls": begin
         fe_stall          = 1'b1;
