@@ -45,7 +45,7 @@ the RTL or layout that the run used.
 | Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload | workload run, 7a8f4a3 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs in Verilator and in the four-state simulator | 11, 12 | met |
 | Coverage | 90% of lines and branches | top 99.1% and 98.4%, panel 99.5% and 99.1% | 11, ede738d | met |
-| Mutants | 26 of 30, and 14 of 20 in control | top draw 28 of 30 and 19 of 20; panel draw 30 of 30 and 17 of 20 | 11, 1ca0388 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | top draw 29 of 30 and 19 of 20 (with the back-substitution case); panel draw 30 of 30 and 17 of 20 | CI of the landing, 11 | met |
 | Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists | 11 | panel met |
 | Equivalence | proved | both levels proved by sign-off (scan_en at 0) | 11, 12 | met |
 | Panel utilization | at most 54% | 48.3% routed | 11 | met |
