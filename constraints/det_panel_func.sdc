@@ -50,10 +50,10 @@ set fe   [at_mean_arrival clk_fe]
 # ingress: top budget 920 + 60 lane wire above a mirrored panel = 980
 set_input_delay  {*}$fe -max 980 [get_ports {ing_data* ing_valid ing_first}]
 set_input_delay  {*}$fe -min 0   [get_ports {ing_data* ing_valid ing_first}]
-# ing_ready: the top times it from the die pin's edge, and the panel launches
-# it after the top's clk_fe trunk (about 800 ps). 2034 - 920 top budget - 60
-# lane wire - 800 trunk leaves about 250 ps from the panel's clock pin, or an
-# output delay of 1850 from its mean arrival, about 75 ps after the pin.
+# ing_ready: budgeted so that the port meets the top's 920 even if counted
+# from the die pin's edge, behind the top's clk_fe trunk of about 800 ps.
+# 2034 - 920 top budget - 60 lane wire - 800 trunk leaves about 250 ps from
+# the panel's clock pin, or 1850 from its mean arrival, about 75 ps later.
 set_output_delay {*}$fe -max 1850 [get_ports ing_ready]
 set_output_delay {*}$fe -min 0   [get_ports ing_ready]
 
