@@ -32,7 +32,7 @@ Run  Record                Level      Stage reached     WNS          TNS        
 09   placement, rate fix   top        global placement  -715.8 ps    -503,172 ps   +30.4 ps  n/a       n/a   121,136
 10   panel sign-off        panel      sign-off, part    +21.2 ps     0             -48.1 ps  0         0     54,041 routed
 11   scan_en, sign-off     panel      sign-off, whole   +14.2 ps     0             +4.3 ps   10        0     53,583 routed
-12   top trunk and route   top        sign-off, whole   +0.5 ps      0             -0.6 ps   0         0     137,764 routed
+12   top trunk and route   top        sign-off, no drc  +7.7 ps      0             +0.5 ps   0         0     137,764 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the

@@ -22,12 +22,15 @@ maradi_det-final`: the top logic's own wiring in the middle, the reversed
 ingress lanes above the mirrored panels and the clock trunks in the strips
 along the row. The routed panel is in `doc/images/det_panel_routed.png`.
 
-**Status: not signed off.** Both levels are routed to GDS. The panel passes
-every check of the sign-off command (run 11; the verdict of the run with a
-clean pending list is in run 12). The top passes all but the checks listed
-in `signoff/pending`, chief among them the top logic's size (121,405 cells
-against 51,000). The project's own checks pass except the flat timing's
-hold on the decoder prior inputs (run 12).
+**Status: not signed off.** Both levels are routed to GDS. The panel is
+signed off (SIGNOFF PASS, run 11). The top was given every check but drc,
+whose 612 windows take about eight hours here. It meets timing in both
+modes at SS and FF after a scripted hold ECO, and its open checks are the
+top logic's size (121,320 cells against 51,000), the static IR drop of its
+grid, gate-level runs that stop on an assertion from a random start, and
+the register check against the RTL (run 12). The project's own checks pass
+except flat hold on the decoder prior inputs. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -38,7 +41,7 @@ the RTL or layout that the run used.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, panel | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +14.2 ps, hold +4.3 ps | 11, 0ba974e | met |
-| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | sign-off: functional mode met (setup +0.5 ps at SS); shift-mode hold -0.6 ps at FF on scan_in[1] into panel 0, fixed by the hold ECO | 12 | see run 12 |
+| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | sign-off after the hold ECO: setup +7.7 ps at SS, hold +0.5 ps at FF, both modes | 12 | met |
 | Flat timing across the levels | no violation | setup +7.1 ps at SS; hold -36.5 ps (SS), -7.3 ps (FF) on `dec_prior_data` into `u_prior.buffer` | 12 | open |
 | Core skew | 100 ps through the hierarchy | 66.5 ps at SS, 34.6 ps at FF over 130,144 clk_core registers, flat | 12 | met |
 | Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 566 in the first pass, 577 in later passes, 595 at 256-QAM (figure 577) | sign-off bench, 7a8f4a3 | met |
@@ -46,15 +49,16 @@ the RTL or layout that the run used.
 | Testbench on RTL | every run passes | 12 of 12 runs in Verilator and in the four-state simulator | 11, 12 | met |
 | Coverage | 90% of lines and branches | top 99.1% and 98.4%, panel 99.5% and 99.1% | 11, ede738d | met |
 | Mutants | 26 of 30, and 14 of 20 in control | top draw 29 of 30 and 19 of 20 (with the back-substitution case); panel draw 30 of 30 and 17 of 20 | CI of the landing, 11 | met |
-| Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists | 11 | panel met |
-| Equivalence | proved | both levels proved by sign-off (scan_en at 0) | 11, 12 | met |
+| Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists; top: the runs stop at 1 ns from random starts on a panel RTL assertion | 11, 12 | panel met, top open |
+| Equivalence | proved | panel: final to synthesized netlist and to RTL; top: final to synthesized netlist, while 625 registers differ from the RTL in sign-off's register check | 11, 12 | panel met, top open |
 | Panel utilization | at most 54% | 48.3% routed | 11 | met |
 | Top channels | at most 12 um | 5.208 um widest | 12 | met |
 | SLVT share | at most 35% at each level | panel 5.6%, top 9.2%, routed | 11, 12 | met |
 | Cells, panel | 48,000 planned, 72,000 allowed | 44,990 after synthesis, 53,583 routed | 11 | met |
 | Cells, top logic | 34,000 planned, 51,000 allowed | 121,405 after synthesis | 12 | open |
 | Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | as specified; checked on both routed DEFs | 11, 12 | met |
-| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.24% at 51.2 mW; top in run 12 | 11, 12 | see run 12 |
+| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.24% at 51.2 mW; top 5.80% (VDD) and 8.16% (VSS) at 469 mW | 11, 12 | panel met, top open |
+| DRC and LVS | no class of error beyond a stock block's | panel: both pass; top: LVS passes, the DRC deck not run (612 windows, about eight hours) | 11, 12 | panel met, top not run |
 | Scan | every chain shifts | 35 of 35 chains of the routed netlists | 12 | met |
 | No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 12 | met |
 | Kit update ECO | zero banned cells, pins kept | not started | none | not run |
