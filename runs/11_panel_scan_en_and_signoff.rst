@@ -3,9 +3,9 @@
    11_panel_scan_en_and_signoff.rst : live scan_en in layout, panel sign-off
    ===========================================================================
 
-=============================================
+==============================================
 Run 11: Live scan_en in Layout, Panel Sign-off
-=============================================
+==============================================
 
 1 Cause
 =======
