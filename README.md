@@ -24,7 +24,8 @@ along the row. The routed panel is in `doc/images/det_panel_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS. The panel is
 signed off (SIGNOFF PASS, run 11). The top was given every check but drc,
-whose 612 windows take about eight hours here. It meets timing in both
+whose 612 windows take about eight hours here, and its exception audit (on
+which clocks, sdc and constrained wait) did not finish. It meets timing in both
 modes at SS and FF after a scripted hold ECO, and its open checks are the
 top logic's size (121,320 cells against 51,000), the static IR drop of its
 grid, gate-level runs that stop on an assertion from a random start, and
