@@ -90,8 +90,11 @@ module maradi_det_tb;
   logic          rst_fe_n   = 1'b1;
   logic          rst_reg_n  = 1'b1;
 
-  // Resets fall before the first clock edge
+  // Resets fall before the first clock edge. The design's assertions are
+  // judged from the release of the resets on: before that, registers that the
+  // reset reaches only through a clocked stage hold their power-up values.
   initial begin
+    $assertoff;
     #0.05;
     rst_core_n = 1'b0;
     rst_fe_n   = 1'b0;
@@ -851,6 +854,7 @@ module maradi_det_tb;
 
   task automatic release_all_resets(input realtime length);
     #(length);
+    $asserton;
     rst_reg_n  = 1'b1;
     #3.1;
     rst_fe_n   = 1'b1;
