@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 include tools/flow.mk
+include tools/equiv_boxed.mk
 
 BUILD      := build
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -254,7 +255,7 @@ TOP      := $(BUILD)/maradi_det
 TOP_SDC  := $(TOP)/layout.sdc
 TOP_ORFS := $(abspath $(TOP))/orfs
 TOP_RES  := $(TOP_ORFS)/results/asap7/maradi_det/base
-TOP_FLOW := flow/maradi_det/config.mk flow/maradi_det/floorplan.tcl flow/maradi_det/pdn.tcl \
+TOP_FLOW := flow/maradi_det/config.mk flow/maradi_det/floorplan.tcl flow/maradi_det/pdn.tcl flow/maradi_det/pdn_post.tcl \
             flow/scan_swap.tcl flow/scan_stitch.tcl flow/common.tcl tools/flow.mk
 PANEL_VIEWS := $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib
 TOP_ORFS_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/maradi_det/config.mk) \
@@ -312,6 +313,24 @@ $(TOP)/place_timing_slow.txt: $(TOP)/3_place.odb $(TOP_SDC)
 
 $(TOP)/check_floorplan.txt: $(TOP)/placed.def scripts/check_floorplan.tcl flow/maradi_det/config.mk
 	$(call check_floorplan,maradi_det,$<,$@)
+
+# ----------------------------------------------------------------------------
+# maradi_det equivalence
+# ----------------------------------------------------------------------------
+
+# The placed top against the RTL, with scan held in functional mode and the
+# panels compared at their pins as black boxes, as synthesis of the top read
+# them. The registers are related from a reset on all three reset inputs.
+TOP_EQ := $(TOP)/equiv
+
+.PHONY: maradi_det-equiv
+maradi_det-equiv: $(TOP_EQ)/proof.txt
+
+$(TOP)/equiv.sum: $(TOP)/3_place.odb FORCE
+	$(call write_sum,$(TOP)/3_place.odb $(TOP)/synth.v $(TOP_SOURCES) $(EQUIV_BOXED_FILES),$(SLOW_LIBS))
+
+$(TOP_EQ)/proof.txt: $(TOP)/equiv.sum
+	$(call run_equiv_boxed,maradi_det,$(TOP)/3_place.odb,$(TOP)/stages,$(TOP_SOURCES),det_panel,clk_core clk_fe clk_reg,rst_core_n=0 rst_fe_n=0 rst_reg_n=0,scan_out,$(TOP_EQ))
 
 # ----------------------------------------------------------------------------
 # maradi_det clock trunk, tree and routing

@@ -129,6 +129,18 @@ names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "r
 reason = "the register port is 32 bits wide and no register holds more than 24 bits, so the top byte of a write is ignored (interface specification, register port)"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis restructured
+# ----------------------------------------------------------------------------
+
+# The register check cannot pair these registers' next states with the RTL's.
+# The placed top is proved equal to the RTL by make maradi_det-equiv, from a
+# reset on all three reset inputs with registers left unpaired and the panels
+# compared at their pins.
+[[retimed]]
+registers = ["u_ldl.q_d*", "u_ldl.q_e*", "u_extr.rr_q*", "u_extr.rr_value*", "u_recip.back_special*"]
+reason    = "synthesis recodes the LDL quotient registers, the extraction's running quotient and value and the reciprocal's special-case flag; the placed top is proved equal to the RTL from reset (make maradi_det-equiv)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_X  = 1.0
 export MACRO_ROWS_HALO_Y  = 1.0
 export MACRO_PLACE_HALO   = 1.0 1.0
 export PDN_TCL            = $(FLOW_DIR)/maradi_det/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/maradi_det/pdn_post.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER  = M2
