@@ -33,6 +33,8 @@ Run  Record                Level      Stage reached     WNS          TNS        
 10   panel sign-off        panel      sign-off, part    +21.2 ps     0             -48.1 ps  0         0     54,041 routed
 11   scan_en, sign-off     panel      sign-off, whole   +14.2 ps     0             +4.3 ps   10        0     53,583 routed
 12   top trunk and route   top        sign-off, no drc  +7.7 ps      0             +0.5 ps   0         0     137,764 routed
+13   top whole sign-off    top        sign-off, whole   +7.7 ps      0             +0.5 ps   0         2     137,764 routed
+14   top supply grid       top        sign-off, part    +14.7 ps     0             +8.6 ps   1         0     not counted
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the

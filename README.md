@@ -23,14 +23,17 @@ ingress lanes above the mirrored panels and the clock trunks in the strips
 along the row. The routed panel is in `doc/images/det_panel_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS. The panel is
-signed off (SIGNOFF PASS, run 11). The top was given every check but drc,
-whose 612 windows take about eight hours here, and its exception audit (on
-which clocks, sdc and constrained wait) did not finish. It meets timing in both
-modes at SS and FF after a scripted hold ECO, and its open checks are the
-top logic's size (121,320 cells against 51,000), the static IR drop of its
-grid, gate-level runs that stop on an assertion from a random start, and
-the register check against the RTL (run 12). The project's own checks pass
-except flat hold on the decoder prior inputs. Every miss stands in
+signed off (SIGNOFF PASS, run 11). The top's whole sign-off (run 13, commit
+ecd403b) ended `SIGNOFF FAIL maradi_det: 25 passed; failed: drc; open: size,
+rtl, ir`: the supply stacks broke the deck's M6 width and V7 enclosure rules,
+and the static drop was 5.80% (VDD) and 8.16% (VSS). The supply grid was then
+rebuilt (run 14): on that layout drc, ir (1.61% and 1.86%), slack (+14.7 ps
+setup at SS, +8.6 ps hold at FF) and the other checks run pass, but that
+layout has not yet had a whole run, nor the project's own checks. Open on
+it: the top logic's size (121,320 cells against 51,000) and the register
+check against the RTL, which `make maradi_det-equiv` answers by a proof of
+the placed top. The project's own checks passed on run 12's layout except
+flat hold on the decoder prior inputs. Every miss stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
