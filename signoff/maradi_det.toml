@@ -140,6 +140,15 @@ reason = "the register port is 32 bits wide and no register holds more than 24 b
 registers = ["u_ldl.q_d*", "u_ldl.q_e*", "u_extr.rr_q*", "u_extr.rr_value*", "u_recip.back_special*"]
 reason    = "synthesis recodes the LDL quotient registers, the extraction's running quotient and value and the reciprocal's special-case flag; the placed top is proved equal to the RTL from reset (make maradi_det-equiv)"
 
+# The second group is what the register check of run 14 still left without a
+# partner: the imaginary parts of the diagonal entries of the LDL work array
+# (read only through a zero mux, so synthesis removes them), the reciprocal's
+# pipelined exponent and special-case flag, one bit of the sequencer's LLR
+# credit and one bit of the response pointer.
+[[retimed]]
+registers = ["u_ldl.work_im*", "u_recip.st_p*", "u_recip.st_special*", "u_seq.llr_credit_q*", "resp_p*"]
+reason    = "synthesis removes the never-read diagonal imaginary parts of the LDL work array and recodes the reciprocal's exponent pipeline and two counter bits; the placed top is proved equal to the RTL from reset (make maradi_det-equiv)"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
