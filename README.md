@@ -17,24 +17,21 @@ block is built for ASAP7 at 1.1 GHz.
 
 ![Routed top level: panels 0 to 3 mirrored, the top logic, panels 4 to 7, with the M6 and M7 wiring](doc/images/maradi_det_routed.png)
 
-The picture is the routed top level of run 12 on M6 and M7, drawn by `make
-maradi_det-final`: the top logic's own wiring in the middle, the reversed
+The picture is the routed top level of runs 14 and 15 on M6 and M7, drawn
+by `make maradi_det-final`: the top logic's own wiring in the middle, the reversed
 ingress lanes above the mirrored panels and the clock trunks in the strips
 along the row. The routed panel is in `doc/images/det_panel_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS. The panel is
-signed off (SIGNOFF PASS, run 11). The top's whole sign-off (run 13, commit
-ecd403b) ended `SIGNOFF FAIL maradi_det: 25 passed; failed: drc; open: size,
-rtl, ir`: the supply stacks broke the deck's M6 width and V7 enclosure rules,
-and the static drop was 5.80% (VDD) and 8.16% (VSS). The supply grid was then
-rebuilt (run 14): on that layout drc, ir (1.61% and 1.86%), slack (+14.7 ps
-setup at SS, +8.6 ps hold at FF) and the other checks run pass, but that
-layout has not yet had a whole run, nor the project's own checks. Open on
-it: the top logic's size (121,320 cells against 51,000) and the register
-check against the RTL, which `make maradi_det-equiv` answers by a proof of
-the placed top. The project's own checks passed on run 12's layout except
-flat hold on the decoder prior inputs. Every miss stands in
-`signoff/pending` with its figure.
+signed off (SIGNOFF PASS, run 11). The top's whole sign-off of the new
+supply grid (run 15, commit de824ff) ended `SIGNOFF OPEN maradi_det: 28
+passed; open: size`. Setup is +14.7 ps at SS, hold +8.6 ps at FF, the
+static drop 1.61% (VDD) and 1.86% (VSS), and drc, LVS and the register check
+against the RTL pass. The one open check is the top logic's size (121,320
+cells against 51,000). Of the project's own checks, flat timing across the
+levels misses hold by 7.2 ps at SS on two decoder prior inputs, and the
+rest pass. A clean checkout rebuilt both levels to files identical to those
+judged. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -45,26 +42,26 @@ the RTL or layout that the run used.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, panel | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +14.2 ps, hold +4.3 ps | 11, 0ba974e | met |
-| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | sign-off after the hold ECO: setup +7.7 ps at SS, hold +0.5 ps at FF, both modes | 12 | met |
-| Flat timing across the levels | no violation | setup +7.1 ps at SS; hold -36.5 ps (SS), -7.3 ps (FF) on `dec_prior_data` into `u_prior.buffer` | 12 | open |
-| Core skew | 100 ps through the hierarchy | 66.5 ps at SS, 34.6 ps at FF over 130,144 clk_core registers, flat | 12 | met |
+| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +14.7 ps at SS, hold +8.6 ps at FF, both modes | 15 | met |
+| Flat timing across the levels | no violation | setup +7.1 ps at SS; hold -7.2 ps (SS), +3.9 ps (FF) on `dec_prior_tag` into `u_prior.buffer` | 15 | open |
+| Core skew | 100 ps through the hierarchy | 63.4 ps at SS, 35.7 ps at FF over 130,144 clk_core registers, flat | 15 | met |
 | Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 566 in the first pass, 577 in later passes, 595 at 256-QAM (figure 577) | sign-off bench, 7a8f4a3 | met |
 | Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload | workload run, 7a8f4a3 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs in Verilator and in the four-state simulator | 11, 12 | met |
 | Coverage | 90% of lines and branches | top 99.1% and 98.4%, panel 99.5% and 99.1% | 11, ede738d | met |
-| Mutants | 26 of 30, and 14 of 20 in control | top draw 29 of 30 and 19 of 20 (with the back-substitution case); panel draw 30 of 30 and 17 of 20 | CI of the landing, 11 | met |
-| Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists; top: the runs stop at 1 ns from random starts on a panel RTL assertion | 11, 12 | panel met, top open |
-| Equivalence | proved | panel: final to synthesized netlist and to RTL; top: final to synthesized netlist, while 625 registers differ from the RTL in sign-off's register check | 11, 12 | panel met, top open |
+| Mutants | 26 of 30, and 14 of 20 in control | top draw 29 of 30 and 19 of 20, two survivors listed in run 15; panel draw 30 of 30 and 17 of 20 | 15, 11 | met |
+| Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists; top: 24 of 24 | 11, 15 | met |
+| Equivalence | proved | panel: final to synthesized netlist and to RTL; top: final to synthesized netlist, and to the RTL in the register check (2,278 of 84,159 points by random runs) and from reset by `make maradi_det-equiv` | 11, 15 | met |
 | Panel utilization | at most 54% | 48.3% routed | 11 | met |
-| Top channels | at most 12 um | 5.208 um widest | 12 | met |
-| SLVT share | at most 35% at each level | panel 5.6%, top 9.2%, routed | 11, 12 | met |
+| Top channels | at most 12 um | 5.208 um widest | 15 | met |
+| SLVT share | at most 35% at each level | panel 5.6%, top 12.2%, routed | 11, 15 | met |
 | Cells, panel | 48,000 planned, 72,000 allowed | 44,990 after synthesis, 53,583 routed | 11 | met |
 | Cells, top logic | 34,000 planned, 51,000 allowed | 121,405 after synthesis | 12 | open |
 | Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | as specified; checked on both routed DEFs | 11, 12 | met |
-| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.24% at 51.2 mW; top 5.80% (VDD) and 8.16% (VSS) at 469 mW | 11, 12 | panel met, top open |
-| DRC and LVS | no class of error beyond a stock block's | panel: both pass; top: LVS passes, the DRC deck not run (612 windows, about eight hours) | 11, 12 | panel met, top not run |
-| Scan | every chain shifts | 35 of 35 chains of the routed netlists | 12 | met |
-| No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 12 | met |
+| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.24% at 51.2 mW; top 1.61% (VDD) and 1.86% (VSS) at 470 mW | 11, 15 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels (top deck on 612 windows) | 11, 15 | met |
+| Scan | every chain shifts | 35 of 35 chains of the routed netlists | 15 | met |
+| No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 15 | met |
 | Kit update ECO | zero banned cells, pins kept | not started | none | not run |
 
 The die is 1,529.328 x 196.56 um (7.8:1) and the panel 158.976 x 187.92 um,
@@ -121,4 +118,10 @@ corners, netlist, SPEF and SDC of both levels in `build/handoff/`.
 Every failing or unrun check of the sign-off command is listed in
 `signoff/pending` with its reason and figure, and the project's own misses
 stand there under keys without a colon. The main open items are the top
-logic's size and the kit update ECO.
+logic's size, the flat hold miss on the decoder prior inputs, and the kit
+update ECO. Two mutants of the top's draw survive the testbench. Neither
+changes a port under the specification's conditions, and both are listed
+as weaknesses of the bench in run 15. `make signoff` from a clean checkout
+has run its build and the project's checks, and the panel's sign-off, but
+the top's sign-off there was not repeated, since its inputs were byte for
+byte those of run 15.
