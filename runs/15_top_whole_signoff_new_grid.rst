@@ -122,7 +122,11 @@ The synthesized and final netlists, databases, DEF, SPEF, LEF and Liberty
 views of both levels are byte for byte those judged in this run, and the
 GDS files differ only in the dates of their library and structure records.
 The project's checks gave the results of section 3. The same clone then ran
-``make signoff-panel``, whose verdict is recorded below once it ends.
+``make signoff-panel`` (``-j 4``), which ended ``SIGNOFF PASS det_panel: 27
+passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults,
+record`` after 4,258 s, with gatesim at 22 of 22 runs and mutants passing
+under the bench of run 13. The panel's figures it wrote equal those in
+runs/signoff.csv.
 
 The top's sign-off was not run again from the clone, since its inputs are
 the files of this run.
