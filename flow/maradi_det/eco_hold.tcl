@@ -13,6 +13,26 @@ set eco_pins {
   u_panel_0/scan_in[3]
 }
 
+# Flat timing over both levels (the project's check, run 15) missed hold at SS
+# by up to 7.2 ps from the decoder's prior inputs into u_prior.buffer. The flat
+# session counts these ports' budgets from the mean clock arrival over all
+# clk_core registers, panels included, which lies 30.3 ps earlier than the
+# mean over the top logic's registers that the top's own timing counts from.
+# Each decoder input whose hold at SS in the top's timing stayed under 32.3 ps
+# (under 2 ps flat) gets one buffer between the port and its input buffer:
+# about 13 ps more hold at SS and 15 ps less setup, on ports with 20 to 41 ps
+# of setup to spare at SS.
+set eco_ports {
+  dec_prior_tag[9]
+  dec_prior_tag[10]
+  dec_prior_tag[0]
+  dec_prior_valid
+  dec_prior_tag[11]
+  dec_prior_tag[3]
+  dec_prior_tag[5]
+  dec_prior_first
+}
+
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
@@ -31,6 +51,15 @@ foreach name $eco_pins {
   set pin [get_pins $name]
   if { [llength $pin] != 1 } { error "ECO pin $name not found" }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+    -buffer_name eco_hold_$index -net_name eco_hold_$index
+  incr index
+}
+foreach name $eco_ports {
+  set port [get_ports $name]
+  if { [llength $port] != 1 } { error "ECO port $name not found" }
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if { [llength $loads] != 1 } { error "ECO port $name drives [llength $loads] pins, not one input buffer" }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $loads \
     -buffer_name eco_hold_$index -net_name eco_hold_$index
   incr index
 }
