@@ -81,7 +81,7 @@
       "+test=wrong_tag +case=mfclip",
       "+test=stalls +seed=1",
       "+test=llr_hold",
-      "+test=slow_fe",
+      "+test=clock_ratio",
       "+test=rst_core",
       "+test=rst_fe",
       "+test=rst_reg",

@@ -78,7 +78,9 @@ The fourteen cases of the plan review are listed below.
      - medium
      - The interface requires the front end to hold a batch and burst it
        while ``ing_ready`` is high, and states the rate that pass 1 needs.
-     - ``+test=slow_fe`` checks results and reports the pass time.
+     - ``+test=slow_fe`` (panel bench) and the first part of
+       ``+test=clock_ratio`` (top bench) check results and report the pass
+       time.
    * - DR-06
      - A 256x128 SRAM turned R90 toward the lanes is 84 um wide, so three do
        not fit across a 116 um panel, and its M4 stripes would run parallel

@@ -39,6 +39,18 @@ arrival at those registers, so the chip times its paths to the block with
 these views. In the shift mode the tester drives all three pins at 10 ns. Any clock can be
 stopped while its domain is idle or in reset.
 
+The ingress buffers also bound the ratio of clk_core to clk_fe in
+functional use: clk_core's period must stay below four clk_fe periods. The
+read pointer that frees a slot to the write side advances on the core edge
+that registers the slot's read address, one core cycle before the register
+file reads it, and the write side can write the slot again after the
+pointer's two synchronizer stages and its own write registers.
+Runs of the testbench's workload with the core clock slowed against clk_fe
+at 2.034 ns passed at a core period of 8.1 ns and lost words at 8.2, 8.5,
+9, 10 and 15 ns (run 16). At the nominal clocks the core period is 0.45 clk_fe
+periods. The testbench checks the margin at a core period of 7.7 ns
+(``+test=clock_ratio``).
+
 3 Resets and Their Order
 ========================
 

@@ -33,6 +33,12 @@ module maradi_det_tb;
   localparam realtime FE_RESET_MIN   = 4.07;
   localparam realtime REG_RESET_MIN  = 20.0;
 
+  // Core clock of the slow-core part of clock_ratio: 3.8 clk_fe periods. The
+  // ingress buffer loses words from about 4 clk_fe periods on (runs of
+  // +test=workload +batches=1 pass at +period_ns=8.1 and fail at 8.2), so this
+  // part checks that its slot reuse keeps about half a clk_fe period of margin.
+  localparam realtime SLOW_CORE_PERIOD = 7.7;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -933,7 +939,7 @@ module maradi_det_tb;
     reg_expect(ADDR_COMMIT, 32'h1, 32'h0, "COMMIT at the end");
   endtask
 
-  // Plain run of a case, used by workload, stalls, slow_fe, allmod and saturated
+  // Plain run of a case, used by workload, stalls, slow_fe, clock_ratio, allmod and saturated
   task automatic run_case(input string name, input int limit, input string prefix);
     start_run(name, limit);
     bring_up(400.0);
@@ -965,6 +971,34 @@ module maradi_det_tb;
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
     finish_status(32'h7, 32'h0);
+  endtask
+
+  // Pass 1 of a further case with the core clock at SLOW_CORE_PERIOD. The
+  // ingress buffers then stay full, and the front end writes each slot again
+  // as soon as its release has crossed to clk_fe. The core clock changes while
+  // the core is held in reset, and the run ends with the last LLR word of
+  // pass 1.
+  task automatic run_slow_core(input string name);
+    fe_enable    = 1'b0;
+    prior_enable = 1'b0;
+    reg_write(ADDR_CONTROL, 32'd0);
+    start_run(name, 1);
+    llr_end = llr_group_start[batch_first_group[batch_first] + RB_COUNT];
+    rst_core_n = 1'b0;
+    #(CORE_RESET_MIN);
+    core_period = SLOW_CORE_PERIOD;
+    #(2.0 * SLOW_CORE_PERIOD);
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge clk_fe);
+    $display("NOTE core period %0.3f ns from here", core_period);
+
+    program_batch(batch_first);
+    reg_write(ADDR_CONTROL, 32'd1);
+    fe_enable    = 1'b1;
+    prior_enable = 1'b1;
+    sequence_batches(batch_first, batch_stop);
+    wait_llr_done();
+    expect_status_symbols(batch_first, batch_stop);
   endtask
 
   task automatic run_llr_hold(input string name);
@@ -1521,6 +1555,14 @@ module maradi_det_tb;
       "slow_fe": begin
         fe_slow = 1'b1;
         run_case(name == "" ? "workload" : name, batch_limit == 0 ? 1 : batch_limit, "slow_fe_");
+      end
+      // Both ends of the clock ratio: the front end at its average rate, then
+      // the core clock slower than clk_fe
+      "clock_ratio": begin
+        fe_slow = 1'b1;
+        run_case("workload", 1, "slow_fe_");
+        fe_slow = 1'b0;
+        run_slow_core(name == "" ? "mfclip" : name);
       end
       "rst_core": run_rst_core(name == "" ? "random_2" : name, CORE_RESET_MIN);
       "rst_fe":   run_rst_fe(name == "" ? "allmod" : name, FE_RESET_MIN);
