@@ -36,10 +36,11 @@ Run  Record                Level      Stage reached     WNS          TNS        
 13   top whole sign-off    top        sign-off, whole   +7.7 ps      0             +0.5 ps   0         2     137,764 routed
 14   top supply grid       top        sign-off, part    +14.7 ps     0             +8.6 ps   1         0     not counted
 15   new-grid sign-off     top        sign-off, whole   +14.7 ps     0             +8.6 ps   1         0     138,153 routed
+16   decoder hold ECO      top        sign-off, whole   +11.8 ps     0             +8.6 ps   1         0     138,161 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
-arithmetic units synthesized one by one, and the routed ones. Runs 11 to 15
+arithmetic units synthesized one by one, and the routed ones. Runs 11 to 16
 give the sign-off command's setup at SS and its worst hold over both modes,
 and the overflow of global routing before its last passes.
 
@@ -47,7 +48,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 7a8f4a3, the last change to ``rtl/``, with the
-testbench and coverage of commit ede738d. Runs 11 to 15 use it, with the
+testbench and coverage of commit ede738d. Runs 11 to 16 use it, with the
 bench's assertions enabled at the release of the resets from run 13 on. A later
 change to the RTL needs a reason from a report, a review or a failing test,
-and is recorded here.
+and is recorded here. Run 16 changed the top's bench, not the RTL: its slow front-end run
+became ``+test=clock_ratio`` (commit 1fa5b62).

@@ -32,7 +32,7 @@ maradi_det,bench_slow_fe_batch_cycles,60006
 maradi_det,bench_slow_fe_pass_cycles_per_rb,2323
 maradi_det,bench_stalls_batch_cycles,39759
 maradi_det,bench_stalls_pass_cycles_per_rb,577
-maradi_det,cell_area_um2,21573.3
+maradi_det,cell_area_um2,21573.9
 maradi_det,core_area_um2,298606
 maradi_det,die_area_um2,300605
 maradi_det,excepted_endpoints,110702
@@ -41,7 +41,7 @@ maradi_det,hold_slack_ns,0.008597
 maradi_det,max_delays_ns,10.909
 maradi_det,period_ns,0.909
 maradi_det,power_mw,470.196
-maradi_det,setup_slack_ns,0.014706
+maradi_det,setup_slack_ns,0.011774
 maradi_det,synth_cells,121397
 maradi_det,timed_endpoints,140500
-maradi_det,wire_length_um,749660
+maradi_det,wire_length_um,749664

@@ -17,21 +17,23 @@ block is built for ASAP7 at 1.1 GHz.
 
 ![Routed top level: panels 0 to 3 mirrored, the top logic, panels 4 to 7, with the M6 and M7 wiring](doc/images/maradi_det_routed.png)
 
-The picture is the routed top level of runs 14 and 15 on M6 and M7, drawn
+The picture is the routed top level of runs 14 to 16 on M6 and M7, drawn
 by `make maradi_det-final`: the top logic's own wiring in the middle, the reversed
 ingress lanes above the mirrored panels and the clock trunks in the strips
 along the row. The routed panel is in `doc/images/det_panel_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS. The panel is
-signed off (SIGNOFF PASS, run 11). The top's whole sign-off of the new
-supply grid (run 15, commit de824ff) ended `SIGNOFF OPEN maradi_det: 28
-passed; open: size`. Setup is +14.7 ps at SS, hold +8.6 ps at FF, the
+signed off (SIGNOFF PASS, run 11). The top's whole sign-off after the
+decoder hold ECO (run 16, commit b70ae61) ended `SIGNOFF OPEN maradi_det:
+28 passed; open: size`. Setup is +11.8 ps at SS, hold +8.6 ps at FF, the
 static drop 1.61% (VDD) and 1.86% (VSS), and drc, LVS and the register check
 against the RTL pass. The one open check is the top logic's size (121,320
-cells against 51,000). Of the project's own checks, flat timing across the
-levels misses hold by 7.2 ps at SS on two decoder prior inputs, and the
-rest pass. A clean checkout rebuilt both levels to files identical to those
-judged. Every miss stands in `signoff/pending` with its figure.
+cells against 51,000). The project's own checks all pass, flat timing
+across the levels included (hold +2.2 ps at SS). The bench's clock-ratio
+run (run 16, commit 1fa5b62) was judged by the command's bench, coverage,
+gate-level and mutant checks, not by a whole run. A clean checkout of run
+15's commit rebuilt both levels to files identical to those judged. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -42,26 +44,26 @@ the RTL or layout that the run used.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, panel | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +14.2 ps, hold +4.3 ps | 11, 0ba974e | met |
-| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +14.7 ps at SS, hold +8.6 ps at FF, both modes | 15 | met |
-| Flat timing across the levels | no violation | setup +7.1 ps at SS; hold -7.2 ps (SS), +3.9 ps (FF) on `dec_prior_tag` into `u_prior.buffer` | 15 | open |
-| Core skew | 100 ps through the hierarchy | 63.4 ps at SS, 35.7 ps at FF over 130,144 clk_core registers, flat | 15 | met |
+| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +11.8 ps at SS, hold +8.6 ps at FF, both modes | 16 | met |
+| Flat timing across the levels | no violation | setup +7.1 ps at SS; hold +2.2 ps (SS), +3.9 ps (FF) | 16 | met |
+| Core skew | 100 ps through the hierarchy | 63.4 ps at SS, 35.7 ps at FF over 130,144 clk_core registers, flat | 16 | met |
 | Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 566 in the first pass, 577 in later passes, 595 at 256-QAM (figure 577) | sign-off bench, 7a8f4a3 | met |
 | Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload | workload run, 7a8f4a3 | met |
-| Testbench on RTL | every run passes | 12 of 12 runs in Verilator and in the four-state simulator | 11, 12 | met |
+| Testbench on RTL | every run passes | 12 of 12 runs in Verilator with the clock-ratio run; 12 of 12 in the four-state simulator with the slow front-end run before it | 16; 11, 12 | met |
 | Coverage | 90% of lines and branches | top 99.1% and 98.4%, panel 99.5% and 99.1% | 11, ede738d | met |
-| Mutants | 26 of 30, and 14 of 20 in control | top draw 29 of 30 and 19 of 20, two survivors listed in run 15; panel draw 30 of 30 and 17 of 20 | 15, 11 | met |
-| Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists; top: 24 of 24 | 11, 15 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | top draw 30 of 30 and 19 of 20, survivor 103 listed in run 15; panel draw 30 of 30 and 17 of 20 | 16, 11 | met |
+| Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists; top: 24 of 24 | 11, 16 | met |
 | Equivalence | proved | panel: final to synthesized netlist and to RTL; top: final to synthesized netlist, and to the RTL in the register check (2,278 of 84,159 points by random runs) and from reset by `make maradi_det-equiv` | 11, 15 | met |
 | Panel utilization | at most 54% | 48.3% routed | 11 | met |
-| Top channels | at most 12 um | 5.208 um widest | 15 | met |
-| SLVT share | at most 35% at each level | panel 5.6%, top 12.2%, routed | 11, 15 | met |
+| Top channels | at most 12 um | 5.208 um widest | 16 | met |
+| SLVT share | at most 35% at each level | panel 5.6%, top 12.2%, routed | 11, 16 | met |
 | Cells, panel | 48,000 planned, 72,000 allowed | 44,990 after synthesis, 53,583 routed | 11 | met |
 | Cells, top logic | 34,000 planned, 51,000 allowed | 121,405 after synthesis | 12 | open |
 | Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | as specified; checked on both routed DEFs | 11, 12 | met |
-| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.24% at 51.2 mW; top 1.61% (VDD) and 1.86% (VSS) at 470 mW | 11, 15 | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels (top deck on 612 windows) | 11, 15 | met |
-| Scan | every chain shifts | 35 of 35 chains of the routed netlists | 15 | met |
-| No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 15 | met |
+| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.24% at 51.2 mW; top 1.61% (VDD) and 1.86% (VSS) at 470 mW | 11, 16 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels (top deck on 612 windows) | 11, 16 | met |
+| Scan | every chain shifts | 35 of 35 chains of the routed netlists | 16 | met |
+| No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 16 | met |
 | Kit update ECO | zero banned cells, pins kept | not started | none | not run |
 
 The die is 1,529.328 x 196.56 um (7.8:1) and the panel 158.976 x 187.92 um,
@@ -118,10 +120,16 @@ corners, netlist, SPEF and SDC of both levels in `build/handoff/`.
 Every failing or unrun check of the sign-off command is listed in
 `signoff/pending` with its reason and figure, and the project's own misses
 stand there under keys without a colon. The main open items are the top
-logic's size, the flat hold miss on the decoder prior inputs, and the kit
-update ECO. Two mutants of the top's draw survive the testbench. Neither
-changes a port under the specification's conditions, and both are listed
-as weaknesses of the bench in run 15. `make signoff` from a clean checkout
-has run its build and the project's checks, and the panel's sign-off, but
-the top's sign-off there was not repeated, since its inputs were byte for
-byte those of run 15.
+logic's size and the kit update ECO. One mutant of the top's draw (103)
+survives the testbench. It changes no port under the specification's
+conditions in the runs made, and is listed as a weakness of the bench in
+run 15; it was not proved equivalent. Mutant 23 is caught by the bench's
+clock-ratio run since run 16. That run found that the ingress buffers lose
+words when clk_core's period reaches about four clk_fe periods, far from
+the specification's clocks; the integration notes state the bound.
+
+`make signoff` from a clean checkout of run 15's commit (de824ff) has run
+its build and the project's checks, and the panel's sign-off, but the top's
+sign-off there was not repeated, since its inputs were byte for byte those
+of run 15. Run 16's layout was built from run 15's databases by the ECO and
+finish stages alone, and has not been rebuilt from a clean checkout.
