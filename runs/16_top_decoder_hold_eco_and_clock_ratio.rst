@@ -136,3 +136,15 @@ landing stopped when the panel's tree stage could not write its database
 (no space left on the device). A fresh clone of commit 1fa5b62 ran
 ``.ci/run`` with an empty HOME and passed (``CI checks passed``, exit 0) in
 about 26 minutes.
+
+7 Clean Checkout
+================
+
+A fresh clone of commit 8e4a8d9, with an empty build folder, ran ``make -k
+handoff`` in about 18 minutes: every stage of both levels from synthesis to
+GDS, the ECO stage included, and the views. The synthesized and final
+netlists, the routed and ECO databases, DEF, SPEF, LEF and the Liberty
+views of both levels are byte for byte those judged in this run. The GDS
+files differ only in their BGNLIB and BGNSTR records, which hold dates. The
+project's checks and the sign-off command were not run again on the clone,
+since their inputs are these files.

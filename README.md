@@ -131,5 +131,7 @@ the specification's clocks; the integration notes state the bound.
 `make signoff` from a clean checkout of run 15's commit (de824ff) has run
 its build and the project's checks, and the panel's sign-off, but the top's
 sign-off there was not repeated, since its inputs were byte for byte those
-of run 15. Run 16's layout was built from run 15's databases by the ECO and
-finish stages alone, and has not been rebuilt from a clean checkout.
+of run 15. A clean checkout of run 16's records (8e4a8d9) ran `make
+handoff` and rebuilt every netlist, database, DEF, SPEF, LEF and Liberty
+view of both levels byte for byte, and the GDS but for its dates; the checks
+were not repeated there.
