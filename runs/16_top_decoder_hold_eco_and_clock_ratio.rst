@@ -141,7 +141,7 @@ about 26 minutes.
 ================
 
 A fresh clone of commit 8e4a8d9, with an empty build folder, ran ``make -k
-handoff`` in about 18 minutes: every stage of both levels from synthesis to
+handoff`` in about 15 minutes: every stage of both levels from synthesis to
 GDS, the ECO stage included, and the views. The synthesized and final
 netlists, the routed and ECO databases, DEF, SPEF, LEF and the Liberty
 views of both levels are byte for byte those judged in this run. The GDS
