@@ -31,8 +31,9 @@ against the RTL pass. The one open check is the top logic's size (121,320
 cells against 51,000). The project's own checks all pass, flat timing
 across the levels included (hold +2.2 ps at SS). The bench's clock-ratio
 run (run 16, commit 1fa5b62) was judged by the command's bench, coverage,
-gate-level and mutant checks, not by a whole run. A clean checkout of run
-15's commit rebuilt both levels to files identical to those judged. Every
+gate-level and mutant checks, not by a whole run. A clean checkout
+rebuilt both levels to files identical to those judged in runs 15 and 16
+(the GDS but for its dates). Every
 miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
