@@ -1,7 +1,9 @@
 # Maradi-DET panel partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Planned size: 45,000 cells at four MAC lanes, the fewest that meet the
+# throughput, as synthesized at RTL freeze; the ceiling is twice that.
+cells = 90000
 
 [limits]
 ir_drop_pct = 0.5
@@ -31,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the specification's panel utilization of 54%, standard cells
+# and macros over the core, with the routed panel's cell area
+[[goal]]
+figure = "die_area_um2"
+max = 27000

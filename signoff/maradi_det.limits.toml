@@ -1,7 +1,9 @@
 # Maradi-DET top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Planned size of the top logic: 121,500 cells, its synthesis at RTL freeze,
+# where 17,000 were first estimated; the ceiling is twice that.
+cells = 243000
 
 [limits]
 ir_drop_pct = 2.5
@@ -66,3 +68,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_cycles_per_rb"
 max = 600
+
+# Outline of 7:1 from eight panels at 54% utilization, the top logic region
+# and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 280000
