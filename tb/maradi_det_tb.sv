@@ -113,6 +113,7 @@ module maradi_det_tb;
   logic [511:0]  ing_data  = '0;
   logic [7:0]    ing_valid = '0;
   logic [7:0]    ing_first = '0;
+  logic [47:0]   ing_batch = '0;
   logic [7:0]    ing_ready;
 
   logic [63:0]   dec_prior_data  = '0;
@@ -146,6 +147,7 @@ module maradi_det_tb;
     .ing_data        (ing_data),
     .ing_valid       (ing_valid),
     .ing_first       (ing_first),
+    .ing_batch       (ing_batch),
     .ing_ready       (ing_ready),
     .dec_prior_data  (dec_prior_data),
     .dec_prior_valid (dec_prior_valid),
@@ -344,6 +346,16 @@ module maradi_det_tb;
   int     batch_first_lanes   [0:MAX_BATCHES-1];
   longint batch_first_cycle   [0:MAX_BATCHES-1];
 
+  // The front end numbers the first batch that it sends after a core reset 0
+  int  fe_number_offset = 0;
+
+  // ing_batch is read only with ing_first, so other words carry a changing value
+  function automatic logic [5:0] fe_batch_field(input int lane, input int word);
+    if (ingress_mem[lane * LANE_WORDS + word][64])
+      return 6'(batch_symbol[word / BATCH_WORDS] + fe_number_offset);
+    return 6'(word * 37 + lane);
+  endfunction
+
   // A reset on either side of the ingress buffers restarts the batch at
   // fe_resume_word, unless the front end keeps its place because it was not
   // reset itself
@@ -360,6 +372,7 @@ module maradi_det_tb;
           ing_valid[p]          <= 1'b1;
           ing_first[p]          <= ingress_mem[p * LANE_WORDS + lane_word[p]][64];
           ing_data[64*p +: 64]  <= ingress_mem[p * LANE_WORDS + lane_word[p]][63:0];
+          ing_batch[6*p +: 6]   <= fe_batch_field(p, lane_word[p]);
         end
       end else if (fe_in_reset() || !fe_enable) begin
         ing_valid[p] <= 1'b0;
@@ -393,6 +406,7 @@ module maradi_det_tb;
             ing_valid[p]         <= 1'b1;
             ing_first[p]         <= ingress_mem[p * LANE_WORDS + lane_word[p]][64];
             ing_data[64*p +: 64] <= ingress_mem[p * LANE_WORDS + lane_word[p]][63:0];
+            ing_batch[6*p +: 6]  <= fe_batch_field(p, lane_word[p]);
           end else begin
             ing_valid[p] <= 1'b0;
           end
@@ -621,6 +635,7 @@ module maradi_det_tb;
     llr_word      = llr_group_start[batch_first_group[batch]];
     prior_word    = prior_group_start[batch_first_prior[batch]];
     symbol_offset = -batch_symbol[batch];
+    fe_number_offset = symbol_offset;
   endtask
 
   // ==========================================================================
@@ -1331,8 +1346,11 @@ module maradi_det_tb;
       for (int offset = 0; offset <= core_cycles; offset++) reset_in_access(0, offset);
     end
 
-    // Each cycle of the ingress crossing, with batch 1 waiting in the buffers
-    fe_resume_word = BATCH_WORDS;
+    // Each cycle of the ingress crossing, with batch 1 waiting in the buffers.
+    // The core resets above set the block's batch count to 0, so the front end
+    // now sends batch 1 of the case as its batch 0.
+    fe_resume_word   = BATCH_WORDS;
+    fe_number_offset = -batch_symbol[1];
     rst_fe_n = 1'b0;
     #(FE_RESET_MIN);
     rst_fe_n = 1'b1;
