@@ -17,6 +17,7 @@ module maradi_det (
   input  logic [511:0] ing_data,
   input  logic [7:0]   ing_valid,
   input  logic [7:0]   ing_first,
+  input  logic [47:0]  ing_batch,
   output logic [7:0]   ing_ready,
 
   input  logic [63:0]  dec_prior_data,
@@ -110,48 +111,56 @@ module maradi_det (
   logic        chn_valid_0;
   logic        chn_avail_0;
   logic        chn_lost_0;
+  logic        chn_ahead_0;
   logic [47:0] chn_data_0;
   logic        chn_kind_0;
 
   logic        chn_valid_1;
   logic        chn_avail_1;
   logic        chn_lost_1;
+  logic        chn_ahead_1;
   logic [47:0] chn_data_1;
   logic        chn_kind_1;
 
   logic        chn_valid_2;
   logic        chn_avail_2;
   logic        chn_lost_2;
+  logic        chn_ahead_2;
   logic [47:0] chn_data_2;
   logic        chn_kind_2;
 
   logic        chn_valid_3;
   logic        chn_avail_3;
   logic        chn_lost_3;
+  logic        chn_ahead_3;
   logic [47:0] chn_data_3;
   logic        chn_kind_3;
 
   logic        chn_valid_4;
   logic        chn_avail_4;
   logic        chn_lost_4;
+  logic        chn_ahead_4;
   logic [47:0] chn_data_4;
   logic        chn_kind_4;
 
   logic        chn_valid_5;
   logic        chn_avail_5;
   logic        chn_lost_5;
+  logic        chn_ahead_5;
   logic [47:0] chn_data_5;
   logic        chn_kind_5;
 
   logic        chn_valid_6;
   logic        chn_avail_6;
   logic        chn_lost_6;
+  logic        chn_ahead_6;
   logic [47:0] chn_data_6;
   logic        chn_kind_6;
 
   logic        chn_valid_7;
   logic        chn_avail_7;
   logic        chn_lost_7;
+  logic        chn_ahead_7;
   logic [47:0] chn_data_7;
   logic        chn_kind_7;
 
@@ -163,6 +172,7 @@ module maradi_det (
     .ing_data      (ing_data[63:0]),
     .ing_valid     (ing_valid[0]),
     .ing_first     (ing_first[0]),
+    .ing_batch     (ing_batch[5:0]),
     .ing_ready     (ing_ready[0]),
     .bc_in_valid   (bc_valid_1),
     .bc_in_rst     (bc_rst_1),
@@ -175,11 +185,13 @@ module maradi_det (
     .chn_in_valid  (1'b1),
     .chn_in_avail  (1'b1),
     .chn_in_lost   (1'b0),
+    .chn_in_ahead  (1'b0),
     .chn_in_data   (48'd0),
     .chn_in_kind   (1'b0),
     .chn_out_valid (chn_valid_0),
     .chn_out_avail (chn_avail_0),
     .chn_out_lost  (chn_lost_0),
+    .chn_out_ahead (chn_ahead_0),
     .chn_out_data  (chn_data_0),
     .chn_out_kind  (chn_kind_0),
     .scan_en       (scan_en),
@@ -195,6 +207,7 @@ module maradi_det (
     .ing_data      (ing_data[127:64]),
     .ing_valid     (ing_valid[1]),
     .ing_first     (ing_first[1]),
+    .ing_batch     (ing_batch[11:6]),
     .ing_ready     (ing_ready[1]),
     .bc_in_valid   (bc_valid_2),
     .bc_in_rst     (bc_rst_2),
@@ -207,11 +220,13 @@ module maradi_det (
     .chn_in_valid  (chn_valid_0),
     .chn_in_avail  (chn_avail_0),
     .chn_in_lost   (chn_lost_0),
+    .chn_in_ahead  (chn_ahead_0),
     .chn_in_data   (chn_data_0),
     .chn_in_kind   (chn_kind_0),
     .chn_out_valid (chn_valid_1),
     .chn_out_avail (chn_avail_1),
     .chn_out_lost  (chn_lost_1),
+    .chn_out_ahead (chn_ahead_1),
     .chn_out_data  (chn_data_1),
     .chn_out_kind  (chn_kind_1),
     .scan_en       (scan_en),
@@ -227,6 +242,7 @@ module maradi_det (
     .ing_data      (ing_data[191:128]),
     .ing_valid     (ing_valid[2]),
     .ing_first     (ing_first[2]),
+    .ing_batch     (ing_batch[17:12]),
     .ing_ready     (ing_ready[2]),
     .bc_in_valid   (bc_valid_3),
     .bc_in_rst     (bc_rst_3),
@@ -239,11 +255,13 @@ module maradi_det (
     .chn_in_valid  (chn_valid_1),
     .chn_in_avail  (chn_avail_1),
     .chn_in_lost   (chn_lost_1),
+    .chn_in_ahead  (chn_ahead_1),
     .chn_in_data   (chn_data_1),
     .chn_in_kind   (chn_kind_1),
     .chn_out_valid (chn_valid_2),
     .chn_out_avail (chn_avail_2),
     .chn_out_lost  (chn_lost_2),
+    .chn_out_ahead (chn_ahead_2),
     .chn_out_data  (chn_data_2),
     .chn_out_kind  (chn_kind_2),
     .scan_en       (scan_en),
@@ -259,6 +277,7 @@ module maradi_det (
     .ing_data      (ing_data[255:192]),
     .ing_valid     (ing_valid[3]),
     .ing_first     (ing_first[3]),
+    .ing_batch     (ing_batch[23:18]),
     .ing_ready     (ing_ready[3]),
     .bc_in_valid   (bc_valid),
     .bc_in_rst     (bc_rst),
@@ -271,11 +290,13 @@ module maradi_det (
     .chn_in_valid  (chn_valid_2),
     .chn_in_avail  (chn_avail_2),
     .chn_in_lost   (chn_lost_2),
+    .chn_in_ahead  (chn_ahead_2),
     .chn_in_data   (chn_data_2),
     .chn_in_kind   (chn_kind_2),
     .chn_out_valid (chn_valid_3),
     .chn_out_avail (chn_avail_3),
     .chn_out_lost  (chn_lost_3),
+    .chn_out_ahead (chn_ahead_3),
     .chn_out_data  (chn_data_3),
     .chn_out_kind  (chn_kind_3),
     .scan_en       (scan_en),
@@ -291,6 +312,7 @@ module maradi_det (
     .ing_data      (ing_data[319:256]),
     .ing_valid     (ing_valid[4]),
     .ing_first     (ing_first[4]),
+    .ing_batch     (ing_batch[29:24]),
     .ing_ready     (ing_ready[4]),
     .bc_in_valid   (bc_valid),
     .bc_in_rst     (bc_rst),
@@ -303,11 +325,13 @@ module maradi_det (
     .chn_in_valid  (chn_valid_5),
     .chn_in_avail  (chn_avail_5),
     .chn_in_lost   (chn_lost_5),
+    .chn_in_ahead  (chn_ahead_5),
     .chn_in_data   (chn_data_5),
     .chn_in_kind   (chn_kind_5),
     .chn_out_valid (chn_valid_4),
     .chn_out_avail (chn_avail_4),
     .chn_out_lost  (chn_lost_4),
+    .chn_out_ahead (chn_ahead_4),
     .chn_out_data  (chn_data_4),
     .chn_out_kind  (chn_kind_4),
     .scan_en       (scan_en),
@@ -323,6 +347,7 @@ module maradi_det (
     .ing_data      (ing_data[383:320]),
     .ing_valid     (ing_valid[5]),
     .ing_first     (ing_first[5]),
+    .ing_batch     (ing_batch[35:30]),
     .ing_ready     (ing_ready[5]),
     .bc_in_valid   (bc_valid_4),
     .bc_in_rst     (bc_rst_4),
@@ -335,11 +360,13 @@ module maradi_det (
     .chn_in_valid  (chn_valid_6),
     .chn_in_avail  (chn_avail_6),
     .chn_in_lost   (chn_lost_6),
+    .chn_in_ahead  (chn_ahead_6),
     .chn_in_data   (chn_data_6),
     .chn_in_kind   (chn_kind_6),
     .chn_out_valid (chn_valid_5),
     .chn_out_avail (chn_avail_5),
     .chn_out_lost  (chn_lost_5),
+    .chn_out_ahead (chn_ahead_5),
     .chn_out_data  (chn_data_5),
     .chn_out_kind  (chn_kind_5),
     .scan_en       (scan_en),
@@ -355,6 +382,7 @@ module maradi_det (
     .ing_data      (ing_data[447:384]),
     .ing_valid     (ing_valid[6]),
     .ing_first     (ing_first[6]),
+    .ing_batch     (ing_batch[41:36]),
     .ing_ready     (ing_ready[6]),
     .bc_in_valid   (bc_valid_5),
     .bc_in_rst     (bc_rst_5),
@@ -367,11 +395,13 @@ module maradi_det (
     .chn_in_valid  (chn_valid_7),
     .chn_in_avail  (chn_avail_7),
     .chn_in_lost   (chn_lost_7),
+    .chn_in_ahead  (chn_ahead_7),
     .chn_in_data   (chn_data_7),
     .chn_in_kind   (chn_kind_7),
     .chn_out_valid (chn_valid_6),
     .chn_out_avail (chn_avail_6),
     .chn_out_lost  (chn_lost_6),
+    .chn_out_ahead (chn_ahead_6),
     .chn_out_data  (chn_data_6),
     .chn_out_kind  (chn_kind_6),
     .scan_en       (scan_en),
@@ -387,6 +417,7 @@ module maradi_det (
     .ing_data      (ing_data[511:448]),
     .ing_valid     (ing_valid[7]),
     .ing_first     (ing_first[7]),
+    .ing_batch     (ing_batch[47:42]),
     .ing_ready     (ing_ready[7]),
     .bc_in_valid   (bc_valid_6),
     .bc_in_rst     (bc_rst_6),
@@ -399,11 +430,13 @@ module maradi_det (
     .chn_in_valid  (1'b1),
     .chn_in_avail  (1'b1),
     .chn_in_lost   (1'b0),
+    .chn_in_ahead  (1'b0),
     .chn_in_data   (48'd0),
     .chn_in_kind   (1'b0),
     .chn_out_valid (chn_valid_7),
     .chn_out_avail (chn_avail_7),
     .chn_out_lost  (chn_lost_7),
+    .chn_out_ahead (chn_ahead_7),
     .chn_out_data  (chn_data_7),
     .chn_out_kind  (chn_kind_7),
     .scan_en       (scan_en),

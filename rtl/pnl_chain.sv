@@ -13,15 +13,18 @@ module pnl_chain
   input  logic                 push_kind,
   input  logic                 own_avail,
   input  logic                 own_lost,
+  input  logic                 own_ahead,
 
   input  logic                 chn_in_valid,
   input  logic                 chn_in_avail,
   input  logic                 chn_in_lost,
+  input  logic                 chn_in_ahead,
   input  logic [2*CHAIN_W-1:0] chn_in_data,
   input  logic                 chn_in_kind,
   output logic                 chn_out_valid,
   output logic                 chn_out_avail,
   output logic                 chn_out_lost,
+  output logic                 chn_out_ahead,
   output logic [2*CHAIN_W-1:0] chn_out_data,
   output logic                 chn_out_kind
 );
@@ -86,10 +89,12 @@ module pnl_chain
       chn_out_valid <= 1'b0;
       chn_out_avail <= 1'b0;
       chn_out_lost  <= 1'b0;
+      chn_out_ahead <= 1'b0;
     end else begin
       chn_out_valid <= pop;
       chn_out_avail <= chn_in_avail & own_avail;
       chn_out_lost  <= chn_in_lost | own_lost;
+      chn_out_ahead <= chn_in_ahead | own_ahead;
     end
   end
 
