@@ -80,6 +80,9 @@ module det_panel
   logic        batch_start;
   logic        gram_claim;
   logic        pass1_end;
+  logic        expect_load;
+  logic [5:0]  expect_value;
+  logic        skip;
 
   pnl_bcast u_bcast (
     .clk          (clk_core),
@@ -97,7 +100,10 @@ module det_panel
     .cmd_data     (cmd_data),
     .batch_start  (batch_start),
     .gram_claim   (gram_claim),
-    .pass1_end    (pass1_end)
+    .pass1_end    (pass1_end),
+    .expect_load  (expect_load),
+    .expect_value (expect_value),
+    .skip         (skip)
   );
 
   // ==========================================================================
@@ -109,27 +115,33 @@ module det_panel
   logic [127:0] rd_data;
   logic         own_avail;
   logic         own_lost;
+  logic         own_ahead;
   logic         ing_down;
 
   pnl_ingress u_ingress (
-    .clk_fe      (clk_fe),
-    .rst_fe      (fe_rst),
-    .ing_data    (ing_data),
-    .ing_valid   (ing_valid),
-    .ing_first   (ing_first),
-    .ing_ready   (ing_ready),
-    .clk_core    (clk_core),
-    .rst_core    (rst),
-    .core_arst   (core_rst_sync),
-    .rd_req      (rd_req),
-    .rd_zero     (rd_zero),
-    .rd_data     (rd_data),
-    .batch_start (batch_start),
-    .gram_claim  (gram_claim),
-    .pass1_end   (pass1_end),
-    .avail       (own_avail),
-    .lost        (own_lost),
-    .down        (ing_down)
+    .clk_fe       (clk_fe),
+    .rst_fe       (fe_rst),
+    .ing_data     (ing_data),
+    .ing_valid    (ing_valid),
+    .ing_first    (ing_first),
+    .ing_batch    (ing_batch),
+    .ing_ready    (ing_ready),
+    .clk_core     (clk_core),
+    .rst_core     (rst),
+    .core_arst    (core_rst_sync),
+    .rd_req       (rd_req),
+    .rd_zero      (rd_zero),
+    .rd_data      (rd_data),
+    .batch_start  (batch_start),
+    .gram_claim   (gram_claim),
+    .pass1_end    (pass1_end),
+    .expect_load  (expect_load),
+    .expect_value (expect_value),
+    .skip         (skip),
+    .avail        (own_avail),
+    .lost         (own_lost),
+    .ahead        (own_ahead),
+    .down         (ing_down)
   );
 
   // ==========================================================================
@@ -334,7 +346,7 @@ module det_panel
     .push_kind     (push_kind),
     .own_avail     (own_avail),
     .own_lost      (own_lost),
-    .own_ahead     (1'b0),
+    .own_ahead     (own_ahead),
     .chn_in_valid  (chn_in_valid),
     .chn_in_avail  (chn_in_avail),
     .chn_in_lost   (chn_in_lost),

@@ -36,6 +36,7 @@ package det_pkg;
   localparam logic [3:0] CMD_GRAM  = 4'd2;
   localparam logic [3:0] CMD_XBAR  = 4'd3;
   localparam logic [3:0] CMD_RESID = 4'd4;
+  localparam logic [3:0] CMD_SKIP  = 4'd5;
 
   // Modulation codes
   localparam logic [1:0] MOD_QPSK   = 2'd0;

@@ -19,6 +19,7 @@ module det_regs (
   input  logic [5:0]  batch_symbol,
   input  logic        loss_event,
   input  logic        discard_event,
+  input  logic        skip_event,
   output logic        cfg_enable,
   output logic [23:0] cfg_n0,
   output logic [1:0]  cfg_mod,
@@ -50,7 +51,7 @@ module det_regs (
   logic [1:0]  mod_stage;
   logic [2:0]  iter_stage;
   logic        enable;
-  logic [2:0]  status_flags;
+  logic [3:0]  status_flags;
   logic [7:0]  status_symbol;
 
   logic        commit_req;
@@ -63,8 +64,10 @@ module det_regs (
 
   logic        loss_req_sync;
   logic        discard_req_sync;
+  logic        skip_req_sync;
   logic        loss_ack;
   logic        discard_ack;
+  logic        skip_ack;
 
   logic [5:0]  applied_symbol;
 
@@ -97,7 +100,7 @@ module det_regs (
       ADDR_MOD:     read_value = {30'd0, mod_stage};
       ADDR_ITER:    read_value = {29'd0, iter_stage};
       ADDR_COMMIT:  read_value = {31'd0, commit_pending};
-      ADDR_STATUS:  read_value = {16'd0, status_symbol, 5'd0, status_flags};
+      ADDR_STATUS:  read_value = {16'd0, status_symbol, 4'd0, status_flags};
       ADDR_CONTROL: read_value = {31'd0, enable};
       default:      read_value = 32'd0;
     endcase
@@ -159,22 +162,24 @@ module det_regs (
   end
 
   // Status flags
-  logic [2:0] status_set;
-  logic [2:0] status_clear;
+  logic [3:0] status_set;
+  logic [3:0] status_clear;
 
-  assign status_set   = {illegal_write, discard_req_sync, loss_req_sync};
-  assign status_clear = status_write ? reg_wdata[2:0] : 3'd0;
+  assign status_set   = {skip_req_sync, illegal_write, discard_req_sync, loss_req_sync};
+  assign status_clear = status_write ? reg_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
-      status_flags  <= 3'd0;
+      status_flags  <= 4'd0;
       status_symbol <= 8'd0;
       loss_ack      <= 1'b0;
       discard_ack   <= 1'b0;
+      skip_ack      <= 1'b0;
     end else begin
       status_flags <= (status_flags & ~status_clear) | status_set;
       loss_ack     <= loss_req_sync;
       discard_ack  <= discard_req_sync;
+      skip_ack     <= skip_req_sync;
       // applied_symbol is stable from the acknowledge until the next commit
       if (commit_ack_sync && !commit_ack_seen)
         status_symbol <= {2'd0, applied_symbol};
@@ -190,8 +195,10 @@ module det_regs (
   logic enable_sync;
   logic loss_req;
   logic discard_req;
+  logic skip_req;
   logic loss_ack_sync;
   logic discard_ack_sync;
+  logic skip_ack_sync;
 
   sync_2ff u_sync_commit_req (
     .clk (clk_core),
@@ -217,6 +224,12 @@ module det_regs (
     .q   (discard_ack_sync)
   );
 
+  sync_2ff u_sync_skip_ack (
+    .clk (clk_core),
+    .d   (skip_ack),
+    .q   (skip_ack_sync)
+  );
+
   sync_2ff u_sync_commit_ack (
     .clk (clk_reg),
     .d   (commit_ack),
@@ -233,6 +246,12 @@ module det_regs (
     .clk (clk_reg),
     .d   (discard_req),
     .q   (discard_req_sync)
+  );
+
+  sync_2ff u_sync_skip_req (
+    .clk (clk_reg),
+    .d   (skip_req),
+    .q   (skip_req_sync)
   );
 
   // ==========================================================================
@@ -265,11 +284,14 @@ module det_regs (
   // once the handshake has returned to idle.
   logic loss_seen;
   logic discard_seen;
+  logic skip_seen;
   logic loss_launch;
   logic discard_launch;
+  logic skip_launch;
 
   assign loss_launch    = ~loss_req & ~loss_ack_sync & (loss_seen | loss_event);
   assign discard_launch = ~discard_req & ~discard_ack_sync & (discard_seen | discard_event);
+  assign skip_launch    = ~skip_req & ~skip_ack_sync & (skip_seen | skip_event);
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
@@ -277,9 +299,12 @@ module det_regs (
       loss_seen    <= 1'b0;
       discard_req  <= 1'b0;
       discard_seen <= 1'b0;
+      skip_req     <= 1'b0;
+      skip_seen    <= 1'b0;
     end else begin
       loss_seen    <= (loss_seen | loss_event) & ~loss_launch;
       discard_seen <= (discard_seen | discard_event) & ~discard_launch;
+      skip_seen    <= (skip_seen | skip_event) & ~skip_launch;
 
       if (loss_launch)
         loss_req <= 1'b1;
@@ -290,6 +315,11 @@ module det_regs (
         discard_req <= 1'b1;
       else if (discard_ack_sync)
         discard_req <= 1'b0;
+
+      if (skip_launch)
+        skip_req <= 1'b1;
+      else if (skip_ack_sync)
+        skip_req <= 1'b0;
     end
   end
 
@@ -330,6 +360,9 @@ module det_regs (
 
   a_discard_req_held: assert property (@(posedge clk_core) disable iff (rst)
     discard_req && !discard_ack_sync |=> discard_req);
+
+  a_skip_req_held: assert property (@(posedge clk_core) disable iff (rst)
+    skip_req && !skip_ack_sync |=> skip_req);
 
   // Core acknowledge only while requested
   a_commit_ack: assert property (@(posedge clk_core) disable iff (rst)

@@ -4,7 +4,8 @@
 
 module det_seq #(
   parameter int BLANK_CYCLES = 16,
-  parameter int START_CYCLES = 16
+  parameter int START_CYCLES = 16,
+  parameter int SKIP_CYCLES  = 32
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -22,6 +23,8 @@ module det_seq #(
 
   input  logic        avail_west,
   input  logic        avail_east,
+  input  logic        ahead_west,
+  input  logic        ahead_east,
 
   output logic        cmd_push,
   output logic        cmd_resid,
@@ -48,7 +51,8 @@ module det_seq #(
   output logic        info_lost,
   output logic [11:0] info_tag,
 
-  output logic        loss_event
+  output logic        loss_event,
+  output logic        skip_event
 );
 
   import det_pkg::*;
@@ -58,16 +62,19 @@ module det_seq #(
   // ==========================================================================
 
   logic       avail_q;
+  logic       ahead_q;
   logic [1:0] solve_space_q;
   logic [5:0] llr_credit_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       avail_q       <= 1'b0;
+      ahead_q       <= 1'b0;
       solve_space_q <= 2'd0;
       llr_credit_q  <= 6'd0;
     end else begin
       avail_q       <= avail_west & avail_east;
+      ahead_q       <= ahead_west | ahead_east;
       solve_space_q <= solve_space;
       llr_credit_q  <= llr_credit;
     end
@@ -113,6 +120,20 @@ module det_seq #(
 
   assign pass_end     = {1'b0, pass, 4'd0} + 7'd16;
   assign batch_symbol = symbol;
+
+  // Batch start and skip
+  // A batch starts only once every panel holds its first RB-symbol, so the
+  // first words of a batch are always admitted before the panels expect the
+  // next number. A skip waits SKIP_CYCLES for the panels' avail and ahead
+  // bits to answer the new number on the chain.
+  logic [5:0] settle_count;
+  logic       settled;
+  logic       skip_now;
+  logic       start_now;
+
+  assign settled   = (state == S_IDLE) & cfg_enable & (settle_count == 6'd0);
+  assign skip_now  = settled & ahead_q;
+  assign start_now = settled & ~ahead_q & avail_q;
 
   // Group of eight XBAR commands and one RESID
   logic       group_active;
@@ -194,7 +215,9 @@ module det_seq #(
         end
 
         S_IDLE: begin
-          if (cfg_enable) begin
+          if (skip_now) begin
+            symbol <= symbol + 6'd1;
+          end else if (start_now) begin
             batch_start <= 1'b1;
             state       <= S_START;
           end
@@ -275,6 +298,8 @@ module det_seq #(
       demap_count    <= 7'd0;
       loss_mask      <= 16'd0;
       loss_event     <= 1'b0;
+      skip_event     <= 1'b0;
+      settle_count   <= 6'd0;
       info_valid     <= 1'b0;
       res_words      <= 7'd0;
       res_arr_rb     <= 4'd0;
@@ -289,7 +314,14 @@ module det_seq #(
       else if (blank_count != 5'd0)
         blank_count <= blank_count - 5'd1;
 
-      loss_event <= 1'b0;
+      if (skip_now)
+        settle_count <= 6'(SKIP_CYCLES);
+      else if (settle_count != 6'd0)
+        settle_count <= settle_count - 6'd1;
+
+      // A skipped batch counts as an ingress loss as well
+      loss_event <= skip_now;
+      skip_event <= skip_now;
       if (state == S_BATCH) begin
         loss_mask   <= 16'd0;
         demap_count <= 7'd0;
@@ -404,11 +436,14 @@ module det_seq #(
       cmd_code  <= CMD_NOP;
       cmd_data  <= 32'd0;
     end else begin
-      cmd_valid <= (state == S_BATCH) | issue_gram | step_xbar | step_resid;
+      cmd_valid <= (state == S_BATCH) | issue_gram | step_xbar | step_resid | skip_now;
       cmd_xbar  <= step_xbar;
-      if (state == S_BATCH) begin
+      if (skip_now) begin
+        cmd_code <= CMD_SKIP;
+        cmd_data <= {18'd0, symbol + 6'd1, 2'd0, symbol};
+      end else if (state == S_BATCH) begin
         cmd_code <= CMD_BATCH;
-        cmd_data <= {24'd0, cfg_iter[1:0] - 2'd1, symbol};
+        cmd_data <= {18'd0, symbol + 6'd1, cfg_iter[1:0] - 2'd1, symbol};
       end else if (issue_gram) begin
         cmd_code <= CMD_GRAM;
         cmd_data <= {27'd0, first_pass, gram_next[3:0]};
@@ -478,6 +513,9 @@ module det_seq #(
 
   a_prior_done: assert property (@(posedge clk) disable iff (rst)
     prior_done |-> done_ord < expect_ord);
+
+  a_skip_idle: assert property (@(posedge clk) disable iff (rst)
+    skip_now |-> !issue_gram && !group_active && !step_resid);
 
   a_first_pass_blank: assert property (@(posedge clk) disable iff (rst)
     issue_gram && first_pass |-> blank_count == 5'd0);

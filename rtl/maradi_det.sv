@@ -451,6 +451,7 @@ module maradi_det (
   logic        batch_start;
   logic [5:0]  batch_symbol;
   logic        loss_event;
+  logic        skip_event;
   logic        cfg_enable;
   logic [23:0] cfg_n0;
   logic [1:0]  cfg_mod;
@@ -503,6 +504,7 @@ module maradi_det (
     .batch_symbol  (batch_symbol),
     .loss_event    (loss_event),
     .discard_event (prior_discard),
+    .skip_event    (skip_event),
     .cfg_enable    (cfg_enable),
     .cfg_n0        (cfg_n0),
     .cfg_mod       (cfg_mod),
@@ -523,6 +525,8 @@ module maradi_det (
     .bc_data       (bc_data),
     .avail_west    (chn_avail_3),
     .avail_east    (chn_avail_4),
+    .ahead_west    (chn_ahead_3),
+    .ahead_east    (chn_ahead_4),
     .cmd_push      (cmd_push),
     .cmd_resid     (cmd_resid),
     .gram_start    (gram_start),
@@ -545,7 +549,8 @@ module maradi_det (
     .info_valid    (info_valid),
     .info_lost     (info_lost),
     .info_tag      (info_tag),
-    .loss_event    (loss_event)
+    .loss_event    (loss_event),
+    .skip_event    (skip_event)
   );
 
   det_join u_join (

@@ -22,7 +22,10 @@ module pnl_bcast
   output logic [31:0] cmd_data,
   output logic        batch_start,
   output logic        gram_claim,
-  output logic        pass1_end
+  output logic        pass1_end,
+  output logic        expect_load,
+  output logic [5:0]  expect_value,
+  output logic        skip
 );
 
   // Pass-through
@@ -39,14 +42,16 @@ module pnl_bcast
   logic is_gram;
   logic is_xbar;
   logic is_resid;
+  logic is_skip;
 
   assign live     = bc_out_valid & ~rst;
   assign is_batch = live & (bc_out_cmd == CMD_BATCH);
   assign is_gram  = live & (bc_out_cmd == CMD_GRAM);
   assign is_xbar  = live & (bc_out_cmd == CMD_XBAR);
   assign is_resid = live & (bc_out_cmd == CMD_RESID);
+  assign is_skip  = live & (bc_out_cmd == CMD_SKIP);
 
-  // Executed commands; BATCH carries nothing for the panel datapath
+  // Executed commands; BATCH and SKIP carry nothing for the panel datapath
   assign cmd_valid = is_gram | is_xbar | is_resid;
   assign cmd_data  = bc_out_data;
 
@@ -63,5 +68,10 @@ module pnl_bcast
   assign batch_start = is_batch;
   assign gram_claim  = is_gram & bc_out_data[4];
   assign pass1_end   = is_resid & bc_out_data[8] & (bc_out_data[3:0] == 4'd15) & (bc_out_data[7:4] == 4'd11);
+
+  // Both BATCH and SKIP carry the next expected batch number in [13:8]
+  assign expect_load  = is_batch | is_skip;
+  assign expect_value = bc_out_data[13:8];
+  assign skip         = is_skip;
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// pnl_ingress.sv : ingress buffer, clock crossing and loss tracking
+// pnl_ingress.sv : ingress buffer, batch admission and loss tracking
 // ============================================================================
 
 module pnl_ingress
@@ -11,6 +11,7 @@ module pnl_ingress
   input  logic [63:0]  ing_data,
   input  logic         ing_valid,
   input  logic         ing_first,
+  input  logic [5:0]   ing_batch,
   output logic         ing_ready,
 
   // Core side
@@ -23,16 +24,34 @@ module pnl_ingress
   input  logic         batch_start,
   input  logic         gram_claim,
   input  logic         pass1_end,
+  input  logic         expect_load,
+  input  logic [5:0]   expect_value,
+  input  logic         skip,
   output logic         avail,
   output logic         lost,
+  output logic         ahead,
   output logic         down
 );
 
   localparam int PW        = 9;
+  localparam int BW        = 6;
   localparam int HOLD_FE   = 8;
 
   function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] bin);
     to_gray = bin ^ (bin >> 1);
+  endfunction
+
+  function automatic logic [BW-1:0] batch_gray(input logic [BW-1:0] bin);
+    batch_gray = bin ^ (bin >> 1);
+  endfunction
+
+  function automatic logic [BW-1:0] batch_bin(input logic [BW-1:0] gray);
+    logic [BW-1:0] bin;
+    bin[BW-1] = gray[BW-1];
+    for (int i = BW - 2; i >= 0; i--) begin
+      bin[i] = bin[i+1] ^ gray[i];
+    end
+    batch_bin = bin;
   endfunction
 
   function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] gray);
@@ -45,9 +64,13 @@ module pnl_ingress
   endfunction
 
   logic          loss;
+  logic          flush;
+  logic [BW-1:0] expect_gray;
   logic [PW-1:0] wr_gray;
   logic [PW-1:0] rd_gray;
   logic          fe_busy_q;
+  logic          ahead_fe;
+  logic [BW-1:0] ack_gray;
 
   // ==========================================================================
   // Front-end side
@@ -71,18 +94,30 @@ module pnl_ingress
     .q   (core_seen)
   );
 
+  // Buffer flush of a skipped batch
+  logic flush_seen;
+
+  sync_2ff #(.WIDTH(1)) u_flush_seen (
+    .clk (clk_fe),
+    .d   (flush),
+    .q   (flush_seen)
+  );
+
   // Reset hold and delayed pointer clear
   // The write pointer is cleared three clk_fe cycles after the reset state
   // leaves this side, so the core side sees the reset before the pointer.
+  // A flush runs the same sequence but keeps a first word on the port.
+  logic       hard_rst;
   logic       fe_hold;
   logic [3:0] hold_count;
   logic       fe_busy;
   logic [2:0] clear_pipe;
   logic       fe_down;
 
-  assign fe_hold = rst_fe | core_seen;
-  assign fe_busy = fe_hold | (hold_count != 4'd0);
-  assign fe_down = fe_busy | clear_pipe[2];
+  assign hard_rst = rst_fe | core_seen;
+  assign fe_hold  = hard_rst | flush_seen;
+  assign fe_busy  = fe_hold | (hold_count != 4'd0);
+  assign fe_down  = fe_busy | clear_pipe[2];
 
   always_ff @(posedge clk_fe) begin
     if (fe_hold) begin
@@ -100,7 +135,6 @@ module pnl_ingress
   // Pointers from the core side
   logic [PW-1:0] rd_gray_fe;
   logic [PW-1:0] rd_ptr_fe;
-  logic          loss_fe;
 
   sync_2ff #(.WIDTH(PW)) u_rd_gray_sync (
     .clk (clk_fe),
@@ -108,19 +142,29 @@ module pnl_ingress
     .q   (rd_gray_fe)
   );
 
-  sync_2ff #(.WIDTH(1)) u_loss_sync (
+  assign rd_ptr_fe = from_gray(rd_gray_fe);
+
+  // Expected batch number from the core side
+  logic [BW-1:0] expect_gray_fe;
+  logic [BW-1:0] expect_fe;
+  logic [BW-1:0] expect_used;
+
+  sync_2ff #(.WIDTH(BW)) u_expect_sync (
     .clk (clk_fe),
-    .d   (loss),
-    .q   (loss_fe)
+    .d   (expect_gray),
+    .q   (expect_gray_fe)
   );
 
-  assign rd_ptr_fe = from_gray(rd_gray_fe);
+  always_ff @(posedge clk_fe) begin
+    expect_fe <= batch_bin(expect_gray_fe);
+  end
 
   // Port registers
   logic          ready_q;
   logic          accept;
   logic          in_valid;
   logic          in_first;
+  logic [BW-1:0] in_batch;
   logic [63:0]   in_data;
   logic          discard;
   logic          wr_en;
@@ -135,24 +179,59 @@ module pnl_ingress
   always_ff @(posedge clk_fe) begin
     if (accept) begin
       in_first <= ing_first;
+      in_batch <= ing_batch;
       in_data  <= ing_data;
     end
   end
 
-  // Framing: after any reset, words are dropped up to an ing_first that
-  // arrives while the core side is not in loss mode
-  assign wr_en = in_valid & (~discard | (in_first & ~loss_fe));
+  // Batch admission
+  // A first word is compared with the expected number in the port register.
+  // A newer one stays there with ready low until the expected number reaches
+  // it, and ready drops for one cycle after every first word, so that no
+  // word is taken behind it before the decision.
+  logic [BW-1:0] batch_diff;
+  logic          head;
+  logic          newer;
+  logic          older;
+  logic          keep;
+
+  assign batch_diff = in_batch - expect_fe;
+  assign head       = in_valid & in_first;
+  assign newer      = head & (batch_diff != '0) & ~batch_diff[BW-1];
+  assign older      = head & batch_diff[BW-1];
+  assign keep       = head & (newer | fe_down);
+
+  assign wr_en = in_valid & ~(in_first ? (newer | older | fe_down) : discard);
 
   always_ff @(posedge clk_fe) begin
-    if (fe_down) begin
+    if (hard_rst) begin
       in_valid <= 1'b0;
       discard  <= 1'b1;
+    end else if (fe_down) begin
+      in_valid <= keep;
+      discard  <= 1'b1;
     end else begin
-      in_valid <= accept;
-      if (in_valid && in_first && !loss_fe) begin
-        discard <= 1'b0;
+      in_valid <= keep | accept;
+      if (head && !newer) begin
+        discard <= older;
       end
     end
+  end
+
+  // Ahead report, with the expected number it was taken against. The number
+  // goes back one cycle after the bit, so the core side never pairs it with
+  // an earlier bit.
+  always_ff @(posedge clk_fe) begin
+    if (hard_rst) begin
+      ahead_fe <= 1'b0;
+    end else begin
+      ahead_fe <= newer;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    expect_used <= expect_fe;
+    ack_gray    <= batch_gray(expect_used);
   end
 
   // Write pointer and flow control
@@ -177,7 +256,7 @@ module pnl_ingress
     if (fe_down) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (occupancy < (PW+1)'(256));
+      ready_q <= (occupancy < (PW+1)'(256)) & ~(accept & ing_first) & ~keep;
     end
   end
 
@@ -237,13 +316,60 @@ module pnl_ingress
     .q   (fe_seen)
   );
 
-  // After a core reset the buffer stays masked until the front-end side has
-  // been seen in reset, which is when both pointers are known to be clear.
+  // After a core reset or a flush the buffer stays masked until the
+  // front-end side has been seen in reset, which is when both pointers are
+  // known to be clear.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       handshake <= 1'b1;
+      flush     <= 1'b0;
+    end else if (skip) begin
+      handshake <= 1'b1;
+      flush     <= 1'b1;
     end else if (fe_seen) begin
       handshake <= 1'b0;
+      flush     <= 1'b0;
+    end
+  end
+
+  // Expected batch number
+  // The Gray copy changes a cycle after the flush rises, so the front-end
+  // side is in its flush before it can admit on the new number.
+  logic [BW-1:0] expect_core;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      expect_core <= '0;
+      expect_gray <= '0;
+    end else begin
+      if (expect_load) begin
+        expect_core <= expect_value;
+      end
+      expect_gray <= batch_gray(expect_core);
+    end
+  end
+
+  // Ahead toward the chain, only while taken against the current number
+  logic          ahead_core;
+  logic [BW-1:0] ack_gray_core;
+
+  sync_2ff #(.WIDTH(1)) u_ahead_sync (
+    .clk (clk_core),
+    .d   (ahead_fe),
+    .q   (ahead_core)
+  );
+
+  sync_2ff #(.WIDTH(BW)) u_ack_sync (
+    .clk (clk_core),
+    .d   (ack_gray),
+    .q   (ack_gray_core)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      ahead <= 1'b0;
+    end else begin
+      ahead <= ahead_core & (batch_bin(ack_gray_core) == expect_core);
     end
   end
 
