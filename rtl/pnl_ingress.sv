@@ -412,8 +412,12 @@ module pnl_ingress
     end
   end
 
-  // Read and claim pointers
+  // Read, free and claim pointers
+  // A slot is freed toward clk_fe only in the cycle that captures its read
+  // data, since a slow clk_core would otherwise let the write side refill it
+  // before the register file is read.
   logic [PW-1:0] rd_ptr;
+  logic [PW-1:0] free_ptr;
   logic [PW-1:0] claim_ptr;
   logic [PW-1:0] fill;
   logic [PW-1:0] unclaimed;
@@ -423,15 +427,21 @@ module pnl_ingress
   assign unclaimed = wr_ptr_core - claim_ptr;
   assign rd_real   = rd_req & ~rd_zero & ~loss & ~mask & (fill >= PW'(2));
 
+  logic real_q2;
+
   always_ff @(posedge clk_core) begin
     if (fe_seen) begin
       rd_ptr    <= '0;
+      free_ptr  <= '0;
       rd_gray   <= '0;
       claim_ptr <= '0;
     end else begin
       if (rd_real) begin
-        rd_ptr  <= rd_ptr + PW'(2);
-        rd_gray <= to_gray(rd_ptr + PW'(2));
+        rd_ptr <= rd_ptr + PW'(2);
+      end
+      if (real_q2) begin
+        free_ptr <= free_ptr + PW'(2);
+        rd_gray  <= to_gray(free_ptr + PW'(2));
       end
       if (gram_claim && !loss && !mask) begin
         claim_ptr <= claim_ptr + PW'(RB_WORDS);
@@ -442,7 +452,6 @@ module pnl_ingress
   // Read pipeline, three cycles from request to data
   logic req_q1;
   logic req_q2;
-  logic real_q2;
 
   always_ff @(posedge clk_core) begin
     ren_q   <= rd_real;
