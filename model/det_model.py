@@ -193,6 +193,47 @@ class Panel:
 
 
 # ----------------------------------------------------------------------------
+# Batch admission and skip
+# ----------------------------------------------------------------------------
+
+BATCH_NUMBERS = 64
+
+
+def admission(number, expected):
+    """Decision of a panel on a first word of batch number against E."""
+    ahead = (number - expected) % BATCH_NUMBERS
+    if ahead == 0:
+        return "accept"
+    if ahead < BATCH_NUMBERS // 2:
+        return "hold"
+    return "drop"
+
+
+def resume(expected, lanes):
+    """Batch on which every panel resumes, and the skips taken on the way.
+
+    lanes holds the number of the first batch that each lane offers after its
+    restart. A lane sends consecutive batches, so a dropped batch is followed
+    by the next one, and a panel that holds a newer batch makes the top skip
+    E while the top is between batches.
+    """
+    offers = list(lanes)
+    skips = 0
+    while True:
+        offers = [offer if admission(offer, expected) != "drop" else expected
+                  for offer in offers]
+        if all(admission(offer, expected) == "accept" for offer in offers):
+            return expected, skips
+        expected = (expected + 1) % BATCH_NUMBERS
+        skips += 1
+
+
+def skip_status(skips):
+    """STATUS bits set by the skips: ingress loss and batch skipped."""
+    return 0b1001 if skips else 0
+
+
+# ----------------------------------------------------------------------------
 # Sum chain
 # ----------------------------------------------------------------------------
 

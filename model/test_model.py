@@ -168,6 +168,48 @@ def test_broken_variant_fails(monkeypatch, name):
 
 
 # ----------------------------------------------------------------------------
+# Batch admission and skip
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("number,expected,decision", [
+    (5, 5, "accept"),
+    (4, 5, "drop"),
+    (37, 5, "drop"),
+    (6, 5, "hold"),
+    (36, 5, "hold"),
+    (63, 0, "drop"),
+    (0, 63, "hold"),
+    (31, 63, "drop"),
+    (30, 63, "hold"),
+])
+def test_admission(number, expected, decision):
+    assert dm.admission(number, expected) == decision
+
+
+def test_resume_same_batch():
+    # clk_fe reset outside pass 1, every lane on E
+    assert dm.resume(12, [12] * dm.PANELS) == (12, 0)
+    assert dm.skip_status(0) == 0
+
+
+def test_resume_after_loss():
+    # reset in pass 1 of E - 1, lanes restart on E - 1 or E
+    assert dm.resume(0, [63, 0, 63, 63, 0, 0, 63, 0]) == (0, 0)
+
+
+def test_resume_split():
+    # some lanes on E, some on E + 1
+    assert dm.resume(20, [20, 21, 20, 20, 21, 20, 20, 20]) == (21, 1)
+    assert dm.skip_status(1) == 0b1001
+
+
+def test_resume_far_ahead():
+    # one skip per batch that a lane is ahead
+    assert dm.resume(62, [62] * 7 + [1]) == (1, 3)
+    assert dm.resume(62, [0, 62, 63, 62, 62, 62, 62, 62]) == (0, 2)
+
+
+# ----------------------------------------------------------------------------
 # Committed case files
 # ----------------------------------------------------------------------------
 
