@@ -27,6 +27,7 @@ scan_out             out    35      none      scan chain outputs
 ing_data             in     512     clk_fe    panel p owns bits [64p+63:64p]
 ing_valid            in     8       clk_fe    word valid, bit p for panel p
 ing_first            in     8       clk_fe    first word of a batch
+ing_batch            in     48      clk_fe    batch number of lane p in [6p+5:6p]
 ing_ready            out    8       clk_fe    panel p accepts a word
 dec_prior_data       in     64      clk_core  eight prior LLRs
 dec_prior_valid      in     1       clk_core  prior word valid
@@ -65,6 +66,7 @@ rst_fe_n             in     1       raw front-end reset
 ing_data             in     64      ingress word
 ing_valid            in     1       ingress word valid
 ing_first            in     1       first word of a batch
+ing_batch            in     6       batch number, read with ing_first
 ing_ready            out    1       ingress word accepted
 bc_in_valid          in     1       command valid
 bc_in_rst            in     1       core reset release, high in reset
@@ -77,11 +79,13 @@ bc_out_data          out    32      bc_in_data, registered
 chn_in_valid         in     1       chain word valid from outside
 chn_in_avail         in     1       outer panels hold the next RB-symbol
 chn_in_lost          in     1       an outer panel lost ingress data
+chn_in_ahead         in     1       an outer panel holds a newer batch
 chn_in_data          in     48      chain word from outside
 chn_in_kind          in     1       kind of chn_in_data, 1 for residual
 chn_out_valid        out    1       chain word valid toward the top
 chn_out_avail        out    1       chn_in_avail AND own avail
 chn_out_lost         out    1       chn_in_lost OR own loss flag
+chn_out_ahead        out    1       chn_in_ahead OR own ahead flag
 chn_out_data         out    48      sum toward the top
 chn_out_kind         out    1       kind of chn_out_data, 1 for residual
 scan_en              in     1       scan shift enable
@@ -109,15 +113,15 @@ Offset   Name        Acc   Reset        Function
 0x0010   COMMIT      RW    0x00000000   [0] write 1 to apply N0, MOD and ITER at the
                                         next batch start; reads 1 while pending
 0x0014   STATUS      RW1C  0x00000000   [0] ingress loss, [1] prior discarded,
-                                        [2] illegal write, [15:8] symbol of the last
-                                        applied commit
+                                        [2] illegal write, [3] batch skipped,
+                                        [15:8] symbol of the last applied commit
 0x0018   CONTROL     RW    0x00000000   [0] enable batches
 =======  ==========  ====  ===========  ==============================================
 
 N0, MOD and ITER are staged on clk_reg and take effect together at the first
 batch start after a COMMIT. A write of 0 or of 5 to 7 to ITER is ignored and
 sets STATUS bit 2. A COMMIT written while one is pending is ignored and sets
-STATUS bit 2.
+STATUS bit 2. A skipped batch (section 6.2) sets STATUS bits 0 and 3.
 
 4 Ingress Link
 ==============
@@ -131,14 +135,22 @@ high. The words of a batch and their fields are those of the specification
 (Maradi-DET Iterative MMSE Detector, section 3, Ingress Framing). A batch is
 2,560 words on each lane, and ``ing_first`` is high with its first word only.
 Every lane carries the same batches in the same order, one batch for each
-OFDM symbol, and the block numbers them in arrival order from 0 after a core
-reset.
+OFDM symbol.
+
+The front end numbers its batches modulo 64 on ``ing_batch``, which is a
+sideband of the ingress word and is read only in the transfer that has
+``ing_first`` high. Consecutive batches carry consecutive numbers, and the
+first batch that the front end sends after a core reset of the block is
+number 0, just as the decoder tags count symbols from 0 then. The symbol
+field of the decoder tags of a batch is its number.
 
 The lanes are independent. A lane can run ahead of the others by as much as
 its buffer holds, because the top starts an RB-symbol only when every panel
 has its words. ``ing_ready`` is low while the panel's buffer holds 256 words
-that are not yet read, and while either side of that buffer is in reset or
-is recovering from one (section 6).
+that are not yet read, while either side of that buffer is in reset or is
+recovering from one (section 6), in the cycle after every word with
+``ing_first`` high, and while a first word of a newer batch waits on the
+port (section 4.3).
 
 4.2 Burst rate
 --------------
@@ -156,11 +168,34 @@ each RB-symbol.
 4.3 Batch start
 ---------------
 
-After every reset that empties a buffer, the panel accepts words and drops
-them until it receives an ``ing_first``. A panel in loss mode (section 6.2)
-drops that word too, and waits for the next ``ing_first`` after its loss mode
-has ended. Dropped words are accepted, so ``ing_ready`` stays high while they
-arrive.
+The block keeps the expected number E, the number of the next batch to
+start. E is 0 after a core reset and increments by one, modulo 64, at every
+batch start and at every skip (section 6.2). A batch starts while CONTROL
+bit 0 is set, once the previous batch has finished and every panel holds
+the first RB-symbol of the batch. The top passes E to every panel, and each
+panel decides on every word with ``ing_first`` high by comparing its number
+N with E, as listed below.
+
+=====================  ==============================================================
+N against E            Decision
+=====================  ==============================================================
+N = E                  accepted: the words of the batch are written into the buffer
+(E - N) mod 64 in      older: the word and the rest of its batch are dropped
+1 to 32
+(N - E) mod 64 in      newer: the word waits on the port with ``ing_ready`` low, and
+1 to 31                the panel reports ``ahead`` on the chain until E reaches N,
+                       when the word is decided again
+=====================  ==============================================================
+
+The other words of a batch follow the decision taken on its first word.
+After every reset that empties a buffer, the panel drops words until it has
+accepted a first word. Dropped words are accepted on the port, so
+``ing_ready`` stays high while they arrive. The rule holds also while the
+panel is in loss mode (section 6.2).
+
+In normal operation ``ahead`` never rises. A lane cannot offer the first
+word of batch E + 1 before batch E has started, because its buffer holds
+256 words and a batch has 2,560.
 
 5 Decoder Links
 ===============
@@ -293,18 +328,46 @@ then completes the batch as follows.
   batch, and every other RB-symbol of the batch is computed exactly.
 * STATUS bit 0 is set.
 
-Loss mode ends at the end of pass 1, and the next batch starts on the
-``ing_first`` that follows (section 4.3). A clk_fe reset outside pass 1
-loses no data of the running batch, because later passes read only the
-panel's own SRAMs. Words of the next batch that were already in a buffer are
-lost in every case, so after its reset the front end starts again with the
-first word of a batch.
+Loss mode ends at the end of pass 1. A clk_fe reset outside pass 1 loses no
+data of the running batch, because later passes read only the panel's own
+SRAMs. Words of the next batch that were already in a buffer are lost in
+every case, so after its reset the front end starts again with the first
+word of a batch, and the panels admit it by its number (section 4.3).
 
-Note that if the lanes offer the first word of the next batch in different
-cycles around the end of loss mode, the panels can resume on different
-batches. This case is open (Maradi-DET Design Review Record, DR-15). The
-rule planned for it is a batch number beside ``ing_first`` that every panel
-compares before its ``avail`` can rise.
+A batch that can no longer be complete in every panel is skipped. When the
+top is between batches, with CONTROL bit 0 set, and ``ahead`` arrives on the
+chain, some panel holds the first word of a batch after E. The top then
+increments E and passes it to the panels, every panel drops what it holds
+of the skipped batch (its buffer is emptied as by a reset of the buffer,
+without loss mode), and STATUS bits 0 and 3 are set. No LLRs are sent for a
+skipped batch, so the decoder sees the symbol number of its tags jump. A
+lane that is several batches ahead causes one skip for each batch.
+
+The outcome of each way in which the lanes can restart is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Restart
+     - Batch on which every panel resumes
+     - STATUS
+   * - clk_fe reset alone outside pass 1, every lane restarts on batch E
+     - E
+     - no bit set
+   * - clk_fe reset alone during pass 1 of batch E - 1, lanes restart on
+       E - 1 or on E, their first words 0 to 3 clk_fe cycles apart, before
+       or after loss mode ends
+     - E. The words of E - 1 are dropped as older, and every panel accepts
+       batch E, in loss mode or not.
+     - bit 0, for the lost RB-symbols of E - 1
+   * - Lanes restart on different batches, some on E and some on E + 1
+     - E + 1. The panels with E + 1 hold it and report ``ahead``, and the
+       top skips E.
+     - bits 0 and 3
+   * - A lane restarts k batches ahead of E, k from 2 to 31
+     - E + k, after one skip for each batch
+     - bits 0 and 3
 
 6.3 Minimum lengths
 -------------------
@@ -374,6 +437,27 @@ their outcomes, are listed below.
        starts after the core reset.
    * - Ingress word during a reset of either side of its buffer
      - Not accepted, since ``ing_ready`` is low.
+   * - First word of the next batch while the running batch is still in
+       its passes
+     - Accepted, since E already counts the running batch as started. The
+       panel writes it behind the words of the running batch.
+   * - First word of a newer batch while the top is inside a batch
+     - The word waits on the port with ``ing_ready`` low. The top skips
+       only between batches, so the word is decided again at the next batch
+       start or skip.
+   * - ``ahead`` while CONTROL bit 0 is 0
+     - No skip. The word waits until CONTROL bit 0 is set and the top then
+       skips.
+   * - ``ahead`` and every panel's ``avail`` at the same time
+     - The skip goes first. A panel that reports ``ahead`` cannot hold the
+       first RB-symbol of batch E.
+   * - Ingress word while a skip empties the buffer
+     - Not accepted while ``ing_ready`` is low. A first word that waits on
+       the port stays there and is decided against the new E once the buffer
+       is empty.
+   * - Reset of either side while a first word waits on the port
+     - The word is dropped with the buffer, and the lane restarts as in
+       section 6.
    * - Prior or LLR word during a core reset
      - Not accepted and not offered. LLR words still inside the block are
        not sent, and a prior RB-symbol partly received is dropped. Both
