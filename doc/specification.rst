@@ -72,12 +72,23 @@ The commands are listed below.
 ======  =========  ==========================================  =============
 Code    Name       bc_data                                     Chain words
 ======  =========  ==========================================  =============
-1       BATCH      [5:0] symbol number, [7:6] passes - 1       none
+1       BATCH      [5:0] symbol number, [7:6] passes - 1,      none
+                   [13:8] next expected number E
 2       GRAM       [3:0] RB r, [4] first pass                  36
 3       XBAR       [15:0] x̄ I, [31:16] x̄ Q                      none
 4       RESID      [3:0] RB r, [7:4] subcarrier s, [8] first    8
                    pass
+5       SKIP       [5:0] skipped batch, [13:8] next expected   none
+                   number E
 ======  =========  ==========================================  =============
+
+BATCH and SKIP both load the panel's expected batch number E from
+bc_data[13:8], and SKIP also empties the panel's ingress buffer
+(section 5.1). The top issues BATCH once every panel reports ``avail``, so
+the first RB-symbol of the batch is in every buffer before E moves past
+it. It issues SKIP only between batches, while CONTROL bit 0 is set and
+``ahead`` arrives on the chain, and then waits 32 cycles before it reads
+``avail`` or ``ahead`` again, so that both answer the new E.
 
 GRAM in the first pass consumes the 160 ingress words of the next
 RB-symbol, accumulates G_p as H arrives, stores G_p in the Gram SRAM, emits
@@ -146,17 +157,19 @@ pops one word, adds it to ``chn_in_data`` with saturation to 24 bits per part
 and registers the sum on ``chn_out_data`` with ``chn_out_valid`` and the
 word's own kind on ``chn_out_kind``. The outermost panels have
 ``chn_in_valid`` and ``chn_in_avail`` tied high and ``chn_in_data``,
-``chn_in_kind`` and ``chn_in_lost`` tied low, so they pop each word as soon as
-it is in their FIFO. An inner panel that sees ``chn_in_valid`` with an empty
+``chn_in_kind``, ``chn_in_lost`` and ``chn_in_ahead`` tied low, so they pop
+each word as soon as it is in their FIFO. An inner panel that sees ``chn_in_valid`` with an empty
 FIFO, or with a ``chn_in_kind`` that differs from the kind of its own word,
 is in error. The top routes each summed word by its kind, and the west and
 east kinds must agree.
 
-``chn_out_avail`` is ``chn_in_avail`` AND the panel's own avail, and
-``chn_out_lost`` is ``chn_in_lost`` OR its own lost flag, both registered.
+``chn_out_avail`` is ``chn_in_avail`` AND the panel's own avail,
+``chn_out_lost`` is ``chn_in_lost`` OR its own lost flag, and
+``chn_out_ahead`` is ``chn_in_ahead`` OR its own ahead flag, all registered.
 A panel's own avail is high when its ingress holds 160 words beyond those
 claimed by first-pass GRAM commands already received, or when the panel is
-in loss mode (section 6.4).
+in loss mode (section 6.4). Its own ahead flag is high while a first word of
+a batch newer than E waits on its ingress port (section 5.1).
 
 The GRAM words of a command are sent in the order of the lower triangle by
 columns: (0,0), (1,0), ..., (7,0), (1,1), (2,1), ..., (7,7). Diagonal entries
@@ -179,7 +192,8 @@ P - 1 decoder turnarounds. Real-time operation at full load uses at most
 Each panel receives 64-bit words on clk_fe. A word holds two complex values:
 value 0 in bits [15:0] (I) and [31:16] (Q), value 1 in bits [47:32] (I) and
 [63:48] (Q), all two's complement. A batch is 16 RB-symbols of 160 words. The
-first word of a batch is marked by ``ing_first``.
+first word of a batch is marked by ``ing_first`` and carries the batch
+number, modulo 64, on ``ing_batch``.
 
 Within an RB-symbol, words 0 to 63 carry H_p, antenna by antenna. Word w
 holds h[a][l] and h[a][l+1] with antenna a = w >> 2 and layer
@@ -395,12 +409,33 @@ synchronizers are reached only through the wrappers ``ram_rf128x64``,
 ``pnl_ingress`` holds the 256-word ingress buffer in two ``ram_rf128x64``,
 written on clk_fe and read on clk_core, with the words of an RB-symbol
 interleaved over the two files by address bit 0. The write side follows the
-framing of section 3 from ``ing_first`` on and holds ``ing_ready`` low while
-the buffer is full or either side is in reset. The write pointer crosses to
-clk_core as a Gray count, and the read pointer crosses back the same way. The
-read side reads two words a cycle for the first-pass GRAM in process, frees
-H words once loaded and sample words once the matched filter has read them,
-and forms the panel's own avail and lost flags (section 6.4).
+framing of section 3 from an admitted ``ing_first`` on and holds
+``ing_ready`` low while the buffer is full or either side is in reset. The
+write pointer crosses to clk_core as a Gray count, and the read pointer
+crosses back the same way. The read side reads two words a cycle for the
+first-pass GRAM in process, frees H words once loaded and sample words once
+the matched filter has read them, and forms the panel's own avail and lost
+flags (section 6.4). A pair of words is freed toward clk_fe in the cycle
+that captures its read data, two cycles after the read pointer has passed
+it, so the write side cannot refill a slot before it is read at any ratio
+of the two clocks.
+
+The write side admits batches by number. The port register takes
+``ing_batch`` with a first word, and the number is compared there with the
+panel's E on clk_fe, with the rule and ranges of the interface
+specification (Maradi-DET Interface, section 4.3). ``ing_ready`` is low in
+the cycle after every first word, so no word is taken behind one before its
+decision. A newer first word stays in the port register with ``ing_ready``
+low and raises the ahead flag. The core side keeps E from the last BATCH or
+SKIP and sends it to clk_fe as a 6-bit Gray count through a ``sync_2ff``.
+The write side returns the E on which it last decided, also in Gray and one
+clk_fe cycle after the ahead flag that goes with it, and the core side
+reports ahead only while that number equals its own E. A stale ahead flag
+therefore never reaches the chain after E has moved. A SKIP makes the core
+side raise a flush request toward clk_fe one cycle before its Gray E
+changes, so the write side is already in its flush when the new E arrives.
+The flush runs the write side's reset sequence of section 6.3 without loss
+mode and keeps a first word that waits in the port register.
 
 ``pnl_hstore`` keeps in flip-flops the operands that the lanes reuse. In
 pass 1 it holds H of the RB-symbol in process, 128 complex values written
@@ -437,7 +472,7 @@ chain output register of section 2.3. It registers ``chn_out_avail`` and
 ``chn_out_lost`` from the incoming flags and the panel's own.
 
 ``pnl_bcast`` registers the broadcast fields once on their way outward and
-decodes the commands for pnl_seq. It also carries ``bc_in_rst`` to
+decodes the commands for pnl_seq, and BATCH and SKIP for pnl_ingress. It also carries ``bc_in_rst`` to
 ``bc_out_rst``, and the panel's core logic leaves reset when this release
 passes (section 6.3).
 
@@ -484,9 +519,9 @@ MOD and ITER values and CONTROL. A COMMIT copies the staged values and
 raises a request that crosses to clk_core through a two-stage synchronizer.
 The core side applies the copy on the edge at which det_seq starts a batch
 and acknowledges, and the host side then records the batch's symbol number
-in STATUS. The loss and discard events cross the other way as request and
-acknowledge pairs, and an event that arrives while its request is in flight
-is kept and sent next.
+in STATUS. The loss, discard and skip events cross the other way as request
+and acknowledge pairs, and an event that arrives while its request is in
+flight is kept and sent next.
 
 ``det_prior`` takes the decoder's prior words for the RB-symbol that det_seq
 expects, converts the LLRs to x̄ and E as section 4.5 defines, and writes x̄
@@ -495,8 +530,13 @@ broadcast. A word that does not open the expected RB-symbol is accepted and
 dropped, and the drop is reported to det_regs.
 
 ``det_seq`` runs batches and passes. It starts a batch only while CONTROL
-bit 0 is set, issues the commands of section 2.2 with credit for each, keeps
-one prior request outstanding, and holds the loss mask of the batch. A pass
+bit 0 is set and every panel reports ``avail``, skips a batch when
+``ahead`` arrives between batches (section 2.2), issues the commands of
+section 2.2 with credit for each, keeps one prior request outstanding, and
+holds the loss mask of the batch. Its symbol number is the expected number
+E between batches and the number of the running batch inside one, and it
+increments at the end of every batch and at every skip. A skip is reported
+to det_regs, which sets STATUS bits 0 and 3. A pass
 starts only when the previous one has been demapped completely, because the
 arithmetic units read the pass type and the settings as levels.
 
@@ -546,6 +586,7 @@ LLR credit                           18 words (16 FIFO entries and 2
                                      registers), Qm taken at each RESID
 first BATCH after a core reset       20 cycles after the first edge with the
                                      top's reset low, with CONTROL bit 0 set
+                                     and ``avail`` from every panel
 ===================================  =========================================
 
 Commands reach panels 3 and 4 in the same cycle. The west and east halves of
@@ -635,12 +676,14 @@ The two sides of each ingress buffer tell each other of a reset. Each side
 catches the other side's reset in a ``rst_sync`` on its own clock, which
 asserts at once, and passes the result through an ordinary two-stage
 ``sync_2ff`` before any live logic uses it. The write side holds itself in
-reset while its own reset or the core reset is seen, and for 8 clk_fe cycles
-after. It signals that state to the core side and clears its write pointer 3
-clk_fe cycles later, so the core side has masked the buffer before the pointer
-changes. The core side clears its read pointer while it sees the write side in
-reset, and after a core reset it keeps the buffer masked until it has seen the
-write side in reset once. Neither side ever compares a pointer with a
+reset while its own reset, the core reset or a SKIP's flush request is seen,
+and for 8 clk_fe cycles after. It signals that state to the core side and
+clears its write pointer 3 clk_fe cycles later, so the core side has masked
+the buffer before the pointer changes. The core side clears its read pointer
+while it sees the write side in reset, and after a core reset or a SKIP it
+keeps the buffer masked until it has seen the write side in reset once. The
+flush request is a level that falls when the core side sees the write side
+in reset, and it passes a ``sync_2ff`` on clk_fe. Neither side ever compares a pointer with a
 half-cleared Gray value.
 
 Clock gates are open during reset.
@@ -670,8 +713,8 @@ RB-symbol of the batch and sets it when the Gram words of that RB-symbol
 arrive with the lost flag. det_llr_out zeroes the LLRs of every marked
 RB-symbol in every pass of the batch, and det_regs sets STATUS bit 0. Loss
 mode ends with the last RESID of pass 1 or at the next BATCH command. The
-write side, which sees loss mode through a ``sync_2ff``, drops every word up
-to an ``ing_first`` that it receives after loss mode has ended.
+write side admits the restarted lane's batches by number in loss mode as
+outside it (section 5.1).
 
 A register reset clears the host side of det_regs: the staged settings,
 CONTROL, STATUS and the commit request. The core side drops its acknowledge
