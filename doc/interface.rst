@@ -176,16 +176,16 @@ the first RB-symbol of the batch. The top passes E to every panel, and each
 panel decides on every word with ``ing_first`` high by comparing its number
 N with E, as listed below.
 
-=====================  ==============================================================
-N against E            Decision
-=====================  ==============================================================
-N = E                  accepted: the words of the batch are written into the buffer
-(E - N) mod 64 in      older: the word and the rest of its batch are dropped
-1 to 32
-(N - E) mod 64 in      newer: the word waits on the port with ``ing_ready`` low, and
-1 to 31                the panel reports ``ahead`` on the chain until E reaches N,
-                       when the word is decided again
-=====================  ==============================================================
+===============  ==================================================================
+(N - E) mod 64   Decision
+===============  ==================================================================
+0                accepted: the words of the batch are written into the buffer
+32 to 63         older, (E - N) mod 64 being 1 to 32: the word and the rest of its
+                 batch are dropped
+1 to 31          newer: the word waits on the port with ``ing_ready`` low, and the
+                 panel reports ``ahead`` on the chain until E reaches N, when the
+                 word is decided again
+===============  ==================================================================
 
 The other words of a batch follow the decision taken on its first word.
 After every reset that empties a buffer, the panel drops words until it has
