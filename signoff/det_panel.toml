@@ -95,8 +95,18 @@ reason = "Gray write pointer of the ingress buffer into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.rd_gray", "u_ingress.loss"]
-reason = "Gray read pointer of the ingress buffer and the loss flag into clk_fe"
+from   = ["u_ingress.rd_gray"]
+reason = "Gray read pointer of the ingress buffer into clk_fe"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.expect_gray", "u_ingress.flush"]
+reason = "expected batch number into clk_fe as a Gray count that steps by one, and the flush request of a skipped batch, a level held until the write side is seen in its flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.ahead_fe", "u_ingress.ack_gray"]
+reason = "ahead bit of a held first word into clk_core, and the Gray expected number that it was taken against, sent one clk_fe cycle after the bit, so the core side never pairs the bit with an older number"
 
 # The ingress words cross inside the register files, which are written on
 # clk_fe and read on clk_core. Sign-off does not see into the macro, so the

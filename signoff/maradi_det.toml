@@ -95,12 +95,12 @@ reason = "raw resets, asserted asynchronously and released through rst_sync in t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.commit_req", "u_regs.enable", "u_regs.loss_ack", "u_regs.discard_ack"]
+from   = ["u_regs.commit_req", "u_regs.enable", "u_regs.loss_ack", "u_regs.discard_ack", "u_regs.skip_ack"]
 reason = "register port handshake into clk_core: commit request, batch enable and status acknowledges, each a level held until answered"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.commit_ack", "u_regs.loss_req", "u_regs.discard_req"]
+from   = ["u_regs.commit_ack", "u_regs.loss_req", "u_regs.discard_req", "u_regs.skip_req"]
 reason = "register port handshake into clk_reg: commit acknowledge and status requests, each a level held until answered"
 
 [[crossing]]
