@@ -71,6 +71,7 @@ module pnl_ingress
   logic          fe_busy_q;
   logic          ahead_fe;
   logic [BW-1:0] ack_gray;
+  logic          flush_seen;
 
   // ==========================================================================
   // Front-end side
@@ -94,9 +95,7 @@ module pnl_ingress
     .q   (core_seen)
   );
 
-  // Buffer flush of a skipped batch
-  logic flush_seen;
-
+  // Buffer flush of a skipped or missed batch
   sync_2ff #(.WIDTH(1)) u_flush_seen (
     .clk (clk_fe),
     .d   (flush),
@@ -303,6 +302,9 @@ module pnl_ingress
   logic fe_seen_q;
   logic handshake;
   logic mask;
+  logic flush_ack;
+  logic batch_ready;
+  logic batch_miss;
 
   rst_sync u_fe_catch (
     .clk    (clk_core),
@@ -316,25 +318,33 @@ module pnl_ingress
     .q   (fe_seen)
   );
 
+  sync_2ff #(.WIDTH(1)) u_flush_ack (
+    .clk (clk_core),
+    .d   (flush_seen),
+    .q   (flush_ack)
+  );
+
   // After a core reset or a flush the buffer stays masked until the
   // front-end side has been seen in reset, which is when both pointers are
-  // known to be clear.
+  // known to be clear. A flush also waits for its own acknowledge, so that
+  // a reset already in progress cannot end it early.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       handshake <= 1'b1;
       flush     <= 1'b0;
-    end else if (skip) begin
+    end else if (skip || batch_miss) begin
       handshake <= 1'b1;
       flush     <= 1'b1;
-    end else if (fe_seen) begin
+    end else if (fe_seen && (!flush || flush_ack)) begin
       handshake <= 1'b0;
       flush     <= 1'b0;
     end
   end
 
   // Expected batch number
-  // The Gray copy changes a cycle after the flush rises, so the front-end
-  // side is in its flush before it can admit on the new number.
+  // The Gray copy is held while a flush is raised, so the new number reaches
+  // clk_fe only after the write side has acknowledged the flush and is still
+  // holding itself in reset.
   logic [BW-1:0] expect_core;
 
   always_ff @(posedge clk_core) begin
@@ -345,11 +355,14 @@ module pnl_ingress
       if (expect_load) begin
         expect_core <= expect_value;
       end
-      expect_gray <= batch_gray(expect_core);
+      if (!flush) begin
+        expect_gray <= batch_gray(expect_core);
+      end
     end
   end
 
-  // Ahead toward the chain, only while taken against the current number
+  // Ahead toward the chain, only while taken against the current number and
+  // never while the buffer is masked, when the returned number can be stale
   logic          ahead_core;
   logic [BW-1:0] ack_gray_core;
 
@@ -369,7 +382,7 @@ module pnl_ingress
     if (rst_core) begin
       ahead <= 1'b0;
     end else begin
-      ahead <= ahead_core & (batch_bin(ack_gray_core) == expect_core);
+      ahead <= ahead_core & ~mask & (batch_bin(ack_gray_core) == expect_core);
     end
   end
 
@@ -404,7 +417,9 @@ module pnl_ingress
       end else if (pass1_end) begin
         first_pass <= 1'b0;
       end
-      if (batch_start || pass1_end) begin
+      if (batch_start) begin
+        loss <= ~batch_ready;
+      end else if (pass1_end) begin
         loss <= 1'b0;
       end else if (fe_seen && !fe_seen_q && first_pass && !handshake) begin
         loss <= 1'b1;
@@ -426,6 +441,13 @@ module pnl_ingress
   assign fill      = wr_ptr_core - rd_ptr;
   assign unclaimed = wr_ptr_core - claim_ptr;
   assign rd_real   = rd_req & ~rd_zero & ~loss & ~mask & (fill >= PW'(2));
+
+  // A BATCH that finds the buffer short of its first RB-symbol was started
+  // on an avail that a clk_fe reset has since withdrawn. The panel then
+  // runs pass 1 in loss mode and flushes whatever the restarted lane wrote
+  // against the old number.
+  assign batch_ready = ~mask & (unclaimed >= PW'(RB_WORDS)) & (unclaimed <= PW'(256));
+  assign batch_miss  = batch_start & ~batch_ready;
 
   logic real_q2;
 
@@ -472,7 +494,7 @@ module pnl_ingress
     if (rst_core) begin
       avail <= 1'b0;
     end else begin
-      avail <= loss | (~mask & (unclaimed >= PW'(RB_WORDS)) & (unclaimed <= PW'(256)));
+      avail <= loss | batch_ready;
     end
   end
 
