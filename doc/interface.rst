@@ -142,15 +142,21 @@ sideband of the ingress word and is read only in the transfer that has
 ``ing_first`` high. Consecutive batches carry consecutive numbers, and the
 first batch that the front end sends after a core reset of the block is
 number 0, just as the decoder tags count symbols from 0 then. The symbol
-field of the decoder tags of a batch is its number.
+field of the decoder tags of a batch is its number. The front end must
+therefore restart its numbering at every core reset. One whose next number
+is then 32 to 63 ahead of E = 0 has its batches dropped as older until its
+numbers wrap round to 0, and no STATUS bit shows this (section 6.2).
 
 The lanes are independent. A lane can run ahead of the others by as much as
 its buffer holds, because the top starts an RB-symbol only when every panel
 has its words. ``ing_ready`` is low while the panel's buffer holds 256 words
-that are not yet read, while either side of that buffer is in reset or is
-recovering from one (section 6), in the cycle after every word with
-``ing_first`` high, and while a first word of a newer batch waits on the
-port (section 4.3).
+that the core side has not yet freed, while either side of that buffer is in
+reset or is recovering from one (section 6), in the cycle after every word
+with ``ing_first`` high, and while a first word of a newer batch waits on the
+port (section 4.3). A pair of words is freed two clk_core cycles after it is
+read, and the freed space reaches the write side through a two-stage
+synchronizer on clk_fe, so ``ing_ready`` rises a few clk_fe cycles after the
+read.
 
 4.2 Burst rate
 --------------
@@ -183,11 +189,13 @@ N with E, as listed below.
 32 to 63         older, (E - N) mod 64 being 1 to 32: the word and the rest of its
                  batch are dropped
 1 to 31          newer: the word waits on the port with ``ing_ready`` low, and the
-                 panel reports ``ahead`` on the chain until E reaches N, when the
-                 word is decided again
+                 panel reports ``ahead`` on the chain while it waits
 ===============  ==================================================================
 
-The other words of a batch follow the decision taken on its first word.
+A waiting first word is decided again in every clk_fe cycle against the E
+that the panel has received, so it is accepted in the cycle after E reaches
+N. E moves by one at a time, so a waiting word never turns older. The other
+words of a batch follow the decision taken on its first word.
 After every reset that empties a buffer, the panel drops words until it has
 accepted a first word. Dropped words are accepted on the port, so
 ``ing_ready`` stays high while they arrive. The rule holds also while the
@@ -328,6 +336,15 @@ then completes the batch as follows.
   batch, and every other RB-symbol of the batch is computed exactly.
 * STATUS bit 0 is set.
 
+The top starts a batch on the ``avail`` that the panels reported some
+15 clk_core cycles earlier. A clk_fe reset that a panel sees in that time,
+before BATCH reaches it, leaves the panel without the first RB-symbol of the
+batch. The panel then takes the batch exactly as if the reset had come in
+its pass 1: it is in loss mode for the whole of pass 1, empties its buffer
+of the words that the restarted lane wrote before the new E reached it, and
+admits the lane's next batch by its number. Every RB-symbol of that batch is
+then lost and STATUS bit 0 is set (third row of the table below).
+
 Loss mode ends at the end of pass 1. A clk_fe reset outside pass 1 loses no
 data of the running batch, because later passes read only the panel's own
 SRAMs. Words of the next batch that were already in a buffer are lost in
@@ -361,6 +378,12 @@ The outcome of each way in which the lanes can restart is listed below.
      - E. The words of E - 1 are dropped as older, and every panel accepts
        batch E, in loss mode or not.
      - bit 0, for the lost RB-symbols of E - 1
+   * - clk_fe reset alone seen by a panel after the top has decided to start
+       batch E - 1 and before BATCH reaches the panel, lanes restart on
+       E - 1 or on E
+     - E. Every panel runs pass 1 of E - 1 in loss mode and drops the
+       words of E - 1.
+     - bit 0, for all the RB-symbols of E - 1
    * - Lanes restart on different batches, some on E and some on E + 1
      - E + 1. The panels with E + 1 hold it and report ``ahead``, and the
        top skips E.
@@ -368,6 +391,11 @@ The outcome of each way in which the lanes can restart is listed below.
    * - A lane restarts k batches ahead of E, k from 2 to 31
      - E + k, after one skip for each batch
      - bits 0 and 3
+   * - After a core reset, the front end's next number is 32 to 63 (ahead
+       of E = 0 by that much)
+     - 0. Every batch up to number 63 is dropped as older, and no batch
+       starts until the front end's numbers wrap round to 0.
+     - no bit set
 
 6.3 Minimum lengths
 -------------------
@@ -442,9 +470,9 @@ their outcomes, are listed below.
      - Accepted, since E already counts the running batch as started. The
        panel writes it behind the words of the running batch.
    * - First word of a newer batch while the top is inside a batch
-     - The word waits on the port with ``ing_ready`` low. The top skips
-       only between batches, so the word is decided again at the next batch
-       start or skip.
+     - The word waits on the port with ``ing_ready`` low. It is decided
+       again in every clk_fe cycle, but E moves only at a batch start or a
+       skip, and the top skips only between batches.
    * - ``ahead`` while CONTROL bit 0 is 0
      - No skip. The word waits until CONTROL bit 0 is set and the top then
        skips.
@@ -464,6 +492,11 @@ their outcomes, are listed below.
        links restart on an RB-symbol boundary (section 6.1).
    * - Prior word with a tag other than the awaited one
      - Dropped, STATUS bit 1 set (section 5.3).
+   * - Core reset less than about 30 clk_core cycles after a skip or after
+       the lost RB-symbol of a loss reaches the top
+     - The reset can clear the event before it has crossed to clk_reg, and
+       STATUS then shows no bit for it. The batches resume as after any core
+       reset (section 6.1).
    * - Two resets together, or one during the other
      - The order of assertion and of release is free. Each domain leaves
        reset after its own release, and each ingress buffer accepts words
