@@ -84,11 +84,14 @@ Code    Name       bc_data                                     Chain words
 
 BATCH and SKIP both load the panel's expected batch number E from
 bc_data[13:8], and SKIP also empties the panel's ingress buffer
-(section 5.1). The top issues BATCH once every panel reports ``avail``, so
-the first RB-symbol of the batch is in every buffer before E moves past
-it. It issues SKIP only between batches, while CONTROL bit 0 is set and
-``ahead`` arrives on the chain, and then waits 32 cycles before it reads
-``avail`` or ``ahead`` again, so that both answer the new E.
+(section 5.1). A BATCH that reaches a panel whose buffer does not hold the
+batch's first RB-symbol empties the buffer in the same way and puts the
+panel in loss mode for pass 1 (section 6.4). The top issues BATCH once every
+panel reports ``avail``, so the first RB-symbol of the batch is in every
+buffer before E moves past it. It issues SKIP only between batches, while
+CONTROL bit 0 is set and ``ahead`` arrives on the chain, and then waits 32
+cycles before it reads ``avail`` or ``ahead`` again, so that both answer the
+new E.
 
 GRAM in the first pass consumes the 160 ingress words of the next
 RB-symbol, accumulates G_p as H arrives, stores G_p in the Gram SRAM, emits
@@ -169,7 +172,8 @@ east kinds must agree.
 A panel's own avail is high when its ingress holds 160 words beyond those
 claimed by first-pass GRAM commands already received, or when the panel is
 in loss mode (section 6.4). Its own ahead flag is high while a first word of
-a batch newer than E waits on its ingress port (section 5.1).
+a batch newer than E waits on its ingress port and the buffer is not masked
+(section 5.1).
 
 The GRAM words of a command are sent in the order of the lower triangle by
 columns: (0,0), (1,0), ..., (7,0), (1,1), (2,1), ..., (7,7). Diagonal entries
@@ -426,16 +430,45 @@ panel's E on clk_fe, with the rule and ranges of the interface
 specification (Maradi-DET Interface, section 4.3). ``ing_ready`` is low in
 the cycle after every first word, so no word is taken behind one before its
 decision. A newer first word stays in the port register with ``ing_ready``
-low and raises the ahead flag. The core side keeps E from the last BATCH or
+low and raises the ahead flag, and it is compared again in every clk_fe
+cycle with the E that the write side holds, so it is written from the cycle
+after E reaches its number. The core side keeps E from the last BATCH or
 SKIP and sends it to clk_fe as a 6-bit Gray count through a ``sync_2ff``.
-The write side returns the E on which it last decided, also in Gray and one
-clk_fe cycle after the ahead flag that goes with it, and the core side
-reports ahead only while that number equals its own E. A stale ahead flag
-therefore never reaches the chain after E has moved. A SKIP makes the core
-side raise a flush request toward clk_fe one cycle before its Gray E
-changes, so the write side is already in its flush when the new E arrives.
-The flush runs the write side's reset sequence of section 6.3 without loss
-mode and keeps a first word that waits in the port register.
+E moves by one at each BATCH or SKIP, and the top sends those at least 32
+cycles apart, longer than a flush handshake lasts, so the Gray count changes
+one bit at a time. The write side returns the E on which it last decided,
+also in Gray and one clk_fe cycle after the ahead flag that goes with it.
+The core side reports ahead only while that number equals its own E and
+while the buffer is not masked (section 6.3), so neither a stale flag after
+E has moved nor one met by a reset reaches the chain.
+
+A SKIP raises a flush request toward clk_fe. The flush runs the write
+side's reset sequence of section 6.3 without loss mode and keeps a first
+word that waits in the port register. The write side returns the
+synchronized request as an acknowledge through a ``sync_2ff`` on clk_core,
+and the core side holds its Gray E until it has both the acknowledge and
+the write side seen in reset. The new E therefore reaches clk_fe while the
+write side still holds itself in reset, and no word of the new number is
+written before the buffer is empty.
+
+A BATCH is taken the same way when the panel's buffer is not ready for the
+batch, that is when its own avail condition (section 2.3, without the loss
+term) is false as BATCH arrives. That happens only when a clk_fe reset is
+seen after the top has read ``avail`` for the batch and before BATCH
+reaches the panel, a window of about 15 cycles. A reset seen since the
+avail condition last rose keeps the condition false, because it masks the
+buffer and empties it, so the condition alone covers both cases. The panel
+then enters loss mode for pass 1 of the batch and flushes its buffer as for
+a SKIP, which drops any words that the restarted lane wrote against the old
+E. The outcome is that of a clk_fe reset during pass 1.
+
+In loss mode the read side issues no read and no claim, so once the captures
+already in flight have landed it frees no word either. Its read, free and
+claim pointers are cleared together in every cycle in which it sees the
+write side in reset, and captures still in the read pipeline then do not
+move the free pointer. A capture lands at most two cycles after its read,
+and the write side is seen in reset for more than two cycles, so the free
+pointer never passes the cleared write pointer.
 
 ``pnl_hstore`` keeps in flip-flops the operands that the lanes reuse. In
 pass 1 it holds H of the RB-symbol in process, 128 complex values written
@@ -468,8 +501,9 @@ word 0.
 registered before it reaches logic.
 
 ``pnl_chain`` holds the chain FIFO of 8 entries, the saturating adder and the
-chain output register of section 2.3. It registers ``chn_out_avail`` and
-``chn_out_lost`` from the incoming flags and the panel's own.
+chain output register of section 2.3. It registers ``chn_out_avail``,
+``chn_out_lost`` and ``chn_out_ahead`` from the incoming flags and the
+panel's own.
 
 ``pnl_bcast`` registers the broadcast fields once on their way outward and
 decodes the commands for pnl_seq, and BATCH and SKIP for pnl_ingress. It also carries ``bc_in_rst`` to
@@ -619,15 +653,25 @@ request is raised.
 Crossing                    Clocks               Method
 ==========================  ===================  ============================
 ingress write pointer       clk_fe to clk_core   9-bit Gray count
-ingress read pointer        clk_core to clk_fe   9-bit Gray count
+ingress read pointer        clk_core to clk_fe   9-bit Gray count of the free
+                                                 pointer
 ingress data                clk_fe to clk_core   two-clock register files,
                                                  read behind the synchronized
                                                  write pointer
-loss mode                   clk_core to clk_fe   level
+expected batch number E     clk_core to clk_fe   6-bit Gray count, held while
+                                                 a flush is raised
+flush request               clk_core to clk_fe   level, acknowledged
+flush acknowledge           clk_fe to clk_core   level, the synchronized
+                                                 request sent back
+ahead bit                   clk_fe to clk_core   level
+returned expected number    clk_fe to clk_core   6-bit Gray count, one clk_fe
+                                                 cycle behind the ahead bit
 other side's reset          both ways            catch, then two stages
 COMMIT request and copy     clk_reg to clk_core  four-phase handshake
 CONTROL bit 0               clk_reg to clk_core  level
-loss and discard events     clk_core to clk_reg  four-phase handshake
+loss, discard and skip      clk_core to clk_reg  four-phase handshake each,
+events                                           setting STATUS bits 0, 1
+                                                 and 3
 ==========================  ===================  ============================
 
 6.2 Modes
@@ -680,11 +724,14 @@ reset while its own reset, the core reset or a SKIP's flush request is seen,
 and for 8 clk_fe cycles after. It signals that state to the core side and
 clears its write pointer 3 clk_fe cycles later, so the core side has masked
 the buffer before the pointer changes. The core side clears its read pointer
-while it sees the write side in reset, and after a core reset or a SKIP it
-keeps the buffer masked until it has seen the write side in reset once. The
-flush request is a level that falls when the core side sees the write side
-in reset, and it passes a ``sync_2ff`` on clk_fe. Neither side ever compares a pointer with a
-half-cleared Gray value.
+while it sees the write side in reset, and after a core reset, a SKIP or a
+BATCH that finds the buffer short it keeps the buffer masked until it has
+seen the write side in reset once. The flush request is a level that passes
+a ``sync_2ff`` on clk_fe and comes back as an acknowledge through a
+``sync_2ff`` on clk_core. It falls once the core side has the acknowledge
+and sees the write side in reset, so a reset already in progress cannot
+end a flush early. Neither side ever compares a pointer with a half-cleared
+Gray value.
 
 Clock gates are open during reset.
 
@@ -706,15 +753,32 @@ core side, once out of reset, applies it.
 A clk_fe reset clears the write side of every ingress buffer. The core side
 of each panel sees it through the catch, clears its read and claim pointers,
 and masks its fill count and avail. If the reset is seen during pass 1 of a
-batch, the panel enters loss mode. In loss mode the panel raises its avail
-and its lost flag, reads zero data instead of ingress words, and so completes
-every command of the pass with zero words. det_seq keeps one bit for each
-RB-symbol of the batch and sets it when the Gram words of that RB-symbol
-arrive with the lost flag. det_llr_out zeroes the LLRs of every marked
-RB-symbol in every pass of the batch, and det_regs sets STATUS bit 0. Loss
-mode ends with the last RESID of pass 1 or at the next BATCH command. The
-write side admits the restarted lane's batches by number in loss mode as
-outside it (section 5.1).
+batch, the panel enters loss mode. It also enters loss mode at a BATCH that
+finds its buffer short of the batch's first RB-symbol, which a reset seen
+just before the BATCH causes (section 5.1). In loss mode the panel raises
+its avail and its lost flag, reads zero data instead of ingress words, and
+so completes every command of the pass with zero words. Loss mode ends with
+the last RESID of pass 1, and the next BATCH sets it again only if the
+buffer is then short. The write side admits the restarted lane's batches by
+number in loss mode as outside it (section 5.1).
+
+The lost flag travels on the chain in the same registers as the words, so
+every chain word that a panel emits while in loss mode reaches the top with
+the flag set. det_seq keeps one bit for each RB-symbol of the batch and
+marks an RB-symbol in pass 1 when any of its 36 G words, or its first
+residual word, arrives with the flag. The last G words leave after the H
+load, so a reset during the H load marks the RB-symbol through its G words.
+A reset during the matched filter comes after the G words have left, and
+marks it through its first residual word, which leaves only once the
+matched filter of the RB-symbol is complete. That word also leaves before
+the last RESID of pass 1 ends loss mode, because the fourth RESID of an
+RB-symbol waits for one of the three subcarrier buffers of det_solve, which
+only the residual words of an earlier RESID free. An earlier RB-symbol whose
+first residual word leaves while loss mode is on is marked as well, although
+its data was complete, and so is an RB-symbol whose H was read in full
+before the reset but whose last G words leave after it. These are
+conservative erasures. det_llr_out zeroes the LLRs of every marked
+RB-symbol in every pass of the batch, and det_regs sets STATUS bit 0.
 
 A register reset clears the host side of det_regs: the staged settings,
 CONTROL, STATUS and the commit request. The core side drops its acknowledge
@@ -783,20 +847,24 @@ det_panel    core reset and clk_fe reset            each own    2 x 2
 pnl_ingress  core reset catch and its second pair   clk_fe      2 x 2
 pnl_ingress  clk_fe reset catch and its second      clk_core    2 x 2
              pair
-pnl_ingress  read pointer (9 bits), loss mode       clk_fe      10 x 2
-pnl_ingress  write pointer (9 bits)                 clk_core    9 x 2
+pnl_ingress  read pointer (9 bits), expected        clk_fe      16 x 2
+             number (6 bits), flush request
+pnl_ingress  write pointer (9 bits), returned       clk_core    17 x 2
+             number (6 bits), ahead bit, flush
+             acknowledge
 maradi_det   core reset, register reset             each own    2 x 2
-det_regs     COMMIT request, CONTROL bit 0, loss    clk_core    4 x 2
-             and discard acknowledges
-det_regs     COMMIT acknowledge, loss and discard   clk_reg     3 x 2
-             requests
+det_regs     COMMIT request, CONTROL bit 0, loss,   clk_core    5 x 2
+             discard and skip acknowledges
+det_regs     COMMIT acknowledge, loss, discard and  clk_reg     4 x 2
+             skip requests
 det_seq      ``bc_rst``, behind the core reset      clk_core    1
              synchronizer
 ===========  =====================================  ==========  ========
 
 The layout takes every flip-flop whose data input comes straight from a
 synchronizer's output as a further stage, which also leaves ``bc_rst`` off
-the chains. That makes 50 flip-flops in each panel and 19 in the top logic.
+the chains. That made 50 flip-flops in each panel and 19 in the top logic
+in run 16, before the batch number added the synchronizers above.
 
 A panel thus leaves 50 flip-flops off its chains and the top logic 18. The
 shift simulation of every chain checks the rest.
