@@ -101,7 +101,12 @@ reason = "Gray read pointer of the ingress buffer into clk_fe"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ingress.expect_gray", "u_ingress.flush"]
-reason = "expected batch number into clk_fe as a Gray count that steps by one, and the flush request of a skipped batch, a level held until the write side is seen in its flush"
+reason = "expected batch number into clk_fe as a Gray count that steps by one and is held while a flush is raised, and the flush request of a skipped or missed batch, a level held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.flush_seen"]
+reason = "flush acknowledge into clk_core, the synchronized flush request sent back, a level that falls only after the request"
 
 [[crossing]]
 scheme = "synchroniser"
