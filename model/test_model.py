@@ -209,6 +209,15 @@ def test_resume_far_ahead():
     assert dm.resume(62, [0, 62, 63, 62, 62, 62, 62, 62]) == (0, 2)
 
 
+def test_resume_numbering_kept():
+    # front end 32 to 63 ahead of E = 0 after a core reset: dropped as older
+    # until its numbers wrap, with no skip and no STATUS bit
+    for number in (32, 40, 63):
+        assert dm.admission(number, 0) == "drop"
+        assert dm.resume(0, [number] * dm.PANELS) == (0, 0)
+    assert dm.skip_status(0) == 0
+
+
 # ----------------------------------------------------------------------------
 # Committed case files
 # ----------------------------------------------------------------------------
