@@ -564,9 +564,6 @@ module maradi_det_tb;
   // Loss check for one batch after a front-end reset
   int  loss_batch  = -1;
 
-  // A batch dropped whole at ingress is never detected, so both streams jump
-  // over it and the block numbers the batches after it one lower
-  int  skip_batch  = -1;
   bit  group_exact [0:MAX_GROUPS-1];
   bit  group_zero  [0:MAX_GROUPS-1];
   longint batch_last_cycle [0:MAX_BATCHES-1];
@@ -614,11 +611,6 @@ module maradi_det_tb;
       llr_group_done[group]       = 1'b1;
       llr_group_done_cycle[group] = core_cycle;
       batch_last_cycle[batch]     = core_cycle;
-    end
-    if (skip_batch >= 0 && llr_word == llr_group_start[batch_first_group[skip_batch]]) begin
-      llr_word      = llr_group_start[batch_first_group[skip_batch + 1]];
-      prior_word    = prior_group_start[batch_first_prior[skip_batch + 1]];
-      symbol_offset = symbol_offset - 1;
     end
   endtask
 
@@ -963,7 +955,7 @@ module maradi_det_tb;
     sequence_batches(batch_first, batch_stop);
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
     report_figures(prefix);
   endtask
 
@@ -985,7 +977,7 @@ module maradi_det_tb;
     sequence_batches(batch_first, batch_stop);
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // Pass 1 of a further case with the core clock at SLOW_CORE_PERIOD. The
@@ -1041,7 +1033,7 @@ module maradi_det_tb;
     join
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // Core reset alone in pass 1 of batch 0. Rules checked: no LLR word of batch 0
@@ -1074,7 +1066,7 @@ module maradi_det_tb;
     reg_access(1'b0, ADDR_ID, 32'd0, rdata, ok, 1'b1);
     if (!ok || rdata !== ID_VALUE) bench_fail($sformatf("ID read in the first cycle after the core reset gave %08h", rdata));
     reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
-    reg_expect(ADDR_STATUS, 32'h0000_FF07, {16'd0, 8'(batch_symbol[0]), 8'd0}, "STATUS after the core reset");
+    reg_expect(ADDR_STATUS, 32'h0000_FF0F, {16'd0, 8'(batch_symbol[0]), 8'd0}, "STATUS after the core reset");
 
     program_batch(1);
     reg_write(ADDR_CONTROL, 32'd1);
@@ -1082,7 +1074,7 @@ module maradi_det_tb;
     wait_llr_done();
     status_offset[1] = symbol_offset;
     expect_status_symbols(1, 2);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // Front-end reset alone in pass 1 of batch 0, with the front end itself
@@ -1090,30 +1082,22 @@ module maradi_det_tb;
   // in batch 0 the RB-symbols from some L on are zero in every pass and the
   // others exact, with L at least the number of pass-1 RB-symbols already
   // delivered and at most the number that every lane had sent in full;
-  // STATUS bit 0 is set. The lanes go on with the rest of batch 0 and then
-  // send batch 1 of the case while pass 1 still runs, so the panels must drop
-  // all of it, ing_first included. Batch 2 of the case follows once pass 1
-  // has delivered its last LLR word, and the block must detect it exactly as
-  // its own batch 1.
+  // STATUS bit 0 is set. The lanes go on with the rest of batch 0, which the
+  // panels drop, and then send batch 1 while pass 1 still runs. Batch 1
+  // carries the number that the block expects next, so every panel admits it
+  // in loss mode and the block must compute it exactly.
   task automatic run_rst_fe(input string name, input realtime length);
     int delivered;
     int sent;
     int found;
-    start_run(name, 3);
-    if (batch_stop < 3) bench_fail($sformatf("case %s has fewer than 3 batches", name));
-    fe_end_word   = 2 * BATCH_WORDS;
+    start_run(name, 2);
+    if (batch_stop < 2) bench_fail($sformatf("case %s has fewer than 2 batches", name));
     fe_keep_place = 1'b1;
-    skip_batch    = 1;
     bring_up(400.0);
     program_batch(0);
     reg_write(ADDR_CONTROL, 32'd1);
     fork
-      begin
-        wait_commit_applied(0);
-        program_batch(2);
-        wait_commit_applied(2);
-        status_offset[2] = -1;
-      end
+      sequence_batches(0, 2);
       begin
         wait (llr_group_done[batch_first_group[0]] || finished);
         repeat ($urandom_range(300)) @(posedge clk_fe);
@@ -1131,16 +1115,12 @@ module maradi_det_tb;
         rst_fe_n = 1'b1;
         fe_present_now();
 
-        // Batch 1 must start on every lane well inside pass 1, or nothing tests its drop
+        // Batch 1 must start on every lane well inside pass 1, or nothing tests its admission in loss mode
         wait (llr_group_first_cycle[batch_first_group[0] + RB_COUNT - 3] >= 0 || finished);
         if (batch_first_cycle[1] < 0)
           bench_fail("batch 1 had not started on every lane three RB-symbols before the end of pass 1");
         $display("NOTE batch 1 started on every lane at core cycle %0d, pass-1 RB-symbol 13 at %0d",
                  batch_first_cycle[1], llr_group_first_cycle[batch_first_group[0] + RB_COUNT - 3]);
-
-        wait (llr_group_done[batch_first_group[0] + RB_COUNT - 1] || finished);
-        repeat (200) @(posedge clk_core);
-        fe_end_word = 3 * BATCH_WORDS;
       end
     join
     wait_llr_done();
@@ -1165,11 +1145,10 @@ module maradi_det_tb;
                            delivered, sent));
     end
     $display("NOTE RB-symbols %0d to 15 of batch 0 lost", found);
-    expect_status_symbols(0, 1);
-    expect_status_symbols(2, 3);
-    reg_expect(ADDR_STATUS, 32'h7, 32'h1, "STATUS after the front-end reset");
+    expect_status_symbols(0, 2);
+    reg_expect(ADDR_STATUS, 32'hF, 32'h1, "STATUS after the front-end reset");
     reg_write(ADDR_STATUS, 32'h1);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // Register reset alone during a register read in pass 1 of batch 0. Rules
@@ -1215,7 +1194,7 @@ module maradi_det_tb;
     wait_commit_applied(1);
     wait_llr_done();
     expect_status_symbols(1, 2);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // Register write with one reset asserted a set number of cycles after
@@ -1390,7 +1369,7 @@ module maradi_det_tb;
     wait_llr_done();
     status_offset[1] = symbol_offset;
     expect_status_symbols(1, 2);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // Register port cases, then batch 0 of the case to show what was committed
@@ -1424,11 +1403,11 @@ module maradi_det_tb;
       reg_write(ADDR_ITER, 32'h2);
       reg_write(ADDR_ITER, 32'(value));
       reg_expect(ADDR_ITER, 32'h7, 32'h2, $sformatf("ITER after writing %0d", value));
-      reg_expect(ADDR_STATUS, 32'h7, 32'h4, $sformatf("STATUS after writing ITER %0d", value));
+      reg_expect(ADDR_STATUS, 32'hF, 32'h4, $sformatf("STATUS after writing ITER %0d", value));
       reg_write(ADDR_STATUS, 32'h0);
-      reg_expect(ADDR_STATUS, 32'h7, 32'h4, "STATUS bit 2 after writing 0");
+      reg_expect(ADDR_STATUS, 32'hF, 32'h4, "STATUS bit 2 after writing 0");
       reg_write(ADDR_STATUS, 32'h4);
-      reg_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS bit 2 after writing 1");
+      reg_expect(ADDR_STATUS, 32'hF, 32'h0, "STATUS bit 2 after writing 1");
     end
 
     // Unmapped addresses read zero, ignore writes and are acknowledged
@@ -1442,7 +1421,7 @@ module maradi_det_tb;
     reg_expect(ADDR_MOD,     32'h3,         32'h3,         "MOD after unmapped writes");
     reg_expect(ADDR_ITER,    32'h7,         32'h2,         "ITER after unmapped writes");
     reg_expect(ADDR_COMMIT,  32'h1,         32'h0,         "COMMIT after unmapped writes");
-    reg_expect(ADDR_STATUS,  32'h7,         32'h0,         "STATUS after unmapped writes");
+    reg_expect(ADDR_STATUS,  32'hF,         32'h0,         "STATUS after unmapped writes");
     reg_expect(ADDR_CONTROL, 32'h1,         32'h0,         "CONTROL after unmapped writes");
 
     // COMMIT while pending is ignored and sets STATUS bit 2. Writes while pending
@@ -1453,10 +1432,10 @@ module maradi_det_tb;
     reg_write(ADDR_MOD, {30'd0, ~case_batches[0][25:24]});
     reg_expect(ADDR_N0, 32'h00FF_FFFF, 32'h0012_3456, "N0 staged while a COMMIT is pending");
     reg_write(ADDR_ITER, 32'h7);
-    reg_expect(ADDR_STATUS, 32'h7, 32'h4, "STATUS after an illegal ITER while pending");
+    reg_expect(ADDR_STATUS, 32'hF, 32'h4, "STATUS after an illegal ITER while pending");
     reg_write(ADDR_STATUS, 32'h4);
     reg_write(ADDR_COMMIT, 32'h1);
-    reg_expect(ADDR_STATUS, 32'h7, 32'h4, "STATUS after COMMIT while pending");
+    reg_expect(ADDR_STATUS, 32'hF, 32'h4, "STATUS after COMMIT while pending");
     reg_expect(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT still pending");
     reg_write(ADDR_STATUS, 32'h4);
 
@@ -1466,7 +1445,7 @@ module maradi_det_tb;
     sequence_batches(batch_first, batch_stop);
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // Prior words that do not open the awaited RB-symbol, ahead of three groups
@@ -1510,9 +1489,9 @@ module maradi_det_tb;
       bench_fail($sformatf("%0d wrong prior words taken ahead of RB-symbol 0, %0d sent", wrong_dropped, wrong_count[first]));
     // Let the drop events cross before STATUS is read and cleared
     repeat (50) @(posedge clk_reg);
-    reg_expect(ADDR_STATUS, 32'h7, 32'h2, "STATUS after the first dropped prior words");
+    reg_expect(ADDR_STATUS, 32'hF, 32'h2, "STATUS after the first dropped prior words");
     reg_write(ADDR_STATUS, 32'h2);
-    reg_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS bit 1 after writing 1");
+    reg_expect(ADDR_STATUS, 32'hF, 32'h0, "STATUS bit 1 after writing 1");
     prior_group_hold[first + 1] = 1'b0;
 
     wait_llr_done();
@@ -1520,9 +1499,9 @@ module maradi_det_tb;
       bench_fail($sformatf("%0d of %0d wrong prior words taken", wrong_dropped, wrong_total));
     $display("NOTE %0d wrong prior words dropped", wrong_dropped);
     expect_status_symbols(0, 1);
-    reg_expect(ADDR_STATUS, 32'h7, 32'h2, "STATUS after the later dropped prior words");
+    reg_expect(ADDR_STATUS, 32'hF, 32'h2, "STATUS after the later dropped prior words");
     reg_write(ADDR_STATUS, 32'h2);
-    finish_status(32'h7, 32'h0);
+    finish_status(32'hF, 32'h0);
   endtask
 
   // ==========================================================================
