@@ -76,8 +76,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=allmod",
-      "+test=saturated",
+      "+test=allmod_saturated",
       "+test=wrong_tag +case=mfclip",
       "+test=stalls +seed=1",
       "+test=llr_hold",
@@ -86,6 +85,7 @@
       "+test=rst_fe",
       "+test=rst_reg",
       "+test=rst_min",
+      "+test=rst_fe_lanes",
       "+test=regs"
     ]
   },

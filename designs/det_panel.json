@@ -75,6 +75,7 @@
       "+test=rst_fe",
       "+test=rst_reg",
       "+test=rst_min",
+      "+test=rst_fe_lanes",
       "+test=regs"
     ],
     "instance": "dut.u_panel_4"

@@ -349,10 +349,16 @@ module maradi_det_tb;
   // The front end numbers the first batch that it sends after a core reset 0
   int  fe_number_offset = 0;
 
+  // Per lane: a word held back, a restart word (-1 for fe_resume_word) and a
+  // number offset that moves the lane's batches ahead or behind the others
+  bit  lane_hold          [LANES_FE];
+  int  lane_resume        [LANES_FE];
+  int  lane_number_offset [LANES_FE];
+
   // ing_batch is read only with ing_first, so other words carry a changing value
   function automatic logic [5:0] fe_batch_field(input int lane, input int word);
     if (ingress_mem[lane * LANE_WORDS + word][64])
-      return 6'(batch_symbol[word / BATCH_WORDS] + fe_number_offset);
+      return 6'(batch_symbol[word / BATCH_WORDS] + fe_number_offset + lane_number_offset[lane]);
     return 6'(word * 37 + lane);
   endfunction
 
@@ -368,7 +374,7 @@ module maradi_det_tb;
 
     always @(posedge clk_fe or posedge fe_kick) begin
       if (fe_kick) begin
-        if (!ing_valid[p] && fe_enable && !fe_in_reset() && lane_word[p] < fe_end_word) begin
+        if (!ing_valid[p] && fe_enable && !fe_in_reset() && !lane_hold[p] && lane_word[p] < fe_end_word) begin
           ing_valid[p]          <= 1'b1;
           ing_first[p]          <= ingress_mem[p * LANE_WORDS + lane_word[p]][64];
           ing_data[64*p +: 64]  <= ingress_mem[p * LANE_WORDS + lane_word[p]][63:0];
@@ -377,7 +383,7 @@ module maradi_det_tb;
       end else if (fe_in_reset() || !fe_enable) begin
         ing_valid[p] <= 1'b0;
         ing_first[p] <= 1'b0;
-        if (!fe_keep_place) lane_word[p] = fe_resume_word;
+        if (!fe_keep_place) lane_word[p] = lane_resume[p] >= 0 ? lane_resume[p] : fe_resume_word;
         lane_credit[p] = 0;
       end else begin
         if (ing_valid[p] && ing_ready[p]) begin
@@ -398,7 +404,7 @@ module maradi_det_tb;
         if (ing_valid[p] && !ing_ready[p]) begin
           may_send = 1'b0;
         end else begin
-          may_send = lane_word[p] < fe_end_word;
+          may_send = lane_word[p] < fe_end_word && !lane_hold[p];
           if (fe_slow && lane_credit[p] < 1000) may_send = 1'b0;
           if (fe_stall && $urandom_range(99) < 35) may_send = 1'b0;
           if (may_send) begin
@@ -432,6 +438,9 @@ module maradi_det_tb;
     for (int p = 0; p < LANES_FE; p++) begin
       lane_word[p] = 0;
       lane_credit[p] = 0;
+      lane_hold[p] = 1'b0;
+      lane_resume[p] = -1;
+      lane_number_offset[p] = 0;
     end
     for (int b = 0; b < MAX_BATCHES; b++) begin
       batch_ingress_cycle[b] = -1;
@@ -855,6 +864,9 @@ module maradi_det_tb;
       prior_group_hold[g]     = 1'b0;
     end
     for (int b = 0; b < MAX_BATCHES; b++) begin
+      batch_ingress_cycle[b] = -1;
+      batch_first_lanes[b]   = 0;
+      batch_first_cycle[b]   = -1;
       batch_last_cycle[b] = -1;
       status_offset[b]    = 0;
       status_seen[b]      = 'x;
@@ -962,7 +974,7 @@ module maradi_det_tb;
   // A further case once the first has finished. The block has already started
   // its next batch with the last settings, so a core reset with CONTROL bit 0
   // clear drops it and numbers the batches from 0 again.
-  task automatic run_next_case(input string name);
+  task automatic run_next_case(input string name, input string prefix = "");
     fe_enable    = 1'b0;
     prior_enable = 1'b0;
     reg_write(ADDR_CONTROL, 32'd0);
@@ -978,6 +990,7 @@ module maradi_det_tb;
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
     finish_status(32'hF, 32'h0);
+    if (prefix != "") report_figures(prefix);
   endtask
 
   // Pass 1 of a further case with the core clock at SLOW_CORE_PERIOD. The
@@ -1372,6 +1385,175 @@ module maradi_det_tb;
     finish_status(32'hF, 32'h0);
   endtask
 
+  // ==========================================================================
+  // Lane skew at a batch start
+  // ==========================================================================
+
+  // Skew of each lane's first word in clk_fe cycles, lane 0 in the low nibble
+  localparam int SKEW_PATTERNS = 4;
+  localparam logic [31:0] SKEW_TABLE [SKEW_PATTERNS] = '{32'h0000_0000, 32'h3210_3210,
+                                                         32'h0123_0123, 32'h2031_1302};
+
+  function automatic int lane_skew(input int pattern, input int p);
+    return int'(SKEW_TABLE[pattern][4*p +: 4]);
+  endfunction
+
+  task automatic wait_ready_all();
+    int cycles;
+    cycles = 0;
+    while (ing_ready != 8'hFF && !finished) begin
+      @(posedge clk_fe);
+      cycles++;
+      if (cycles > 400) bench_fail($sformatf("ing_ready %02h 400 cycles after a core reset", ing_ready));
+    end
+  endtask
+
+  // The lanes hold the first word of a batch, release it with the pattern's
+  // skew, and rst_fe_n falls in clk_fe cycle `cycle` of that window (0: before
+  // any word is taken, 4: after every lane's). Returns the lanes whose first
+  // word was taken before the reset.
+  task automatic skewed_fe_reset(input int pattern, input int cycle, output logic [7:0] started);
+    @(posedge clk_fe);
+    #0.1;
+    for (int c = 0; c <= cycle; c++) begin
+      for (int p = 0; p < LANES_FE; p++)
+        if (lane_skew(pattern, p) == c) lane_hold[p] = 1'b0;
+      @(posedge clk_fe);
+      if (c < cycle) #0.1;
+    end
+    #0.23;
+    for (int p = 0; p < LANES_FE; p++) started[p] = lane_word[p] > fe_resume_word;
+    rst_fe_n = 1'b0;
+  endtask
+
+  // One trial with CONTROL bit 0 clear and the batch count at 0 after a core
+  // reset. Lanes that had a word taken restart numbered `moved`, the others
+  // numbered `others`, both on batch 0 of the case. Rules checked through
+  // ing_ready: a lane numbered 0 is admitted and fills its buffer (128 to 256
+  // words), a lane numbered -1 has its whole batch dropped and its next one
+  // admitted, a lane numbered ahead has its first word taken into the port
+  // register and then sees ing_ready low, and STATUS bits 0 and 3 stay clear.
+  task automatic lane_trial(input int pattern, input int cycle, input int moved, input int others);
+    logic [7:0] started;
+    int  number  [LANES_FE];
+    int  stalled [LANES_FE];
+    int  low;
+    int  high;
+    int  limit;
+    for (int p = 0; p < LANES_FE; p++) begin
+      lane_hold[p] = 1'b1;
+      lane_number_offset[p] = 0;
+    end
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_all();
+    skewed_fe_reset(pattern, cycle, started);
+    limit = 600;
+    for (int p = 0; p < LANES_FE; p++) begin
+      number[p] = started[p] ? moved : others;
+      lane_number_offset[p] = number[p];
+      lane_hold[p] = 1'b0;
+      stalled[p] = 0;
+      if (number[p] < 0) limit = BATCH_WORDS + 600;
+    end
+    #(FE_RESET_MIN);
+    rst_fe_n = 1'b1;
+    fe_present_now();
+
+    for (int cycles = 0; cycles < limit && !finished; cycles++) begin
+      bit settled;
+      @(posedge clk_fe);
+      settled = 1'b1;
+      for (int p = 0; p < LANES_FE; p++) begin
+        stalled[p] = (ing_valid[p] && !ing_ready[p]) ? stalled[p] + 1 : 0;
+        if (stalled[p] < 32) settled = 1'b0;
+      end
+      if (settled) break;
+    end
+    for (int p = 0; p < LANES_FE; p++) begin
+      int taken;
+      taken = lane_word[p] - fe_resume_word;
+      low   = number[p] < 0 ? BATCH_WORDS + 128 : 128;
+      high  = number[p] < 0 ? BATCH_WORDS + 256 : 256;
+      if (number[p] > 0) begin
+        if (taken != 1 || stalled[p] < 32)
+          bench_fail($sformatf("pattern %0d cycle %0d: lane %0d numbered %0d ahead took %0d words, stalled %0d cycles",
+                               pattern, cycle, p, number[p], taken, stalled[p]));
+      end else if (taken < low || taken > high || stalled[p] < 32) begin
+        bench_fail($sformatf("pattern %0d cycle %0d: lane %0d numbered %0d took %0d words, expected %0d to %0d, stalled %0d cycles",
+                             pattern, cycle, p, number[p], taken, low, high, stalled[p]));
+      end
+    end
+    reg_expect(ADDR_STATUS, 32'h9, 32'h0, $sformatf("STATUS after lane trial pattern %0d cycle %0d", pattern, cycle));
+  endtask
+
+  // Front-end resets in each cycle of a skewed batch start, then the case of
+  // lanes that restart on different batches with its data. In that last part
+  // the lanes whose first word of batch 0 was taken restart on batch 1, and
+  // the others on batch 0. Rules checked: the panels on batch 1 hold it, the
+  // block skips batch 0 and sends no LLR of it, batches 1 and 2 are bit-exact
+  // with their own numbers in the tags and in STATUS[15:8], and STATUS shows
+  // bits 0 and 3.
+  task automatic run_rst_fe_lanes(input string name);
+    logic [7:0] started;
+    int trials;
+    start_run(name, 3);
+    if (batch_stop < 3) bench_fail($sformatf("case %s has fewer than 3 batches", name));
+    fe_end_word = 2 * BATCH_WORDS;
+    llr_end     = llr_word;
+    prior_end   = prior_word;
+    for (int p = 0; p < LANES_FE; p++) lane_hold[p] = 1'b1;
+    bring_up(400.0);
+
+    // One trial for each pattern and cycle, the lanes that had started
+    // restarting on the same batch or one ahead in turn. Without skew every
+    // lane starts in cycle 1, so later cycles would repeat it.
+    trials = 0;
+    for (int pattern = 0; pattern < SKEW_PATTERNS; pattern++)
+      for (int cycle = 0; cycle <= (pattern == 0 ? 1 : 4); cycle++) begin
+        lane_trial(pattern, cycle, (pattern + cycle) % 2, 0);
+        trials++;
+      end
+
+    // Lanes that had not started restart on the batch before, or the others two ahead
+    lane_trial(1, 2, 0, -1);
+    lane_trial(3, 1, 0, -1);
+    lane_trial(2, 3, 2, 0);
+    $display("NOTE %0d lane trials passed", trials + 3);
+
+    // Lanes on batches 0 and 1 with CONTROL bit 0 set
+    for (int p = 0; p < LANES_FE; p++) begin
+      lane_hold[p] = 1'b1;
+      lane_number_offset[p] = 0;
+    end
+    fe_end_word = 3 * BATCH_WORDS;
+    program_batch(1);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_all();
+    skewed_fe_reset(1, 2, started);
+    if (started == 8'h00 || started == 8'hFF)
+      bench_fail($sformatf("lanes %02h started before the reset, so they restart on one batch", started));
+    for (int p = 0; p < LANES_FE; p++) begin
+      lane_resume[p] = started[p] ? BATCH_WORDS : 0;
+      lane_hold[p]   = 1'b0;
+    end
+    #(FE_RESET_MIN);
+    rst_fe_n = 1'b1;
+    fe_present_now();
+    $display("NOTE lanes %02h restart on batch 1, the others on batch 0", started);
+
+    llr_word   = llr_group_start[batch_first_group[1]];
+    llr_end    = llr_group_start[batch_first_group[3]];
+    prior_word = prior_group_start[batch_first_prior[1]];
+    prior_end  = prior_group_start[batch_first_prior[3]];
+    reg_write(ADDR_CONTROL, 32'd1);
+    sequence_batches(1, 3);
+    wait_llr_done();
+    expect_status_symbols(1, 3);
+    reg_expect(ADDR_STATUS, 32'hF, 32'h9, "STATUS after the skip");
+    reg_write(ADDR_STATUS, 32'h9);
+    finish_status(32'hF, 32'h0);
+  endtask
+
   // Register port cases, then batch 0 of the case to show what was committed
   // and batch 1 with its own settings
   task automatic run_regs(input string name);
@@ -1535,6 +1717,12 @@ module maradi_det_tb;
         run_case(name == "" ? "workload" : name, batch_limit, "");
       end
       "allmod":   run_case(name == "" ? "allmod" : name, batch_limit, "allmod_");
+      // The runs of allmod and saturated in sequence
+      "allmod_saturated": begin
+        run_case("allmod", batch_limit, "allmod_");
+        run_next_case("saturated", "saturated_");
+        run_next_case("backsub");
+      end
       "saturated": begin
         run_case(name == "" ? "saturated" : name, batch_limit, "saturated_");
         run_next_case("backsub");
@@ -1565,6 +1753,7 @@ module maradi_det_tb;
       "rst_fe":   run_rst_fe(name == "" ? "allmod" : name, FE_RESET_MIN);
       "rst_reg":  run_rst_reg(name == "" ? "allmod" : name, REG_RESET_MIN);
       "rst_min":  run_rst_min(name == "" ? "random_3" : name);
+      "rst_fe_lanes": run_rst_fe_lanes(name == "" ? "allmod" : name);
       "regs":     run_regs(name == "" ? "fullscale" : name);
       "wrong_tag": run_wrong_tag(name == "" ? "mfclip" : name);
       default:    bench_fail({"unknown test ", test_name});
