@@ -33,11 +33,12 @@ module maradi_det_tb;
   localparam realtime FE_RESET_MIN   = 4.07;
   localparam realtime REG_RESET_MIN  = 20.0;
 
-  // Core clock of the slow-core part of clock_ratio: 3.8 clk_fe periods. The
-  // ingress buffer loses words from about 4 clk_fe periods on (runs of
-  // +test=workload +batches=1 pass at +period_ns=8.1 and fail at 8.2), so this
-  // part checks that its slot reuse keeps about half a clk_fe period of margin.
-  localparam realtime SLOW_CORE_PERIOD = 7.7;
+  // Core clocks of the slow-core parts of clock_ratio: 3.8, 4.03 and 10
+  // clk_fe periods. Before the slot release was mended the ingress buffer lost
+  // words from about 4 clk_fe periods on (8.2 ns), so 8.2 ns stays in the run.
+  localparam realtime SLOW_CORE_PERIOD  = 7.7;
+  localparam realtime SLOW_CORE_EDGE    = 8.2;
+  localparam realtime SLOW_CORE_TENFOLD = 20.34;
 
   // ==========================================================================
   // Clocks
@@ -993,21 +994,21 @@ module maradi_det_tb;
     if (prefix != "") report_figures(prefix);
   endtask
 
-  // Pass 1 of a further case with the core clock at SLOW_CORE_PERIOD. The
-  // ingress buffers then stay full, and the front end writes each slot again
-  // as soon as its release has crossed to clk_fe. The core clock changes while
-  // the core is held in reset, and the run ends with the last LLR word of
-  // pass 1.
-  task automatic run_slow_core(input string name);
+  // A further case with the core clock slower than clk_fe. The ingress
+  // buffers then stay full, and the front end writes each slot again as soon
+  // as its release has crossed to clk_fe. The core clock changes while the
+  // core is held in reset. The run checks pass 1 only, or every pass of the
+  // batch and STATUS when whole is set.
+  task automatic run_slow_core(input string name, input realtime period, input bit whole);
     fe_enable    = 1'b0;
     prior_enable = 1'b0;
     reg_write(ADDR_CONTROL, 32'd0);
     start_run(name, 1);
-    llr_end = llr_group_start[batch_first_group[batch_first] + RB_COUNT];
+    if (!whole) llr_end = llr_group_start[batch_first_group[batch_first] + RB_COUNT];
     rst_core_n = 1'b0;
     #(CORE_RESET_MIN);
-    core_period = SLOW_CORE_PERIOD;
-    #(2.0 * SLOW_CORE_PERIOD);
+    core_period = period;
+    #(2.0 * period);
     rst_core_n = 1'b1;
     repeat (2) @(posedge clk_fe);
     $display("NOTE core period %0.3f ns from here", core_period);
@@ -1019,6 +1020,11 @@ module maradi_det_tb;
     sequence_batches(batch_first, batch_stop);
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
+    if (whole) begin
+      if (llr_mismatches > 0)
+        bench_fail($sformatf("%0d LLR words differ from the case at a core period of %0.3f ns", llr_mismatches, period));
+      finish_status(32'hF, 32'h0);
+    end
   endtask
 
   task automatic run_llr_hold(input string name);
@@ -1747,7 +1753,9 @@ module maradi_det_tb;
         fe_slow = 1'b1;
         run_case("workload", 1, "slow_fe_");
         fe_slow = 1'b0;
-        run_slow_core(name == "" ? "mfclip" : name);
+        run_slow_core(name == "" ? "mfclip" : name, SLOW_CORE_PERIOD, 1'b0);
+        run_slow_core("chainorder", SLOW_CORE_EDGE, 1'b1);
+        run_slow_core("mfclip", SLOW_CORE_TENFOLD, 1'b1);
       end
       "rst_core": run_rst_core(name == "" ? "random_2" : name, CORE_RESET_MIN);
       "rst_fe":   run_rst_fe(name == "" ? "allmod" : name, FE_RESET_MIN);
