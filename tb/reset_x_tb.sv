@@ -57,6 +57,7 @@ module reset_x_tb;
   logic [511:0]  ing_data   = 'x;
   logic [7:0]    ing_valid  = '0;
   logic [7:0]    ing_first  = 'x;
+  logic [47:0]   ing_batch  = 'x;
   wire  [7:0]    ing_ready;
 
   logic [63:0]   dec_prior_data  = 'x;
