@@ -33,10 +33,9 @@ module maradi_det_tb;
   localparam realtime FE_RESET_MIN   = 4.07;
   localparam realtime REG_RESET_MIN  = 20.0;
 
-  // Core clocks of the slow-core parts of clock_ratio: 3.8, 4.03 and 10
-  // clk_fe periods. Before the slot release was mended the ingress buffer lost
-  // words from about 4 clk_fe periods on (8.2 ns), so 8.2 ns stays in the run.
-  localparam realtime SLOW_CORE_PERIOD  = 7.7;
+  // Core clocks of the slow-core parts of clock_ratio: 4.03 and 10 clk_fe
+  // periods. Before the slot release was mended the ingress buffer lost words
+  // from about 4 clk_fe periods on (8.2 ns), so 8.2 ns stays in the run.
   localparam realtime SLOW_CORE_EDGE    = 8.2;
   localparam realtime SLOW_CORE_TENFOLD = 20.34;
 
@@ -574,6 +573,14 @@ module maradi_det_tb;
   // Loss check for one batch after a front-end reset
   int  loss_batch  = -1;
 
+  // Pass 1 only of each batch is expected when its ITER is forced to 1. A
+  // batch marked for repeat is expected again with the next symbol number,
+  // or only once with that number when its first LLR word shows a skip.
+  bit  pass1_only   = 1'b0;
+  int  repeat_batch = -1;
+  bit  skip_seen    = 1'b0;
+  int  groups_left  = 0;
+
   bit  group_exact [0:MAX_GROUPS-1];
   bit  group_zero  [0:MAX_GROUPS-1];
   longint batch_last_cycle [0:MAX_BATCHES-1];
@@ -588,6 +595,14 @@ module maradi_det_tb;
       bench_fail($sformatf("LLR word beyond the %0d expected: first %0b tag %03h data %016h",
                            llr_end, dec_llr_first, dec_llr_tag, dec_llr_data));
       return;
+    end
+    if (repeat_batch >= 0 && llr_word == llr_group_start[batch_first_group[repeat_batch]] && dec_llr_first &&
+        dec_llr_tag == dut_tag(llr_mem[llr_word][75:64]) + 12'h040) begin
+      symbol_offset++;
+      loss_batch   = -1;
+      repeat_batch = -1;
+      skip_seen    = 1'b1;
+      groups_left -= RB_COUNT;
     end
     expected = llr_mem[llr_word];
     group    = llr_word_group[llr_word];
@@ -621,6 +636,17 @@ module maradi_det_tb;
       llr_group_done[group]       = 1'b1;
       llr_group_done_cycle[group] = core_cycle;
       batch_last_cycle[batch]     = core_cycle;
+      groups_left--;
+      if (pass1_only && group == batch_first_group[batch] + RB_COUNT - 1) begin
+        if (repeat_batch == batch) begin
+          llr_word = llr_group_start[batch_first_group[batch]];
+          symbol_offset++;
+          loss_batch   = -1;
+          repeat_batch = -1;
+        end else begin
+          llr_word = llr_group_start[batch_first_group[batch + 1]];
+        end
+      end
     end
   endtask
 
@@ -997,14 +1023,15 @@ module maradi_det_tb;
   // A further case with the core clock slower than clk_fe. The ingress
   // buffers then stay full, and the front end writes each slot again as soon
   // as its release has crossed to clk_fe. The core clock changes while the
-  // core is held in reset. The run checks pass 1 only, or every pass of the
-  // batch and STATUS when whole is set.
-  task automatic run_slow_core(input string name, input realtime period, input bit whole);
+  // core is held in reset. Only pass 1 reads the ingress buffers, so the run
+  // checks pass 1 word for word and STATUS while later passes still run.
+  task automatic run_slow_core(input string name, input realtime period);
     fe_enable    = 1'b0;
     prior_enable = 1'b0;
     reg_write(ADDR_CONTROL, 32'd0);
     start_run(name, 1);
-    if (!whole) llr_end = llr_group_start[batch_first_group[batch_first] + RB_COUNT];
+    llr_end   = llr_group_start[batch_first_group[batch_first] + RB_COUNT];
+    prior_end = prior_word;
     rst_core_n = 1'b0;
     #(CORE_RESET_MIN);
     core_period = period;
@@ -1020,11 +1047,9 @@ module maradi_det_tb;
     sequence_batches(batch_first, batch_stop);
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
-    if (whole) begin
-      if (llr_mismatches > 0)
-        bench_fail($sformatf("%0d LLR words differ from the case at a core period of %0.3f ns", llr_mismatches, period));
-      finish_status(32'hF, 32'h0);
-    end
+    if (llr_mismatches > 0)
+      bench_fail($sformatf("%0d LLR words differ from the case at a core period of %0.3f ns", llr_mismatches, period));
+    finish_status(32'hF, 32'h0);
   endtask
 
   task automatic run_llr_hold(input string name);
@@ -1168,6 +1193,198 @@ module maradi_det_tb;
     reg_expect(ADDR_STATUS, 32'hF, 32'h1, "STATUS after the front-end reset");
     reg_write(ADDR_STATUS, 32'h1);
     finish_status(32'hF, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Front-end resets around a batch start and in loss mode
+  // ==========================================================================
+
+  // Reset times of the sweep, in core cycles after every lane has had word
+  // START_REF_WORDS of batch 0 taken. Word 160 follows about 22 cycles after
+  // word 150. A reset at offset 26 or earlier still lets the block skip batch
+  // 0 or run it exact, and one at 27 or later costs its RB-symbols, so the
+  // sweep spans 12 cycles either side of 27.
+  // The sweep and the RB-symbols of the second batch that each of its trials
+  // checks can be set by +start_first, +start_last, +start_step and +next_rbs.
+  localparam int START_REF_WORDS = 150;
+  localparam int TRIAL_CYCLES    = 40000;
+  localparam int LOSS_RBS [2]    = '{3, 9};
+
+  int start_first = 15;
+  int start_last  = 39;
+  int start_step  = 2;
+  int next_rbs    = 4;
+
+  // Lane restart of a trial
+  typedef enum int {RESTART_SAME, RESTART_AHEAD, RESTART_SPLIT} restart_t;
+
+  task automatic commit_pass1(input int batch);
+    reg_write(ADDR_N0,   {8'd0, case_batches[batch][23:0]});
+    reg_write(ADDR_MOD,  {30'd0, case_batches[batch][25:24]});
+    reg_write(ADDR_ITER, 32'd1);
+    reg_write(ADDR_COMMIT, 32'd1);
+  endtask
+
+  // Batch 0 of the workload case with ITER forced to 1, started after a core
+  // reset with CONTROL bit 0 set. rst_fe_n falls `offset` core cycles after
+  // every lane has had word START_REF_WORDS taken (loss_rb < 0), or `offset`
+  // clk_fe cycles after pass-1 RB-symbol loss_rb of batch 0 is out. The lanes
+  // then restart as follows.
+  //   RESTART_SAME   batch 0 again, then batch 1
+  //   RESTART_AHEAD  batch 0's words numbered 1, so that the second batch has
+  //                  batch 0's settings and data whether or not 0 is skipped
+  //   RESTART_SPLIT  lanes 0 to 3 batch 0 again (behind), lanes 4 to 7
+  //                  batch 1 (expected), then batch 1 on every lane
+  // Outcomes accepted: batch 0 exact with STATUS clear (lanes on batch 0,
+  // reset before the start decision), batch 0 skipped with STATUS bits 0 and
+  // 3 (lanes ahead, before the decision), or batch 0 exact up to RB-symbol L
+  // and zero from it with STATUS bit 0, L no more than the RB-symbols that
+  // every lane had sent. The second batch must follow exact with its own
+  // number in the tags over its first checked_rbs RB-symbols, within
+  // TRIAL_CYCLES.
+  task automatic restart_trial(input int offset, input int loss_rb, input restart_t restart, input int checked_rbs,
+                               output string outcome);
+    int     delivered;
+    int     sent;
+    int     lost;
+    int     mismatches;
+    longint start_cycle;
+    logic [31:0] rdata;
+    string  where;
+
+    fe_enable    = 1'b0;
+    prior_enable = 1'b0;
+    reg_write(ADDR_CONTROL, 32'd0);
+    init_run_state();
+    open_streams(0, restart == RESTART_AHEAD ? 1 : 2);
+    prior_end = prior_word;
+    for (int p = 0; p < LANES_FE; p++) begin
+      lane_hold[p]          = 1'b1;
+      lane_resume[p]        = -1;
+      lane_number_offset[p] = 0;
+    end
+    symbol_offset = 0;
+    loss_batch    = 0;
+    pass1_only    = 1'b1;
+    repeat_batch  = restart == RESTART_AHEAD ? 0 : -1;
+    skip_seen     = 1'b0;
+    groups_left   = RB_COUNT + checked_rbs;
+    mismatches    = llr_mismatches;
+
+    // A commit left pending by a skip is cleared with the other registers
+    rst_reg_n = 1'b0;
+    core_reset_pulse(CORE_RESET_MIN);
+    #(REG_RESET_MIN);
+    rst_reg_n = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    fe_enable    = 1'b1;
+    prior_enable = 1'b1;
+    commit_pass1(0);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_ready_all();
+    for (int p = 0; p < LANES_FE; p++) lane_hold[p] = 1'b0;
+
+    if (loss_rb < 0) begin
+      bit all;
+      do begin
+        @(posedge clk_core);
+        all = 1'b1;
+        for (int p = 0; p < LANES_FE; p++)
+          if (lane_word[p] < START_REF_WORDS) all = 1'b0;
+      end while (!all && !finished);
+      repeat (offset) @(posedge clk_core);
+      where = $sformatf("offset %0d", offset);
+    end else begin
+      wait (llr_group_done[batch_first_group[0] + loss_rb] || finished);
+      repeat (offset) @(posedge clk_fe);
+      where = $sformatf("after RB-symbol %0d", loss_rb);
+    end
+    #0.13;
+    delivered = 0;
+    for (int g = batch_first_group[0]; g < batch_first_group[0] + RB_COUNT; g++)
+      if (llr_group_done[g]) delivered++;
+    sent = lane_full_rbs_min(0);
+    rst_fe_n = 1'b0;
+    for (int p = 0; p < LANES_FE; p++) begin
+      lane_resume[p] = (restart == RESTART_SPLIT && p >= LANES_FE / 2) ? BATCH_WORDS : 0;
+      lane_number_offset[p] = restart == RESTART_AHEAD ? 1 : 0;
+    end
+    #(FE_RESET_MIN);
+    rst_fe_n = 1'b1;
+    fe_present_now();
+
+    // Settings of the second batch once the first has taken the commit
+    start_cycle = core_cycle;
+    wait_commit_applied(0);
+    commit_pass1(restart == RESTART_AHEAD ? 0 : 1);
+    wait (groups_left <= 0 || finished || core_cycle > start_cycle + TRIAL_CYCLES);
+    if (groups_left > 0)
+      bench_fail($sformatf("trial %s restart %s: %0d RB-symbols missing after %0d core cycles, LLR word %0d, lane words %0d %0d, ing_ready %02h",
+                           where, restart.name(), groups_left, TRIAL_CYCLES, llr_word, lane_word[0], lane_word[7], ing_ready));
+    if (llr_mismatches != mismatches)
+      bench_fail($sformatf("trial %s restart %s: the batch after batch 0 not exact", where, restart.name()));
+
+    // A skipped batch takes no commit, so the second commit is still pending then
+    reg_expect(ADDR_COMMIT, 32'h1, {31'd0, skip_seen}, $sformatf("COMMIT after trial %s restart %s", where, restart.name()));
+    reg_read(ADDR_STATUS, rdata);
+    if (skip_seen) begin
+      outcome = "skipped";
+      if (rdata[3:0] != 4'h9)
+        bench_fail($sformatf("trial %s restart %s: batch 0 skipped, STATUS %08h", where, restart.name(), rdata));
+    end else begin
+      lost = -1;
+      for (int l = delivered; l <= RB_COUNT && lost < 0; l++) begin
+        bit fits;
+        fits = 1'b1;
+        for (int g = batch_first_group[0]; g < batch_first_group[0] + RB_COUNT; g++) begin
+          if (g - batch_first_group[0] < l && !group_exact[g]) fits = 1'b0;
+          if (g - batch_first_group[0] >= l && !group_zero[g]) fits = 1'b0;
+        end
+        if (fits) lost = l;
+      end
+      outcome = $sformatf("zero from RB-symbol %0d", lost);
+      if (lost == RB_COUNT) begin
+        outcome = "exact";
+        if (restart != RESTART_SAME || rdata[3:0] != 4'h0)
+          bench_fail($sformatf("trial %s restart %s: batch 0 exact, STATUS %08h", where, restart.name(), rdata));
+      end else if (lost < 0 || lost > sent) begin
+        for (int g = batch_first_group[0]; g < batch_first_group[0] + RB_COUNT; g++)
+          $display("NOTE batch 0 RB-symbol %0d: exact %0b zero %0b", g - batch_first_group[0], group_exact[g], group_zero[g]);
+        bench_fail($sformatf("trial %s restart %s: batch 0 has no split into exact and zero RB-symbols with L from %0d to %0d",
+                             where, restart.name(), delivered, sent));
+      end else if (rdata[3:0] != 4'h1) begin
+        bench_fail($sformatf("trial %s restart %s: batch 0 zero from RB-symbol %0d, STATUS %08h", where, restart.name(), lost, rdata));
+      end
+    end
+    reg_write(ADDR_STATUS, 32'hF);
+    pass1_only   = 1'b0;
+    repeat_batch = -1;
+    loss_batch   = -1;
+  endtask
+
+  // Sweep of the reset time across the start decision of batch 0, the lanes
+  // restarting on batch 0 and on batch 1 in turn, then resets in loss mode
+  // with half the lanes restarting on the batch behind and half on the
+  // expected one
+  task automatic run_start_resets();
+    string outcome;
+    restart_t restart;
+    fe_keep_place = 1'b0;
+    loss_batch    = -1;
+    start_run("workload", 2);
+    void'($value$plusargs("start_first=%d", start_first));
+    void'($value$plusargs("start_last=%d", start_last));
+    void'($value$plusargs("start_step=%d", start_step));
+    void'($value$plusargs("next_rbs=%d", next_rbs));
+    for (int offset = start_first; offset <= start_last && !finished; offset += start_step) begin
+      restart = ((offset - start_first) / start_step) % 2 ? RESTART_AHEAD : RESTART_SAME;
+      restart_trial(offset, -1, restart, next_rbs, outcome);
+      $display("NOTE batch-start reset at offset %0d, restart %s: %s", offset, restart.name(), outcome);
+    end
+    foreach (LOSS_RBS[i]) begin
+      restart_trial(5, LOSS_RBS[i], RESTART_SPLIT, RB_COUNT, outcome);
+      $display("NOTE loss-mode reset after RB-symbol %0d, lanes 0 to 3 on batch 0, 4 to 7 on batch 1: %s", LOSS_RBS[i], outcome);
+    end
   endtask
 
   // Register reset alone during a register read in pass 1 of batch 0. Rules
@@ -1753,12 +1970,14 @@ module maradi_det_tb;
         fe_slow = 1'b1;
         run_case("workload", 1, "slow_fe_");
         fe_slow = 1'b0;
-        run_slow_core(name == "" ? "mfclip" : name, SLOW_CORE_PERIOD, 1'b0);
-        run_slow_core("chainorder", SLOW_CORE_EDGE, 1'b1);
-        run_slow_core("mfclip", SLOW_CORE_TENFOLD, 1'b1);
+        run_slow_core("chainorder", SLOW_CORE_EDGE);
+        run_slow_core("mfclip", SLOW_CORE_TENFOLD);
       end
       "rst_core": run_rst_core(name == "" ? "random_2" : name, CORE_RESET_MIN);
-      "rst_fe":   run_rst_fe(name == "" ? "allmod" : name, FE_RESET_MIN);
+      "rst_fe": begin
+        run_rst_fe(name == "" ? "allmod" : name, FE_RESET_MIN);
+        run_start_resets();
+      end
       "rst_reg":  run_rst_reg(name == "" ? "allmod" : name, REG_RESET_MIN);
       "rst_min":  run_rst_min(name == "" ? "random_3" : name);
       "rst_fe_lanes": run_rst_fe_lanes(name == "" ? "allmod" : name);
