@@ -52,8 +52,8 @@ if {[llength $fe] == 2 && [info exists ::clock_tree_built] && $::clock_tree_buil
 set reg  [at_mean_arrival clk_reg]
 
 # ingress
-set_input_delay  {*}$fe -max 920 [get_ports {ing_data* ing_valid* ing_first*}]
-set_input_delay  {*}$fe -min 0   [get_ports {ing_data* ing_valid* ing_first*}]
+set_input_delay  {*}$fe -max 920 [get_ports {ing_data* ing_valid* ing_first* ing_batch*}]
+set_input_delay  {*}$fe -min 0   [get_ports {ing_data* ing_valid* ing_first* ing_batch*}]
 set_output_delay {*}$fe -max 920 [get_ports ing_ready*]
 set_output_delay {*}$fe -min 0   [get_ports ing_ready*]
 

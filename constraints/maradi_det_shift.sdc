@@ -47,8 +47,8 @@ set reg  [at_mean_arrival clk_reg]
 
 # functional ports keep their functional budgets
 # ingress
-set_input_delay  {*}$fe -max 920 [get_ports {ing_data* ing_valid* ing_first*}]
-set_input_delay  {*}$fe -min 0   [get_ports {ing_data* ing_valid* ing_first*}]
+set_input_delay  {*}$fe -max 920 [get_ports {ing_data* ing_valid* ing_first* ing_batch*}]
+set_input_delay  {*}$fe -min 0   [get_ports {ing_data* ing_valid* ing_first* ing_batch*}]
 set_output_delay {*}$fe -max 920 [get_ports ing_ready*]
 set_output_delay {*}$fe -min 0   [get_ports ing_ready*]
 
