@@ -21,10 +21,11 @@ export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Height is 87 x 2.16 um and width 368 x 0.432 um, for the top's rows and
-# tracks. The core holds the first synthesis at 54% (Layout Flow, section 2.1).
-export DIE_AREA           = 0 0 158.976 187.92
-export CORE_AREA          = 0.864 0.54 158.112 187.38
+# Height is 88 x 2.16 um and width 326 x 0.432 um, for the top's rows and
+# tracks. The core holds the routed cells of run 11 at 54% (Layout Flow,
+# section 2.1).
+export DIE_AREA           = 0 0 140.832 190.08
+export CORE_AREA          = 0.864 0.54 139.968 189.54
 export FOOTPRINT_TCL      = $(FLOW_DIR)/det_panel/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X  = 1.0

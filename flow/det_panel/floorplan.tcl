@@ -83,10 +83,17 @@ set ::track_offset 0.012
 set ::track_pitch  0.048
 set ::pin_centre   $centre
 
-proc bus { name width } {
-  set bits {}
-  for { set i 0 } { $i < $width } { incr i } { lappend bits "$name\[$i\]" }
-  return $bits
+# Ports of the block whose names match, bit 0 first
+proc ports { pattern } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [string match $pattern [$bterm getName]] } { lappend names [$bterm getName] }
+  }
+  return [lsort -command { apply { { a b } {
+    regexp {(\d+)\]$} $a -> i
+    regexp {(\d+)\]$} $b -> j
+    expr { [info exists i] && [info exists j] ? $i - $j : [string compare $a $b] }
+  } } } $names]
 }
 
 proc place_edge_pin { name layer x y } {
@@ -115,19 +122,31 @@ proc place_row { centre_pin west_pins east_pins y spacing } {
   }
 }
 
-# North: ingress bit 0 westmost
-set ingress [concat {ing_first ing_valid} [bus ing_data 64] {ing_ready rst_fe_n}]
+# North: ingress bit 0 westmost, the batch number west of ing_first
+set ingress [concat [ports ing_batch*] [ports ing_first] [ports ing_valid] [ports ing_data*] \
+                    [ports ing_ready] [ports rst_fe_n]]
 set half [expr { [llength $ingress] / 2 }]
 place_row clk_fe [lrange $ingress 0 [expr { $half - 1 }]] [lrange $ingress $half end] $die_h 12
 
 # South
-place_row clk_core [concat {rst_core_n scan_en} [bus scan_in 4]] [bus scan_out 4] 0 12
+place_row clk_core [concat [ports rst_core_n] [ports scan_en] [ports scan_in*]] [ports scan_out*] 0 12
 
 # West and east: each pin has its partner at the same height
-set west_pins [concat {bc_in_valid bc_in_rst} [bus bc_in_cmd 4] [bus bc_in_data 32] \
-                      {chn_out_valid chn_out_avail chn_out_lost chn_out_kind} [bus chn_out_data 48]]
-set east_pins [concat {bc_out_valid bc_out_rst} [bus bc_out_cmd 4] [bus bc_out_data 32] \
-                      {chn_in_valid chn_in_avail chn_in_lost chn_in_kind} [bus chn_in_data 48]]
+set west_pins {}
+set east_pins {}
+foreach { west east } {
+  bc_in_valid bc_out_valid  bc_in_rst bc_out_rst  bc_in_cmd* bc_out_cmd*  bc_in_data* bc_out_data*
+  chn_out_valid chn_in_valid  chn_out_avail chn_in_avail  chn_out_lost chn_in_lost
+  chn_out_kind chn_in_kind  chn_out_ahead chn_in_ahead  chn_out_data* chn_in_data*
+} {
+  set west_group [ports $west]
+  set east_group [ports $east]
+  if { [llength $west_group] != [llength $east_group] } {
+    error "$west and $east differ in width"
+  }
+  lappend west_pins {*}$west_group
+  lappend east_pins {*}$east_group
+}
 set side_first 89.292
 set side_spacing 4
 for { set i 0 } { $i < [llength $west_pins] } { incr i } {
