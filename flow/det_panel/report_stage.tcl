@@ -36,6 +36,11 @@ report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -digits 1
 
+# Mean insertion at the registers, which the top's ninth branch matches
+foreach clock {clk_core clk_fe} {
+  puts [format "mean clock arrival %s %.1f ps" $clock [mean_clock_arrival $clock]]
+}
+
 # Cells and area
 set cells 0
 set fill 0
