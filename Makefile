@@ -43,13 +43,16 @@ define write_sum
 endef
 
 # Floorplan check
-# check_floorplan_cmd: level, def, report
-check_floorplan_cmd = env LEVEL=$(1) DEF=$(abspath $(2)) REPORT=$(abspath $(3)) \
-  CONFIG=$(abspath flow/$(1)/config.mk) LEFS="$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(wildcard $(PANEL)/det_panel.lef)" \
+# The panel's utilization window holds for the routed stage. A placed panel
+# is held to the window's upper end.
+# check_floorplan_cmd: level, def, report, stage (placed or routed), panel LEF
+check_floorplan_cmd = env LEVEL=$(1) DEF=$(abspath $(2)) REPORT=$(abspath $(3)) STAGE=$(4) \
+  CONFIG=$(abspath flow/$(1)/config.mk) \
+  LEFS="$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(if $(5),$(5),$(wildcard $(PANEL)/det_panel.lef))" \
   timeout 900 $(CHECK_EXE) -no_init -exit scripts/check_floorplan.tcl
 define check_floorplan
 	@mkdir -p $(dir $(3))
-	$(call check_floorplan_cmd,$(1),$(2),$(3)) > $(3).log 2>&1 || { grep -a '^FAIL' $(3).log; exit 1; }
+	$(call check_floorplan_cmd,$(1),$(2),$(3),$(4)) > $(3).log 2>&1 || { grep -a '^FAIL' $(3).log; exit 1; }
 	@grep -a '^PASS floorplan' $(3)
 endef
 
@@ -114,7 +117,7 @@ $(PANEL)/place_timing_slow.txt: $(PANEL)/3_place.odb $(PANEL_SDC)
 	$(call report_timing,$<,$(PANEL_SDC),$(SLOW_LIBS) $(MACRO_LIBS),$@)
 
 $(PANEL)/check_floorplan.txt: $(PANEL)/placed.def scripts/check_floorplan.tcl flow/det_panel/config.mk
-	$(call check_floorplan,det_panel,$<,$@)
+	$(call check_floorplan,det_panel,$<,$@,placed)
 
 # Timing views
 # Written from the routed panel with its extracted parasitics, one corner in
@@ -154,7 +157,7 @@ define panel_report
 	  VIEW_PARASITICS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  timeout 1800 $(OPENROAD_EXE) -no_init -exit flow/det_panel/report_stage.tcl > $(4) 2>&1 \
 	  || { tail -20 $(4); exit 1; }
-	@grep -a '^worst slack\|^tns\|^cells\|^Design area' $(4)
+	@grep -a '^worst slack\|^tns\|^cells\|^Design area\|^mean clock' $(4)
 endef
 
 .PHONY: det_panel-cts det_panel-route det_panel-final
@@ -306,13 +309,13 @@ $(TOP)/place.png: $(TOP)/placed.def
 
 # The top logic region alone, where its cells are large enough to see
 $(TOP)/place_region.png: $(TOP)/placed.def
-	$(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,,640 0 890 196.56)
+	$(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,,580 0 811 198.72)
 
 $(TOP)/place_timing_slow.txt: $(TOP)/3_place.odb $(TOP_SDC)
 	$(call report_timing,$<,$(TOP_SDC),$(SLOW_LIBS) $(MACRO_LIBS) $(PANEL)/det_panel_slow.lib,$@)
 
 $(TOP)/check_floorplan.txt: $(TOP)/placed.def scripts/check_floorplan.tcl flow/maradi_det/config.mk
-	$(call check_floorplan,maradi_det,$<,$@)
+	$(call check_floorplan,maradi_det,$<,$@,placed)
 
 # ----------------------------------------------------------------------------
 # maradi_det equivalence
@@ -354,8 +357,8 @@ define top_report
 	  || { tail -20 $(4); exit 1; }
 	@grep -a '^worst slack\|^tns\|^cells\|^Design area' $(4)
 endef
-TOP_SLOW_VIEWS := $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PANEL)/det_panel_slow.lib
-TOP_FAST_VIEWS := $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PANEL)/det_panel_fast.lib
+TOP_SLOW_VIEWS := $(SLOW_LIBS) $(PANEL)/det_panel_slow.lib
+TOP_FAST_VIEWS := $(FAST_LIBS) $(PANEL)/det_panel_fast.lib
 
 .PHONY: maradi_det-cts maradi_det-route maradi_det-final
 maradi_det-cts:   $(TOP)/4_cts.odb $(TOP)/cts_timing_slow.txt $(TOP)/cts_timing_fast.txt
@@ -444,7 +447,7 @@ $(TOP)/final.png: $(TOP)/final.def
 	DRAW_WIDTH=1600 $(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,M6 M7)
 
 $(TOP)/final_region.png: $(TOP)/final.def
-	$(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,,640 0 890 196.56)
+	$(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,,580 0 811 198.72)
 
 $(TOP)/final.spef: $(TOP)/6_final.odb
 	cp $(TOP_RES)/6_final.spef $@
@@ -464,7 +467,7 @@ $(TOP)/maradi_det.lef: $(TOP)/maradi_det_slow.lib
 $(TOP)/maradi_det_slow.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstract.sdc
 	$(call write_view,maradi_det_slow,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TOP_SLOW_VIEWS),$@,$(abspath $(TOP)/maradi_det.lef),$(TOP)/view_slow.log)
 $(TOP)/maradi_det_typical.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstract.sdc
-	$(call write_view,maradi_det_typical,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PANEL)/det_panel_typical.lib,$@,,$(TOP)/view_typical.log)
+	$(call write_view,maradi_det_typical,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TYPICAL_LIBS) $(PANEL)/det_panel_typical.lib,$@,,$(TOP)/view_typical.log)
 $(TOP)/maradi_det_fast.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstract.sdc
 	$(call write_view,maradi_det_fast,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TOP_FAST_VIEWS),$@,,$(TOP)/view_fast.log)
 
@@ -505,10 +508,10 @@ final-checks: $(PANEL)/check_final.txt $(TOP)/check_final.txt
 	python3 scripts/vt_share.py --max 35 $(TOP)/final.v
 
 $(PANEL)/check_final.txt: $(PANEL)/final.def scripts/check_floorplan.tcl flow/det_panel/config.mk
-	$(call check_floorplan,det_panel,$<,$@)
+	$(call check_floorplan,det_panel,$<,$@,routed)
 
 $(TOP)/check_final.txt: $(TOP)/final.def scripts/check_floorplan.tcl flow/maradi_det/config.mk
-	$(call check_floorplan,maradi_det,$<,$@)
+	$(call check_floorplan,maradi_det,$<,$@,routed)
 
 # ----------------------------------------------------------------------------
 # Checks of the checks
@@ -520,14 +523,23 @@ BAD_FLOORPLAN_RULES := outline/height macro/orientation macro/pin_edge macro/kee
                        supply/connected macro/overlap
 
 # Each bad input must fail, and on the rules that it breaks, not by a crash.
+# The former outline (48.3% panel, 7.8:1 die) is written by scripts/outline_bad.py.
+OUTLINE_BAD := tests/cases/outline_bad
 check-bad-inputs:
 	@mkdir -p $(BUILD)/flow
-	@if $(call check_floorplan_cmd,det_panel,tests/cases/floorplan_bad/det_panel.def,$(BUILD)/flow/bad_floorplan.txt) \
+	@if $(call check_floorplan_cmd,det_panel,tests/cases/floorplan_bad/det_panel.def,$(BUILD)/flow/bad_floorplan.txt,placed) \
 	  > $(BUILD)/flow/bad_floorplan.log 2>&1; then echo "FAIL: the floorplan check passed a bad floorplan"; exit 1; fi
 	@for rule in $(BAD_FLOORPLAN_RULES); do \
 	  grep -q "^FAIL $$rule " $(BUILD)/flow/bad_floorplan.txt || { echo "FAIL: bad floorplan not caught by $$rule"; exit 1; }; \
 	done
 	@echo "PASS bad floorplan rejected by $(words $(BAD_FLOORPLAN_RULES)) rules"
+	@if $(call check_floorplan_cmd,det_panel,$(OUTLINE_BAD)/det_panel.def.gz,$(BUILD)/flow/bad_outline_panel.txt,routed) \
+	  > $(BUILD)/flow/bad_outline_panel.log 2>&1; then echo "FAIL: the floorplan check passed the former panel outline"; exit 1; fi
+	@grep -q '^FAIL utilization ' $(BUILD)/flow/bad_outline_panel.txt || { echo "FAIL: former panel outline not caught by utilization"; exit 1; }
+	@if $(call check_floorplan_cmd,maradi_det,$(OUTLINE_BAD)/maradi_det.def,$(BUILD)/flow/bad_outline_top.txt,routed,$(OUTLINE_BAD)/det_panel.lef) \
+	  > $(BUILD)/flow/bad_outline_top.log 2>&1; then echo "FAIL: the floorplan check passed the former top outline"; exit 1; fi
+	@grep -q '^FAIL outline/aspect ' $(BUILD)/flow/bad_outline_top.txt || { echo "FAIL: former top outline not caught by outline/aspect"; exit 1; }
+	@echo "PASS former outline rejected by utilization and outline/aspect"
 	@if python3 scripts/vt_share.py --max 35 tests/cases/vt_bad/netlist.v > $(BUILD)/flow/bad_vt.txt 2>&1; \
 	  then echo "FAIL: the threshold check passed a bad netlist"; exit 1; fi
 	@grep -q '^FAIL SLVT share' $(BUILD)/flow/bad_vt.txt || { echo "FAIL: bad netlist not caught"; exit 1; }
