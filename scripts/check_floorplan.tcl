@@ -2,9 +2,13 @@
 # check_floorplan.tcl : placed design and flow settings against the plan
 # ============================================================================
 
-# Inputs come from LEVEL, DEF, LEFS, CONFIG and REPORT in the environment.
+# Inputs come from LEVEL, DEF, LEFS, CONFIG, REPORT and STAGE in the environment.
 
 set level $::env(LEVEL)
+set stage $::env(STAGE)
+if { $stage ni {placed routed} } {
+  error "STAGE is $stage, not placed or routed"
+}
 source [file dirname [info script]]/../flow/common.tcl
 
 # ----------------------------------------------------------------------------
@@ -12,8 +16,10 @@ source [file dirname [info script]]/../flow/common.tcl
 # ----------------------------------------------------------------------------
 
 set targets [dict create \
-  det_panel  [dict create util_max 54.0 top_layer M5 supply_layer M5 height_grid 2.16 width_grid 0.432] \
-  maradi_det [dict create util_max 0    top_layer M7 supply_layer M9 channel_max 12.0 channel_low 4.0 channel_high 6.0]]
+  det_panel  [dict create util_target 54.0 util_low 53.0 util_high 55.0 top_layer M5 supply_layer M5 \
+                          height_grid 2.16 width_grid 0.432] \
+  maradi_det [dict create top_layer M7 supply_layer M9 aspect_low 6.93 aspect_high 7.07 \
+                          channel_min 4.0 channel_max 12.0 channel_low 4.0 channel_high 6.0]]
 set target [dict get $targets $level]
 set slvt_max      35.0
 set pin_channel   10.0
@@ -84,6 +90,11 @@ if { [dict exists $target height_grid] } {
   verdict [on_grid $height [dict get $target height_grid]] outline/height "[format %.3f $height] um, grid [dict get $target height_grid]"
   verdict [on_grid $width [dict get $target width_grid]] outline/width "[format %.3f $width] um, grid [dict get $target width_grid]"
 }
+if { [dict exists $target aspect_low] } {
+  set aspect [expr { $width / $height }]
+  verdict [expr { $aspect >= [dict get $target aspect_low] && $aspect <= [dict get $target aspect_high] }] outline/aspect \
+    "[format %.3f $aspect]:1 ([format {%.3f x %.3f} $width $height] um), window [dict get $target aspect_low] to [dict get $target aspect_high]"
+}
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -99,9 +110,16 @@ foreach inst [concat $cells $macros] {
 }
 set core_area [expr { double([$core dx]) * [$core dy] }]
 set util [expr { 100.0 * $used / $core_area }]
-if { [dict get $target util_max] > 0 } {
-  verdict [expr { $util <= [dict get $target util_max] }] utilization \
-    "[format %.1f $util]% of the core, target at most [dict get $target util_max]%"
+if { [dict exists $target util_target] } {
+  set util_low  [dict get $target util_low]
+  set util_high [dict get $target util_high]
+  if { $stage eq "routed" } {
+    verdict [expr { $util >= $util_low && $util <= $util_high }] utilization \
+      "[format %.1f $util]% of the core, target [dict get $target util_target]%, window $util_low to $util_high% routed"
+  } else {
+    verdict [expr { $util <= $util_high }] utilization \
+      "[format %.1f $util]% of the core placed, at most $util_high% (window $util_low to $util_high% routed)"
+  }
 } else {
   verdict 1 utilization "[format %.1f $util]% of the core (no bound at this level)"
 }
@@ -314,22 +332,32 @@ if { $level eq "maradi_det" } {
   foreach item $row { lappend edges $item }
   lappend edges [list $dx1 $dx1 die_east]
   set widest 0.0
+  set narrowest 1e9
   set outside {}
   for { set i 1 } { $i < [llength $edges] } { incr i } {
     lassign [lindex $edges [expr { $i - 1 }]] - left_x1 left_name
     lassign [lindex $edges $i] right_x0 - right_name
     set gap [expr { $right_x0 - $left_x1 }]
     if { [string match *_3 $left_name] } {
-      # The top logic region lies here, with a channel on either side of it.
+      # The top logic region lies here. Its west channel is the setting, and
+      # its east channel what the track rule leaves of the gap.
+      set region_w [dict get $settings TOP_REGION_WIDTH]
+      set west_side [dict get $settings PANEL_CHANNEL]
+      set east_side [expr { $gap - $region_w - $west_side }]
+      set low [dict get $target channel_min]
+      set ok [expr { min($west_side, $east_side) >= $low - $grid_tolerance && max($west_side, $east_side) <= [dict get $target channel_max] + $grid_tolerance }]
+      verdict $ok panels/region_channels \
+        "[format {%.3f and %.3f} $west_side $east_side] um beside the [format %.3f $region_w] um top logic region, $low to [dict get $target channel_max] um"
       continue
     }
     set widest [expr { max($widest, $gap) }]
+    set narrowest [expr { min($narrowest, $gap) }]
     if { $gap < [dict get $target channel_low] - $grid_tolerance || $gap > [dict get $target channel_high] + $grid_tolerance } {
       lappend outside "$left_name-$right_name [format %.3f $gap]"
     }
   }
-  verdict [expr { $widest <= [dict get $target channel_max] }] panels/channels \
-    "widest channel [format %.3f $widest] um, at most [dict get $target channel_max]; outside 4 to 6 um: [llength $outside] $outside"
+  verdict [expr { $narrowest >= [dict get $target channel_min] - $grid_tolerance && $widest <= [dict get $target channel_max] + $grid_tolerance }] panels/channels \
+    "channels [format {%.3f to %.3f} $narrowest $widest] um, [dict get $target channel_min] to [dict get $target channel_max]; outside 4 to 6 um: [llength $outside] $outside"
 }
 
 # ----------------------------------------------------------------------------
