@@ -9,29 +9,26 @@ export FLOW_DIR           = $(abspath $(dir $(DESIGN_CONFIG))/..)
 # Inputs
 # PANEL_DIR holds the partition's abstract and slow timing view.
 export VERILOG_FILES      = $(RESULTS_DIR)/1_2_yosys.v
-export ADDITIONAL_LEFS    = $(PANEL_DIR)/det_panel.lef \
-                            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS    = $(PANEL_DIR)/det_panel_slow.lib \
-                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS    = $(PANEL_DIR)/det_panel.lef
+export ADDITIONAL_LIBS    = $(PANEL_DIR)/det_panel_slow.lib
 export ADDITIONAL_GDS     = $(PANEL_DIR)/final.gds
+# The panel's GDS holds the memories as empty cells.
 export GDS_ALLOW_EMPTY    = fake.*
 
 # Corners
 export CORNER             = WC
 export CORNERS            = slow fast
-export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(PANEL_DIR)/det_panel_slow.lib \
-                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(PANEL_DIR)/det_panel_fast.lib \
-                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(PANEL_DIR)/det_panel_slow.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(PANEL_DIR)/det_panel_fast.lib
 
 # Floorplan
 # Panels stand in one row with 4.32 um above and below, and 5.184 um channels.
-# The top logic region between panels 3 and 4 holds the first synthesis of the
-# top at 60% (Layout Flow, section 3).
-export TOP_REGION_WIDTH   = 205.632
+# The top logic region between panels 3 and 4 takes the width that the 7:1
+# die leaves (Layout Flow, section 3).
+export TOP_REGION_WIDTH   = 212.544
 export PANEL_CHANNEL      = 5.184
-export DIE_AREA           = 0 0 1529.328 196.56
-export CORE_AREA          = 0.864 0.54 1528.464 196.02
+export DIE_AREA           = 0 0 1391.04 198.72
+export CORE_AREA          = 0.864 0.54 1390.176 198.18
 export FOOTPRINT_TCL      = $(FLOW_DIR)/maradi_det/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X  = 1.0
@@ -64,8 +61,10 @@ export TOP_SDC_FILE       = $(SDC_FILE)
 export PRE_CTS_TCL        = $(FLOW_DIR)/maradi_det/cts_pre.tcl
 export POST_CTS_TCL       = $(FLOW_DIR)/maradi_det/cts_post.tcl
 export CTS_BUF_LIST       = BUFx12f_ASAP7_75t_L
-# Mean clk_core insertion from the panel's pin to its registers at SS, which
-# the top logic's branch is lengthened to match (routed panel, run 11)
+# Panel clk_core insertion at SS, which the top logic's branch is lengthened
+# to match. The routed panel of run 17 gives a mean arrival of 234.8 ps at its
+# registers in the stage report, against 235.2 ps for that of run 11, so the
+# target that run 16 was balanced with stands.
 export PANEL_INSERTION_PS = 245
 
 # Repair

@@ -63,21 +63,7 @@ if { $east_channel < 4.0 || $east_channel > 12.0 } {
 # Top logic region
 # ----------------------------------------------------------------------------
 
-# Memories of the top logic stand upright along the south edge of its region,
-# in pairs whose pin edges face each other across a 14 um channel.
 lassign $::top_region region_x0 region_x1
-set x $region_x0
-set pair 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] || [$master getName] eq "det_panel" } { continue }
-  set w [dbu_to_um [$master getWidth]]
-  set y [expr { 0.54 + ceil(($row_y - 0.54) / 2.16 - 1e-6) * 2.16 }]
-  set side [expr { $pair % 2 ? "west" : "east" }]
-  place_macro_at $inst [snap_down [expr { $x + 0.0539 }] 0.054 0.864] $y [orient_facing $master $side]
-  set x [expr { $x + $w + ($pair % 2 ? 2.0 : 14.0) }]
-  incr pair
-}
 
 # Soft blockages keep the top's own cells out of the panel channels and the
 # strips above and below the row during global placement, while buffers of
@@ -126,6 +112,8 @@ foreach bterm [$block getBTerms] {
     lappend west $name
   } elseif { [regexp {^ing_data} $name] } {
     dict lappend ingress [expr { [bit_index $name] / 64 }] $name
+  } elseif { [regexp {^ing_batch} $name] } {
+    dict lappend ingress [expr { [bit_index $name] / 6 }] $name
   } elseif { [regexp {^ing_} $name] } {
     dict lappend ingress [bit_index $name] $name
   } elseif { [regexp {^(dec|reg|rst)_} $name] } {
@@ -135,14 +123,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# North: each panel's lane above it, bit 0 westmost
+# North: each panel's lane above it, bit 0 westmost, the batch number west
+# of the controls
+proc by_bit { pins } {
+  return [lsort -command { apply { { a b } { expr { [bit_index $a] - [bit_index $b] } } } } $pins]
+}
 for { set p 0 } { $p < 8 } { incr p } {
   set lane [dict get $ingress $p]
-  set data [lsort -command { apply { { a b } { expr { [bit_index $a] - [bit_index $b] } } } } \
-    [lsearch -all -inline $lane ing_data*]]
-  set control [lsort [lsearch -all -inline -not $lane ing_data*]]
+  set batch [by_bit [lsearch -all -inline $lane ing_batch*]]
+  set data [by_bit [lsearch -all -inline $lane ing_data*]]
+  set control [lsort [lsearch -all -inline -regexp -not $lane {^ing_(data|batch)}]]
   set centre [expr { $panel_x0($p) + $panel_w / 2 }]
-  place_pin_row [concat $control $data] $centre $die_h 8
+  place_pin_row [concat $batch $control $data] $centre $die_h 8
 }
 
 # South centre: decoder and register ports under the top logic, and the
