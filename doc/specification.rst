@@ -765,60 +765,59 @@ shift simulation of every chain checks the rest.
 ---------
 
 The die is a row of nine regions: P0 P1 P2 P3 TOP P4 P5 P6 P7, where Pn is
-``u_panel_n`` and TOP is the top logic. The sizes follow from the cell
-estimates and the macros, and the outline is fixed from the first placed run
-at RTL freeze. Utilization counts standard cells and macros over the core
-area, without filler and decap cells.
+``u_panel_n`` and TOP is the top logic. The sizes follow from the planned
+cell counts, 45,000 cells a panel and 121,500 in the top logic, and from the
+macros. Utilization counts standard cells and macros over the core area,
+without filler and decap cells.
 
-The panel's area is derived in the table below.
+The panel's area is derived in the table below. The growth from synthesis
+to the routed panel is that of run 11, whose 44,990 cells after synthesis
+became 53,583 routed.
 
 ===============================  ==============================================
 Item                             Derivation
 ===============================  ==============================================
 Macros                           3 x 16.72 x 84.0 + 2 x 8.36 x 33.6
                                  = 4,775 um2
-Standard cells                   24,000 x 0.13 um2 = 3,120 um2, plus 40% for
-                                 scan (13%), hold buffers at the SRAM inputs
-                                 (7%), clock gates and tree (4%) and repair
-                                 (15%), about 4,400 um2
-Core at 54%                      (4,775 + 4,400) / 0.54, about 16,900 um2
-Outline                          core plus a margin under 1 um on each side
+Standard cells                   45,000 cells after synthesis, about 54,000
+                                 routed with scan, hold buffers, clock tree,
+                                 repair and taps, 9,416 um2 (run 11)
+Core at 54%                      (4,775 + 9,416) / 0.54 = 26,280 um2
+Outline                          core plus 0.864 um at the west and east edges
+                                 and 0.54 um at the north and south edges
 ===============================  ==============================================
 
-The top logic region is sized from the state that it keeps. The x̄ values
-and the factors of two RB-symbols take about 10,200 flip-flops, or about
-3,700 um2 as scan flip-flops of 0.36 um2, and the rest of the top's
-17,000 cells adds about 1,200 um2 with the same 40% allowance. A region of
-about 7,500 um2 holds these 4,900 um2 at about 66%, which leaves room for the
-ends of the chains and the decoder and register ports that meet there.
+The die is solved for an aspect ratio of 7:1 with channels of 5.184 um
+between the regions and at the west and east edges, and 4.32 um above and
+below the row. A panel of 88 rows (190.08 um) gives a die height of
+198.72 um and a die width of 7 x 198.72 = 1,391.04 um. The panel core of
+26,280 um2 over 189.0 um of rows takes 139.1 um, so the panel is
+140.832 um wide, and 8 panel widths and 10 channels leave the top logic
+region 212.544 um.
 
-The outline is solved for an aspect ratio of 7:1 with channels of 6 um
-between the regions and at the die edges. The panel core of 16,900 um2
-inside its margin, the top region of 7,500 um2 at the panel's height, and
-8 panel widths plus the top width plus 10 channels equal to 7 times the die
-height give a panel of about 122 x 143 um, a top region about 52 um wide and
-a die of about 1,085 x 155 um.
+The top logic's 121,500 cells took about 22,000 um2 routed (run 16). The
+region of 212.544 x 197.64 um holds them at about 52%, which leaves room
+for the ends of the chains, the decoder and register ports, and the clock
+trunk's ninth branch that meet there.
 
-The first synthesis gave 49,263 cells (7,906 um2) for the panel and
-115,091 cells (17,208 um2) for the top logic, far above the estimates, so
-the outline was sized again from those figures with the same 40% allowance,
-the panel at 54% and the top region at 60% (run 01 of the run records). The
-floorplan now uses the values listed below, which are the layout settings
+The floorplan uses the values listed below, which are the layout settings
 of the two levels.
 
 ===============================  =====================  ======================
 Item                             Value                  Grid
 ===============================  =====================  ======================
-Panel outline                    158.976 x 187.92 um    368 x 0.432, 87 x 2.16
-Panel core                       157.248 x 186.84 um    46.5% placed (run 09)
-Top logic region                 205.632 um wide        476 x 0.432
+Panel outline                    140.832 x 190.08 um    326 x 0.432, 88 x 2.16
+Panel core                       139.104 x 189.0 um     54.2% routed (run 17)
+Top logic region                 212.544 um wide        492 x 0.432
 Channels between regions         5.184 um               12 x 0.432
 Channels north and south         4.32 um                2 x 2.16
-Die                              1,529.328 x 196.56 um  7.8:1
+Die                              1,391.04 x 198.72 um   7.000:1
 ===============================  =====================  ======================
 
-The die is longer than 7:1 because the top region grew more than the
-panels. The outline is not frozen yet.
+The track rule of section 7.3 moves the origins of P0 and P4 by 0.024 um,
+so the channel east of the top logic is 5.208 um and the one at the east
+edge 5.136 um. The panel's die area is 26,769 um2 and the top's
+276,427 um2.
 
 The panel height is a multiple of 2.16 um, so that it is a whole number of
 rows (0.27 um) and of M4 tracks (0.048 um). The width is a multiple of
@@ -851,25 +850,26 @@ faces the top logic.
 ==============  ======  ==========================================================
 Side            Layer   Pins
 ==============  ======  ==========================================================
-north           M5      ing_data, ing_valid, ing_first, ing_ready, clk_fe
-                        (center), rst_fe_n
+north           M5      ing_data, ing_valid, ing_first, ing_batch (west of
+                        ing_first), ing_ready, clk_fe (center), rst_fe_n
 south           M5      clk_core (center), rst_core_n, scan_en, scan_in, scan_out
 west            M4      bc_in_*, chn_out_*, between y = 89 and 107 um
 east            M4      bc_out_*, chn_in_*, at the heights of their west partners
 ==============  ======  ==========================================================
 
 A west pin and its east partner are at the same height, so every hop across a
-channel is a straight M4 wire. The 89 west pins stand on every fourth M4
-track (0.192 um) and take 17 um. The north and south pins stand on every
+channel is a straight M4 wire. The 91 west pins, the chain's ahead bit
+included, stand on every fourth M4 track (0.192 um) and take 17.3 um. The north and south pins stand on every
 twelfth M5 track on either side of the clock pin at the center.
 
 The die's pins are placed as follows. Each panel's ingress lane (64 data
-bits and its three control bits) is on the north edge above that panel, in
-ascending bit order from west to east, with bit 0 of every lane the westmost.
+bits, its three control bits and its six batch-number bits) is on the north
+edge above that panel, the batch number westmost, in ascending bit order from
+west to east, with bit 0 of every lane the westmost.
 The decoder links and the register port are on the south edge at the center,
 under the top logic, and so are the three resets. Each reset reaches all
 eight panels, and from the center of the south edge the farthest panel pin is
-about 700 um away, against 1,450 um from the west edge. Clocks and scan are on
+about 620 um away, against 1,320 um from the west edge. Clocks and scan are on
 the west edge.
 
 7.3 Mirrored panels
@@ -929,7 +929,7 @@ From there a binary tree of placed buffers runs along the row and ends at the
 eight panel clock pins. The branch points lie at the middle of each half
 (between P1 and P2, and between P5 and P6) and then between each pair of
 panels, so every pin is the same buffered length from the center, about
-680 um, with a buffer at most every 150 um. clk_core runs in the strip south
+620 um, with a buffer at most every 150 um. clk_core runs in the strip south
 of the row and clk_fe in the strip north of it, so each trunk ends under its
 panel pins. The top logic's own tree hangs from a ninth branch of that same
 length. The script that builds the top's trunk finds the panel pins and the
