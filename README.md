@@ -17,7 +17,7 @@ block is built for ASAP7 at 1.1 GHz.
 
 ![Routed top level: panels 0 to 3 mirrored, the top logic, panels 4 to 7, with the M6 and M7 wiring](doc/images/maradi_det_routed.png)
 
-The picture is the routed top level of runs 14 to 16 on M6 and M7, drawn
+The picture is the routed top level of run 17 on M6 and M7, drawn
 by `make maradi_det-final`: the top logic's own wiring in the middle, the reversed
 ingress lanes above the mirrored panels and the clock trunks in the strips
 along the row. The routed panel is in `doc/images/det_panel_routed.png`.
@@ -55,8 +55,9 @@ the RTL or layout that the run used.
 | Mutants | 26 of 30, and 14 of 20 in control | top draw 30 of 30 and 19 of 20, survivor 103 listed in run 15; panel draw 30 of 30 and 17 of 20 | 16, 11 | met |
 | Gate-level runs | every run on both netlists | panel: all runs pass on the synthesized and final netlists; top: 24 of 24 | 11, 16 | met |
 | Equivalence | proved | panel: final to synthesized netlist and to RTL; top: final to synthesized netlist, and to the RTL in the register check (2,278 of 84,159 points by random runs) and from reset by `make maradi_det-equiv` | 11, 15 | met |
-| Panel utilization | at most 54% | 48.3% routed | 11 | met |
-| Top channels | at most 12 um | 5.208 um widest | 16 | met |
+| Panel utilization | 54% routed, 53 to 55% | 54.2% routed | 17 | met |
+| Die | 7:1 within 1%; at most 27,000 um2 (panel) and 280,000 um2 (top) | 7.000:1; 26,769 and 276,427 um2 | 17 | met |
+| Top channels | 4 to 12 um | 5.136 to 5.208 um | 17 | met |
 | SLVT share | at most 35% at each level | panel 5.6%, top 12.2%, routed | 11, 16 | met |
 | Cells, panel | 48,000 planned, 72,000 allowed | 44,990 after synthesis, 53,583 routed | 11 | met |
 | Cells, top logic | 34,000 planned, 51,000 allowed | 121,405 after synthesis | 12 | open |
@@ -67,9 +68,9 @@ the RTL or layout that the run used.
 | No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 16 | met |
 | Kit update ECO | zero banned cells, pins kept | not started | none | not run |
 
-The die is 1,529.328 x 196.56 um (7.8:1) and the panel 158.976 x 187.92 um,
-sized from the first synthesis (run 01), against the plan's estimate of
-about 1,085 x 155 um. The RTL is frozen at the commit named in `runs/`.
+The die is 1,391.04 x 198.72 um (7.000:1) and the panel 140.832 x 190.08 um,
+sized in run 17 from the routed cells of runs 11 and 16 for the
+specification's 54% panel utilization and 7:1 die. The RTL is frozen at the commit named in `runs/`.
 
 ## Layout of the repository
 
