@@ -13,25 +13,18 @@ set eco_pins {
   u_panel_0/scan_in[3]
 }
 
-# Flat timing over both levels (the project's check, run 15) missed hold at SS
-# by up to 7.2 ps from the decoder's prior inputs into u_prior.buffer. The flat
-# session counts these ports' budgets from the mean clock arrival over all
-# clk_core registers, panels included, which lies 30.3 ps earlier than the
-# mean over the top logic's registers that the top's own timing counts from.
-# Each decoder input whose hold at SS in the top's timing stayed under 32.3 ps
-# (under 2 ps flat) gets one buffer between the port and its input buffer:
-# about 13 ps more hold at SS and 15 ps less setup, on ports with 20 to 41 ps
-# of setup to spare at SS.
-set eco_ports {
-  dec_prior_tag[9]
-  dec_prior_tag[10]
-  dec_prior_tag[0]
-  dec_prior_valid
-  dec_prior_tag[11]
-  dec_prior_tag[3]
-  dec_prior_tag[5]
-  dec_prior_first
-}
+# Flat timing over both levels counts the decoder's prior inputs from the
+# mean clock arrival over all clk_core registers, panels included, which lies
+# earlier than the mean over the top logic's registers that the top's own
+# timing counts from. In run 17 the gap was about 27 ps in this session's
+# timing at SS (30.3 ps in run 16's terms): dec_prior_tag[4], unbuffered, had
+# 1.3 ps of flat hold. A buffer between the port and its input buffer gives
+# about 13 ps more hold at SS and costs 15 to 17 ps of setup. Each decoder
+# input with under 29 ps of hold at SS here (about 2 ps flat) gets the buffer
+# if it has 20 ps of setup to give. A port short of both is named in the log
+# and left to the flat check.
+set hold_below  29.0
+set setup_above 20.0
 
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
@@ -42,6 +35,24 @@ set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAY
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Decoder inputs to buffer
+set eco_ports {}
+foreach port [get_ports -filter "direction==input" dec_prior_*] {
+  set name  [get_full_name $port]
+  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max] 0] slack]
+  set hold  [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] slack]
+  if { $hold >= $hold_below } {
+    set action "kept"
+  } elseif { $setup > $setup_above } {
+    set action "buffered"
+    lappend eco_ports $name
+  } else {
+    set action "short of setup for a buffer"
+  }
+  puts [format "ECO: %-20s hold %6.1f ps, setup %6.1f ps, %s" $name $hold $setup $action]
+}
 
 # Fillers make room. Only the nets that change are routed again.
 remove_fillers

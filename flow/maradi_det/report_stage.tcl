@@ -57,6 +57,13 @@ report_checks -path_delay max -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -digits 1
 
+# Decoder inputs, from which the ECO stage buffers the shortest
+foreach port [get_ports -filter "direction==input" dec_prior_*] {
+  set setup [get_property [lindex [find_timing_paths -from $port -path_delay max] 0] slack]
+  set hold  [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] slack]
+  puts [format "decoder input %-20s setup %7.1f hold %7.1f" [get_full_name $port] $setup $hold]
+}
+
 # Clock arrival at the panel pins
 foreach pin [get_pins {u_panel_*/clk_core u_panel_*/clk_fe}] {
   puts [format "arrival %-20s %7.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
