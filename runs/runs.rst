@@ -12,7 +12,9 @@ lists them in order. Timing is at the slow corner with ideal clocks, from
 the placed database, except run 08, whose setup comes from the routed
 panel at the slow corner and hold at the fast one, and run 10, whose setup
 is the sign-off command's functional mode at SS and whose hold is its worst,
-in the shift mode. n/a marks a figure that the stage reached does not give.
+in the shift mode, and run 17, whose figures come from the routed stage
+reports (setup at SS, hold at FF, before the top's ECO). n/a marks a figure
+that the stage reached does not give.
 
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 Run  Record                Level      Stage reached     WNS          TNS           Hold      Overflow  DRC   Area (cells)
@@ -37,6 +39,8 @@ Run  Record                Level      Stage reached     WNS          TNS        
 14   top supply grid       top        sign-off, part    +14.7 ps     0             +8.6 ps   1         0     not counted
 15   new-grid sign-off     top        sign-off, whole   +14.7 ps     0             +8.6 ps   1         0     138,153 routed
 16   decoder hold ECO      top        sign-off, whole   +11.8 ps     0             +8.6 ps   1         0     138,161 routed
+17   outline re-sized      panel      GDS               +6.0 ps      0             +7.1 ps   16        0     54,329 routed
+17   outline re-sized      top        GDS               +5.7 ps      0             +5.3 ps   1         0     140,712 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
