@@ -789,9 +789,9 @@ Outline                          core plus 0.864 um at the west and east edges
 
 The die is solved for an aspect ratio of 7:1 with channels of 5.184 um
 between the regions and at the west and east edges, and 4.32 um above and
-below the row. A panel of 88 rows (190.08 um) gives a die height of
-198.72 um and a die width of 7 x 198.72 = 1,391.04 um. The panel core of
-26,280 um2 over 189.0 um of rows takes 139.1 um, so the panel is
+below the row. A panel height of 88 x 2.16 um (190.08 um) gives a die
+height of 198.72 um and a die width of 7 x 198.72 = 1,391.04 um. The panel
+core of 26,280 um2 over 189.0 um of rows takes 139.1 um, so the panel is
 140.832 um wide, and 8 panel widths and 10 channels leave the top logic
 region 212.544 um.
 
