@@ -152,6 +152,12 @@ panel (setup +16.5 ps, hold +7.1 ps)::
 
    SIGNOFF PARTIAL det_panel (not signed off): 2 passed; not run: ...
 
+On the routed top with the ECO of section 4 it also passed (setup +4.4 ps
+at SS, hold +5.4 ps at FF, 13 of 13 electrical items)::
+
+   PASS  slack        42 of 42 items passed, 756 s
+   SIGNOFF PARTIAL maradi_det (not signed off): 2 passed; not run: ...
+
 6 Open Points
 =============
 
@@ -175,4 +181,5 @@ buffer makes up. That top was dropped, and the one above rebuilt with the
 former offset came out identical, database for database.
 
 Not run on this layout: the scan flush, reset and equivalence checks, the
-bench, and a whole sign-off of either level.
+bench, and a whole sign-off of either level, whose drop analysis would be
+the first to use the new bump points.
