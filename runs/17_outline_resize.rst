@@ -180,6 +180,17 @@ hold at SS and -4.1 ps at FF in the top's own timing, more than one ECO
 buffer makes up. That top was dropped, and the one above rebuilt with the
 former offset came out identical, database for database.
 
+Both levels were also built, as a trial, from the later RTL of commit
+db05efc (the batch-number logic), with the same flow. The panel closed in
+the same outline: 45,595 cells after synthesis, 54.4% routed, setup +1.4 ps
+at SS and hold +7.7 ps at FF after the route, no router violation, 9.5%
+SLVT, and a mean clk_core arrival of 251.9 ps at its registers, 17.1 ps
+above this run's. The top did not: its clk_core latencies inside the top
+logic spread from 507 to 1,241 ps after the tree, the repair added 29,659
+hold buffers, and the routed top missed setup by 517.7 ps at SS and hold by
+337.2 ps at FF. The cause was not found, and that layout is not for
+sign-off.
+
 Not run on this layout: the scan flush, reset and equivalence checks, the
 bench, and a whole sign-off of either level, whose drop analysis would be
 the first to use the new bump points.
