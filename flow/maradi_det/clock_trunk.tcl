@@ -110,8 +110,22 @@ foreach clock {clk_core clk_fe} {
   if { ![dict exists $::top_clock_roots $clock] } { continue }
   set root [dict get $::top_clock_roots $clock]
   set ninth [trunk_buffer $clock ninth_0 $::buffer $centre [expr { $strip_y + 2.0 }] $net]
-  [$root findITerm A] disconnect
-  [$root findITerm A] connect $ninth
+
+  # The tree builder may copy the root to split its load, and names each
+  # copy after it. A copy keeps its place in the port's tree, so all of them
+  # move to the ninth branch, or their registers are clocked far too early.
+  set roots [list $root]
+  foreach inst [$block getInsts] {
+    if { [string match "clone_*_[$root getName]" [$inst getName]] } { lappend roots $inst }
+  }
+  puts "$clock: [llength $roots] top logic root(s)"
+  proc connect_roots { roots net } {
+    foreach inst $roots {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $net
+    }
+  }
+  connect_roots $roots $ninth
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -136,9 +150,22 @@ foreach clock {clk_core clk_fe} {
       set y [expr { $strip_y + 2.0 + 0.54 * $added }]
       set ninth [trunk_buffer $clock ninth_$added $delay $centre $y $ninth]
     }
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $ninth
+    connect_roots $roots $ninth
     estimate_parasitics -placement
+  }
+
+  # The top logic's registers must be balanced among themselves once the
+  # branch is built: a wide spread means that a root was left behind.
+  set arrivals {}
+  foreach pin $top_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] && abs($arrival) < 1e6 } { lappend arrivals $arrival }
+  }
+  set arrivals [lsort -real $arrivals]
+  set spread [expr { [lindex $arrivals end] - [lindex $arrivals 0] }]
+  puts [format "%s: top registers from %.1f to %.1f ps" $clock [lindex $arrivals 0] [lindex $arrivals end]]
+  if { $spread > 150.0 } {
+    error [format "%s: top registers spread over %.1f ps after the ninth branch" $clock $spread]
   }
 }
 

@@ -59,6 +59,7 @@ foreach clock {clk_core clk_fe} {
   }
   [$root findITerm A] connect $net
   [$root findITerm Y] connect $top_net
+  $root setDoNotTouch 1
   lappend ::top_clock_roots $clock $root
   puts "$clock: [llength $sinks] top sinks behind [$root getName]"
 }
