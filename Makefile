@@ -304,6 +304,12 @@ $(TOP)/3_place.odb: $(TOP)/place.sum
 $(TOP)/placed.def: $(TOP)/3_place.odb
 	$(call write_def_from_odb,$<,$@)
 
+# The floorplan with its scan flip-flops, for the early constraint check
+$(TOP)/floorplan.def: $(TOP)/2_floorplan.odb
+	mkdir -p $(TOP)/floorplan_def
+	$(call write_def_from_odb,$<,$(TOP)/floorplan_def/floorplan.def)
+	mv $(TOP)/floorplan_def/floorplan.def $@
+
 $(TOP)/place.png: $(TOP)/placed.def
 	$(call draw_def,$(TECH_LEF) $(PLATFORM_LEFS) $(MACRO_LEFS) $(PANEL)/det_panel.lef,$<,$@,M8)
 
@@ -563,15 +569,30 @@ function-check:
 	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --only lock,design,bench,mutants,coverage --out $(CI)/function_top
 	$(SIGNOFF) run -j 8 signoff/det_panel.toml --only lock,design,coverage --out $(CI)/function_panel
 
-# Constraints and taps before routing: the placed panel, the synthesized top
-early-check: $(PANEL)/placed.def $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib \
-             $(PANEL)/det_panel_typical.lib $(PANEL)/det_panel_fast.lib $(TOP)/synth.v
-	$(SIGNOFF) run -j 8 signoff/det_panel.toml --early $(PANEL)/placed.def --out $(CI)/early_panel
-	$(SIGNOFF) run -j 8 signoff/maradi_det.toml --early $(TOP)/synth.v --out $(CI)/early_top
+# Constraints and taps before routing: the placed panel, and the top's
+# floorplan, where its flip-flops are scan flip-flops already, so that every
+# scan_en bound of the shift mode has a path
+.PHONY: early-check early-panel early-top
+early-check: early-panel early-top
 
-ci: model-test function-check det_panel-place det_panel-check check-bad-inputs scan-flush-bad reset-x reset-x-bad \
-    det_panel-equiv early-check
+early-panel: $(PANEL)/placed.def
+	$(SIGNOFF) run -j 6 signoff/det_panel.toml --early $(PANEL)/placed.def --out $(CI)/early_panel
+
+early-top: $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib $(PANEL)/det_panel_typical.lib \
+           $(PANEL)/det_panel_fast.lib $(TOP)/floorplan.def
+	$(SIGNOFF) run -j 6 signoff/maradi_det.toml --early $(TOP)/floorplan.def --out $(CI)/early_top
+
+# The checks run three at a time; the function check and the panel's layout
+# take most of the time and share the machine.
+CI_CHECKS := model-test function-check det_panel-place det_panel-check check-bad-inputs scan-flush-bad reset-x \
+             reset-x-bad det_panel-equiv early-check
+
+.PHONY: ci ci-checks
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-checks
 	@echo "CI checks passed"
+
+ci-checks: $(CI_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Project checks in simulation and timing
