@@ -187,8 +187,8 @@ SLVT limit, and found no failing case in them.
 
 The reset, link and register rules that the specification added after the
 first review changed the architecture, so they were reviewed again in the
-same way. The five cases of that review are listed below. DR-15 is still
-open.
+same way. The five cases of that review are listed below. DR-15 was left
+open there and is closed by the batch number of section 5.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +206,10 @@ open.
        and waits for the one after, so the panels resume on different
        batches and stay misaligned.
      - high
-     - Open. The rule to be added is a batch number carried beside
-       ``ing_first``, which every panel compares before its ``avail`` can
-       rise. Until then the case stands as a known limitation of the
-       interface, and a core reset brings the panels back into step.
-     - ``+test=rst_fe_lanes`` (planned). It is expected to fail until the
-       batch number exists, and stays in the list of misses until then.
+     - A batch number is carried beside ``ing_first`` and every panel
+       admits a batch only by that number (section 5, DR-23).
+     - ``+test=rst_fe_lanes``, which fails on the RTL without the number
+       (run 18).
    * - DR-16
      - The asynchronously asserting catch of the other domain's reset fed
        running logic directly. Its release is asynchronous to that logic and
@@ -287,3 +285,160 @@ change was worked through with the case below.
        The panel's output budget for ``ing_ready`` (1850 ps from its mean
        arrival) holds the port within 920 ps even from the die pin's edge.
      - Top clock tree stage of run 11, and the top's sign-off.
+
+4 Review at RTL Freeze
+======================
+
+The routed and signed-off layouts of both levels and their run records were
+read against the requirements at RTL freeze, without running the flow. The
+four cases below reopened the RTL and the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The die was 1,529 x 197 um (7.8:1) where the chip reserves a 7:1
+       slot, and the routed panel was at 48.3% utilization against 54%, so
+       the block did not fit its place between the front end and the
+       decoder.
+     - high
+     - The panel is sized for 54% routed (53 to 55%) and the die for 7:1
+       within 1%, with die-area goals of 27,000 and 280,000 um2.
+     - The floorplan check on both routed levels (utilization window and
+       aspect), which rejects the former outline as a bad input, and the
+       sign-off goals of both levels (runs 17 and 18).
+   * - DR-23
+     - After a clk_fe reset alone, lanes that offer ``ing_first`` one cycle
+       apart let the panels resume on different batches, and every later sum
+       mixes two symbols with no error flagged (DR-15, left unbuilt).
+     - high
+     - Each lane carries its batch number in ``ing_batch``. The top
+       broadcasts the expected number, each panel admits, drops or holds a
+       batch by it, and the top skips a batch that a lane has passed.
+     - ``+test=rst_fe_lanes``: lane skews of 0 to 3 clk_fe cycles with the
+       reset in each cycle of the window, then the skip outcome checked bit
+       for bit.
+   * - DR-24
+     - The ingress read side freed a slot one clk_core cycle before the
+       register file read it, so the write side could overwrite it once a
+       core cycle outlasted the pointer synchronizer. Words were lost from a
+       core period of 8.2 ns on, and the design held only by the clock
+       ratio.
+     - medium
+     - A slot is freed only in the cycle that captures its read data.
+     - ``+test=clock_ratio`` with pass 1 at core periods of 8.2 ns and
+       20.34 ns, checked word for word. It fails at 8.2 ns on the former RTL.
+   * - DR-25
+     - The top logic synthesizes to 121,500 cells against a planned 17,000
+       (ceiling 51,000), and the panel to 45,000 against 24,000, at the
+       fewest lanes that meet 600 cycles. The size check could not pass, and
+       nothing in the function can be removed.
+     - medium
+     - The planned sizes are the synthesized ones, with ceilings of twice
+       those (90,000 and 243,000 cells).
+     - The sign-off size check at both levels.
+
+5 Review of the Batch Number
+============================
+
+The batch number changed an interface, so the changed specification was
+reviewed in the same way, from the requirements and the specification
+alone, by working resets, lane skews, skips and crossings through it cycle
+by cycle. The nine cases below were found. The specification and the RTL
+were changed for each where the last column does not say otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-26
+     - A clk_fe reset within about 14 core cycles of the batch start. The
+       top starts batch B on ``avail`` that is out of date, panels that see
+       the reset before BATCH arrives are not in pass 1 and do not enter loss
+       mode, and a lane that restarts on B+1 has its words read by batch B.
+       A lane that restarts on B+2 deadlocks the block.
+     - high
+     - A panel whose own ingress is not ready for the batch when BATCH
+       arrives enters loss mode and empties its buffer, as for a reset in
+       pass 1.
+     - ``+test=rst_fe``: the reset swept from 12 cycles before to 12 after
+       the batch start. It fails on the RTL before the fix with a stalled
+       block.
+   * - DR-27
+     - A reset that meets the matched filter after an RB-symbol's G words
+       have left seemed to leave it unmarked, since the specification named
+       only the G words as the source of the mark.
+     - medium
+     - None in the RTL: the first-pass residual words carry the lost flag
+       and mark the RB-symbol. The specification now states both sources
+       and the conservative marking of a neighbouring RB-symbol.
+     - ``+test=rst_fe``, whose loss-mode trials reset after pass-1
+       RB-symbols 3 and 9.
+   * - DR-28
+     - The specification did not say that the read side neither claims,
+       reads nor frees in loss mode, nor that the read, free and claim
+       positions clear together. A free position left ahead of the cleared
+       write pointer would hold ``ing_ready`` low for ever.
+     - medium
+     - None in the RTL, which clears the three positions together while the
+       write side is seen in reset and lets no capture land after that. The
+       specification now states it.
+     - ``+test=rst_fe``: lanes that restart in loss mode on the batch behind
+       and on the expected one. The test also passes on the RTL before the
+       change of text, as expected.
+   * - DR-29
+     - The interface said that a held first word is decided again only when
+       the expected number reaches its own, which deadlocks a lane two
+       batches ahead.
+     - medium
+     - Text: the word is decided again in every clk_fe cycle against the
+       write side's synchronized number, as the RTL does.
+     - ``+test=rst_fe_lanes`` (a lane two batches ahead, checked at
+       ``ing_ready`` only).
+   * - DR-30
+     - The flush request led the new expected number by one core cycle
+       through separate synchronizers, so a held word of the new number
+       could be admitted and then flushed, and the lanes resume a batch
+       later than stated.
+     - low
+     - The flush ends only on an acknowledge from the write side, and the
+       number toward clk_fe is held while the flush is raised.
+     - Clock-domain crossing check of sign-off. No test reaches the race.
+   * - DR-31
+     - A stale ahead bit could pair with a returned number cleared by a
+       clk_fe reset and show one cycle of false ahead, skipping batch 0.
+     - low
+     - The core side masks the ahead bit while the write side is seen in
+       reset.
+     - None: the race lies inside one clk_fe cycle.
+   * - DR-32
+     - A core reset less than about 30 cycles after a skip or a loss can
+       clear the event before it reaches STATUS.
+     - low
+     - Text: the interface states the outcome.
+     - None.
+   * - DR-33
+     - After a core reset, a front end whose next number lies 32 to 63 ahead
+       of the expected 0 has its batches dropped as older until the numbers
+       wrap, and nothing flags it.
+     - low
+     - Text: the front end must number from 0 after the block's core reset,
+       and the interface states the outcome otherwise.
+     - The model's test of the admission rule.
+   * - DR-34
+     - The interface said that ``ing_ready`` is low while 256 words are not
+       yet read, where after the slot release they are not yet freed.
+     - low
+     - Text, with the lag.
+     - None.

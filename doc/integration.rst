@@ -39,17 +39,11 @@ arrival at those registers, so the chip times its paths to the block with
 these views. In the shift mode the tester drives all three pins at 10 ns. Any clock can be
 stopped while its domain is idle or in reset.
 
-The ingress buffers also bound the ratio of clk_core to clk_fe in
-functional use: clk_core's period must stay below four clk_fe periods. The
-read pointer that frees a slot to the write side advances on the core edge
-that registers the slot's read address, one core cycle before the register
-file reads it, and the write side can write the slot again after the
-pointer's two synchronizer stages and its own write registers.
-Runs of the testbench's workload with the core clock slowed against clk_fe
-at 2.034 ns passed at a core period of 8.1 ns and lost words at 8.2, 8.5,
-9, 10 and 15 ns (run 16). At the nominal clocks the core period is 0.45 clk_fe
-periods. The testbench checks the margin at a core period of 7.7 ns
-(``+test=clock_ratio``).
+The ingress buffers set no bound on the ratio of clk_core to clk_fe. A slot
+is freed to the write side only once its read data is captured, so a slow
+core clock slows pass 1 and loses no word. The testbench runs pass 1 with
+the core clock at 8.2 ns and at 20.34 ns, ten clk_fe periods, checked word
+for word (``+test=clock_ratio``, run 18).
 
 3 Resets and Their Order
 ========================
@@ -157,11 +151,12 @@ batch (2,560 words a lane) and burst it while ``ing_ready`` is high, at 0.60
 words per clk_fe cycle or more, or pass 1 slows (Maradi-DET Interface, section
 4.2). Every lane carries the same batches in the same order, each starting
 with ``ing_first``. After a clk_fe reset the front end must start again with
-the first word of a batch. Lanes that offer that word in different cycles
-around the end of the block's loss mode can leave the panels on different
-batches, a case that is still open (Maradi-DET Design Review Record, DR-15). A
-core reset, followed by the first word of a batch on every lane, brings the
-panels back into step.
+the first word of a batch. Each first word carries the batch number in
+``ing_batch``, counted modulo 64 from 0 after the block's core reset, and the
+panels admit batches by that number, so lanes that restart on different
+batches or in different cycles never leave the panels on different batches.
+A batch that some lane has passed is skipped, with STATUS bits 0 and 3 set
+(Maradi-DET Interface, sections 4.3 and 6.2).
 
 9 Decoder
 =========
