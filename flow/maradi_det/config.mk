@@ -62,10 +62,10 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/maradi_det/cts_pre.tcl
 export POST_CTS_TCL       = $(FLOW_DIR)/maradi_det/cts_post.tcl
 export CTS_BUF_LIST       = BUFx12f_ASAP7_75t_L
 # Panel clk_core insertion at SS, which the top logic's branch is lengthened
-# to match. The routed panel of run 17 gives a mean arrival of 234.8 ps at its
-# registers in the stage report, against 235.2 ps for that of run 11, so the
-# target that run 16 was balanced with stands.
-export PANEL_INSERTION_PS = 245
+# to match. The routed panel of run 20 gives a mean arrival of 251.9 ps at its
+# registers in the stage report, 17 ps more than run 17's 234.8 ps, for which
+# 245 ps served, so the target moves by the same 17 ps.
+export PANEL_INSERTION_PS = 262
 
 # Repair
 # The margin covers hold lost between the abstract and flat timing.
