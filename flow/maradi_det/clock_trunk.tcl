@@ -121,8 +121,10 @@ foreach clock {clk_core clk_fe} {
   puts "$clock: [llength $roots] top logic root(s)"
   proc connect_roots { roots net } {
     foreach inst $roots {
+      $inst setDoNotTouch 0
       [$inst findITerm A] disconnect
       [$inst findITerm A] connect $net
+      $inst setDoNotTouch 1
     }
   }
   connect_roots $roots $ninth
