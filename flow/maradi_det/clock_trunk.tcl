@@ -157,9 +157,12 @@ foreach clock {clk_core clk_fe} {
   }
 
   # The top logic's registers must be balanced among themselves once the
-  # branch is built: a wide spread means that a root was left behind.
+  # branch is built: a wide spread means that a root was left behind. The
+  # panels' clock pins count among the clock's register pins and are left
+  # out here.
   set arrivals {}
   foreach pin $top_pins {
+    if { [lsearch -exact $pins [get_property $pin full_name]] >= 0 } { continue }
     set arrival [get_property $pin arrival_max_rise]
     if { [string is double -strict $arrival] && abs($arrival) < 1e6 } { lappend arrivals $arrival }
   }
