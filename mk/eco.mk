@@ -1,0 +1,282 @@
+# ============================================================================
+# eco.mk : kit update and the ECO of both levels
+# ============================================================================
+
+# Frozen routed levels that the ECO starts from. Each folder holds the
+# level's 6_final.odb, final.def, final.v and layout.sdc, and the panel's
+# also its abstract and timing views.
+FROZEN_PANEL ?= $(PANEL)
+FROZEN_TOP   ?= $(TOP)
+
+KIT        := $(BUILD)/kit/asap7
+KIT_STAMP  := $(BUILD)/kit/kit.done
+KIT_LIST   := eco/banned_cells.txt
+ECO_PANEL  := $(BUILD)/det_panel_eco
+ECO_TOP    := $(BUILD)/maradi_det_eco
+ECO_REPORT := $(BUILD)/eco
+
+# Libraries of the updated copy, in the order that the platform lists them
+kit_files = $(subst $(PLATFORM_DIR),$(abspath $(KIT)),$(1))
+KIT_SLOW_LIBS    := $(call kit_files,$(SLOW_LIBS))
+KIT_FAST_LIBS    := $(call kit_files,$(FAST_LIBS))
+KIT_TYPICAL_LIBS := $(call kit_files,$(TYPICAL_LIBS))
+KIT_MACRO_LIBS   := $(call kit_files,$(MACRO_LIBS))
+KIT_REGFILE_LIB  := $(abspath $(KIT))/lib/NLDM/fakeregfile_128x64.lib
+
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 0
+ECO_ROUNDS       ?= 2
+
+# ----------------------------------------------------------------------------
+# Kit update
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-kit eco-kit-check eco-kit-bad eco-banned-list
+eco-kit:       $(KIT_STAMP)
+eco-kit-check: $(BUILD)/kit/check.txt
+
+# The copy is made afresh from the installed platform, and its banned list
+# must equal the committed one.
+$(KIT_STAMP): eco/kit_update.py $(KIT_LIST)
+	@mkdir -p $(dir $@)
+	python3 eco/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT) --list $(BUILD)/kit/banned_cells.txt
+	@cmp -s $(BUILD)/kit/banned_cells.txt $(KIT_LIST) \
+	  || { echo "FAIL $(KIT_LIST) is not the list that eco/kit_update.py gives: run make eco-banned-list"; exit 1; }
+	touch $@
+
+eco-banned-list:
+	@mkdir -p $(BUILD)/kit
+	python3 eco/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT) --list $(KIT_LIST)
+	touch $(KIT_STAMP)
+
+$(BUILD)/kit/check.txt: $(KIT_STAMP) eco/check_kit.py
+	python3 eco/check_kit.py --platform $(PLATFORM_DIR) --copy $(KIT) --list $(KIT_LIST) > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -3 $@
+
+# A copy with one capacitance left at the installed value must fail, on
+# that line and no other.
+eco-kit-bad: $(KIT_STAMP)
+	rm -rf $(BUILD)/kit_bad && mkdir -p $(BUILD)/kit_bad
+	cp -r $(KIT) $(BUILD)/kit_bad/asap7
+	sed -i -f tests/cases/kit_bad/one_value.sed $(BUILD)/kit_bad/asap7/setRC.tcl
+	@if python3 eco/check_kit.py --platform $(PLATFORM_DIR) --copy $(BUILD)/kit_bad/asap7 --list $(KIT_LIST) \
+	  > $(BUILD)/kit_bad/check.txt 2>&1; then echo "FAIL the kit check passed a wrong copy"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/kit_bad/check.txt
+	@grep -q '^FAIL setRC.tcl line 6: capacitance' $(BUILD)/kit_bad/check.txt \
+	  && grep -q '^FAIL kit check: 1 differences' $(BUILD)/kit_bad/check.txt \
+	  || { echo "FAIL the wrong copy was not caught on M4's capacitance alone"; exit 1; }
+	@echo "PASS wrong copy rejected on M4's capacitance"
+
+# ----------------------------------------------------------------------------
+# Banned cells in the frozen levels
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-banned-frozen eco-banned
+count_banned = python3 eco/count_banned.py --list $(KIT_LIST) --expect-zero
+
+# The frozen levels hold banned cells, so the count must fail on them.
+eco-banned-frozen: $(KIT_LIST)
+	@mkdir -p $(ECO_REPORT)
+	@if $(count_banned) det_panel=$(FROZEN_PANEL)/final.v maradi_det=$(FROZEN_TOP)/final.v \
+	  > $(ECO_REPORT)/banned_frozen.txt 2>&1; then \
+	  cat $(ECO_REPORT)/banned_frozen.txt; echo "FAIL no banned cell found in the frozen levels"; exit 1; fi
+	@head -3 $(ECO_REPORT)/banned_frozen.txt && tail -1 $(ECO_REPORT)/banned_frozen.txt
+
+eco-banned: $(ECO_PANEL)/final.v $(ECO_TOP)/final.v
+	@mkdir -p $(ECO_REPORT)
+	$(count_banned) det_panel=$(ECO_PANEL)/final.v det_panel_def=$(ECO_PANEL)/final.def \
+	  maradi_det=$(ECO_TOP)/final.v maradi_det_def=$(ECO_TOP)/final.def | tee $(ECO_REPORT)/banned_eco.txt
+
+# ----------------------------------------------------------------------------
+# ECO of a level
+# ----------------------------------------------------------------------------
+
+# run_eco: frozen folder, eco folder, slow libs, fast libs, signal layers,
+#          clock layers, bottom layer, top layer, hooks before and after routing
+define run_eco
+	rm -rf $(2) && mkdir -p $(2)/frozen
+	cp $(1)/6_final.odb $(1)/final.def $(1)/final.v $(1)/layout.sdc $(2)/frozen/
+	env ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" ECO_ODB=$(abspath $(2))/frozen/6_final.odb \
+	  ECO_SDC=$(abspath $(2))/frozen/layout.sdc ECO_PLATFORM=$(abspath $(KIT)) ECO_BANNED=$(abspath $(KIT_LIST)) \
+	  ECO_SIGNAL_LAYERS=$(5) ECO_CLOCK_LAYERS=$(6) ECO_BOTTOM_LAYER=$(7) ECO_TOP_LAYER=$(8) \
+	  ECO_ROUTE_PRE="$(strip $(9))" ECO_ROUTE_POST="$(strip $(10))" FLOW_DIR=$(abspath flow) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_FILL_CELLS="$(call kit_files,$(call platform_var,FILL_CELLS))" ECO_OUT_DIR=$(abspath $(2)) \
+	  timeout 5400 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit eco/eco_kit.tcl > $(2)/eco.log 2>&1 \
+	  || { tail -30 $(2)/eco.log; exit 1; }
+	@grep -a '^ECO:' $(2)/eco.log
+endef
+
+# ----------------------------------------------------------------------------
+# det_panel ECO
+# ----------------------------------------------------------------------------
+
+ECO_PANEL_SLOW := $(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)
+ECO_PANEL_FAST := $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
+
+.PHONY: det_panel-eco
+det_panel-eco: $(ECO_PANEL)/6_final.odb $(ECO_PANEL)/final.def $(ECO_PANEL)/final.v
+
+$(ECO_PANEL)/6_final.odb: $(KIT_STAMP) eco/eco_kit.tcl $(FROZEN_PANEL)/6_final.odb $(FROZEN_PANEL)/layout.sdc \
+                          flow/det_panel/route_pre.tcl flow/det_panel/route_post.tcl
+	$(call run_eco,$(FROZEN_PANEL),$(ECO_PANEL),$(ECO_PANEL_SLOW),$(ECO_PANEL_FAST),M2-M5,M4-M5,M2,M5,\
+	  $(abspath flow/det_panel/route_pre.tcl),$(abspath flow/det_panel/route_post.tcl))
+	cp $(ECO_PANEL)/eco.odb $@
+
+$(ECO_PANEL)/final.def: $(ECO_PANEL)/6_final.odb
+	cp $(ECO_PANEL)/eco.def $@
+
+$(ECO_PANEL)/final.v: $(ECO_PANEL)/6_final.odb
+	cp $(ECO_PANEL)/eco.v $@
+
+# GDS of an ECO level, merged by the stock flow's own step from the copy
+# eco_gds: level, eco folder, extra flow variables
+define eco_gds
+	rm -rf $(2)/orfs && mkdir -p $(2)/orfs/results/asap7/$(1)/base $(2)/orfs/logs/asap7/$(1)/base
+	cp $(2)/final.def $(2)/orfs/results/asap7/$(1)/base/6_final.def
+	$(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(2))/orfs \
+	  PLATFORM_DIR=$(abspath $(KIT)) $(3) do-gds > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+	cp $(2)/orfs/results/asap7/$(1)/base/6_final.gds $(2)/final.gds
+endef
+
+$(ECO_PANEL)/final.gds: $(ECO_PANEL)/final.def
+	$(call eco_gds,det_panel,$(ECO_PANEL),)
+
+# Timing at one corner and mode, extracted by the given platform's rules
+# eco_timing: odb, platform, libs, sdc, label, spef, report
+define eco_timing
+	env REPORT_LIBS="$(3)" REPORT_ODB=$(abspath $(1)) REPORT_PLATFORM=$(abspath $(2)) REPORT_SDC="$(abspath $(4))" \
+	  REPORT_LABEL=$(5) REPORT_SPEF=$(abspath $(6)) \
+	  timeout 1800 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit eco/eco_report.tcl > $(7) 2>&1 \
+	  || { tail -20 $(7); exit 1; }
+	@grep -a '^slack' $(7)
+endef
+
+# One extraction for each corner; ASAP7 has one set of rules, so the three
+# files agree.
+$(ECO_PANEL)/final_slow.spef: $(ECO_PANEL)/6_final.odb
+	$(call eco_timing,$<,$(KIT),$(ECO_PANEL_SLOW),constraints/det_panel_func.sdc,eco_func_slow,$@,$(ECO_PANEL)/timing_func_slow.txt)
+$(ECO_PANEL)/final_fast.spef: $(ECO_PANEL)/6_final.odb
+	$(call eco_timing,$<,$(KIT),$(ECO_PANEL_FAST),constraints/det_panel_func.sdc,eco_func_fast,$@,$(ECO_PANEL)/timing_func_fast.txt)
+$(ECO_PANEL)/final_typical.spef: $(ECO_PANEL)/6_final.odb
+	$(call eco_timing,$<,$(KIT),$(KIT_TYPICAL_LIBS) $(KIT_MACRO_LIBS),constraints/det_panel_func.sdc,eco_func_typical,$@,$(ECO_PANEL)/timing_func_typical.txt)
+$(ECO_PANEL)/final.spef: $(ECO_PANEL)/final_slow.spef
+	cp $< $@
+
+# Views of the ECO panel, one corner a session, from an SDC without the
+# driving cells
+$(ECO_PANEL)/abstract.sdc: $(ECO_PANEL)/6_final.odb
+	grep -v '^\s*set_driving_cell' $(ECO_PANEL)/frozen/layout.sdc > $@
+
+$(ECO_PANEL)/det_panel.lef: $(ECO_PANEL)/det_panel_slow.lib
+$(ECO_PANEL)/det_panel_slow.lib: $(ECO_PANEL)/6_final.odb $(ECO_PANEL)/final_slow.spef $(ECO_PANEL)/abstract.sdc
+	$(call write_view,det_panel_slow,$<,$(ECO_PANEL)/final_slow.spef,$(ECO_PANEL)/abstract.sdc,$(ECO_PANEL_SLOW),$@,$(abspath $(ECO_PANEL)/det_panel.lef),$(ECO_PANEL)/view_slow.log)
+$(ECO_PANEL)/det_panel_typical.lib: $(ECO_PANEL)/6_final.odb $(ECO_PANEL)/final_typical.spef $(ECO_PANEL)/abstract.sdc
+	$(call write_view,det_panel_typical,$<,$(ECO_PANEL)/final_typical.spef,$(ECO_PANEL)/abstract.sdc,$(KIT_TYPICAL_LIBS) $(KIT_MACRO_LIBS),$@,,$(ECO_PANEL)/view_typical.log)
+$(ECO_PANEL)/det_panel_fast.lib: $(ECO_PANEL)/6_final.odb $(ECO_PANEL)/final_fast.spef $(ECO_PANEL)/abstract.sdc
+	$(call write_view,det_panel_fast,$<,$(ECO_PANEL)/final_fast.spef,$(ECO_PANEL)/abstract.sdc,$(ECO_PANEL_FAST),$@,,$(ECO_PANEL)/view_fast.log)
+
+.PHONY: det_panel-eco-views det_panel-eco-final
+det_panel-eco-views: $(ECO_PANEL)/det_panel.lef $(ECO_PANEL)/det_panel_slow.lib \
+                     $(ECO_PANEL)/det_panel_typical.lib $(ECO_PANEL)/det_panel_fast.lib
+det_panel-eco-final: det_panel-eco det_panel-eco-views $(ECO_PANEL)/final.gds $(ECO_PANEL)/final.spef \
+                     $(ECO_PANEL)/final_typical.spef $(ECO_PANEL)/final_fast.spef $(ECO_PANEL)/change_list.txt
+
+$(ECO_PANEL)/change_list.txt: $(ECO_PANEL)/6_final.odb eco/change_list.py
+	python3 eco/change_list.py --level det_panel --changes $(ECO_PANEL)/changes.tsv \
+	  --nets $(ECO_PANEL)/rerouted_nets.txt --out $@
+
+# ----------------------------------------------------------------------------
+# maradi_det ECO
+# ----------------------------------------------------------------------------
+
+# The top reads the ECO panel's views in place of the frozen ones.
+ECO_TOP_SLOW := $(KIT_SLOW_LIBS) $(KIT_REGFILE_LIB) $(ECO_PANEL)/det_panel_slow.lib
+ECO_TOP_FAST := $(KIT_FAST_LIBS) $(KIT_REGFILE_LIB) $(ECO_PANEL)/det_panel_fast.lib
+ECO_TOP_TYPICAL := $(KIT_TYPICAL_LIBS) $(KIT_REGFILE_LIB) $(ECO_PANEL)/det_panel_typical.lib
+
+.PHONY: maradi_det-eco maradi_det-eco-final
+maradi_det-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v
+maradi_det-eco-final: maradi_det-eco $(ECO_TOP)/final.gds $(ECO_TOP)/final.spef $(ECO_TOP)/final_typical.spef \
+                      $(ECO_TOP)/final_fast.spef $(ECO_TOP)/change_list.txt
+
+$(ECO_TOP)/6_final.odb: $(KIT_STAMP) eco/eco_kit.tcl $(FROZEN_TOP)/6_final.odb $(FROZEN_TOP)/layout.sdc \
+                        $(ECO_PANEL)/det_panel_slow.lib $(ECO_PANEL)/det_panel_fast.lib
+	$(call run_eco,$(FROZEN_TOP),$(ECO_TOP),$(ECO_TOP_SLOW),$(ECO_TOP_FAST),M2-M7,M4-M7,M2,M7,,)
+	cp $(ECO_TOP)/eco.odb $@
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/6_final.odb
+	cp $(ECO_TOP)/eco.def $@
+
+$(ECO_TOP)/final.v: $(ECO_TOP)/6_final.odb
+	cp $(ECO_TOP)/eco.v $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PANEL)/final.gds $(ECO_PANEL)/det_panel.lef
+	$(call eco_gds,maradi_det,$(ECO_TOP),PANEL_DIR=$(abspath $(ECO_PANEL)))
+
+$(ECO_TOP)/final_slow.spef: $(ECO_TOP)/6_final.odb
+	$(call eco_timing,$<,$(KIT),$(ECO_TOP_SLOW),constraints/maradi_det_func.sdc,eco_func_slow,$@,$(ECO_TOP)/timing_func_slow.txt)
+$(ECO_TOP)/final_fast.spef: $(ECO_TOP)/6_final.odb
+	$(call eco_timing,$<,$(KIT),$(ECO_TOP_FAST),constraints/maradi_det_func.sdc,eco_func_fast,$@,$(ECO_TOP)/timing_func_fast.txt)
+$(ECO_TOP)/final_typical.spef: $(ECO_TOP)/6_final.odb
+	$(call eco_timing,$<,$(KIT),$(ECO_TOP_TYPICAL),constraints/maradi_det_func.sdc,eco_func_typical,$@,$(ECO_TOP)/timing_func_typical.txt)
+$(ECO_TOP)/final.spef: $(ECO_TOP)/final_slow.spef
+	cp $< $@
+
+$(ECO_TOP)/change_list.txt: $(ECO_TOP)/6_final.odb eco/change_list.py
+	python3 eco/change_list.py --level maradi_det --changes $(ECO_TOP)/changes.tsv \
+	  --nets $(ECO_TOP)/rerouted_nets.txt --out $@
+
+# ----------------------------------------------------------------------------
+# Timing before and after
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF in both modes: the frozen levels with the
+# installed platform's wires, the same layouts with the raised capacitance
+# only, and the ECO levels. The top reads the panel views of its own stage.
+ECO_STAGES := frozen_rc new_rc eco
+stage_odb      = $(if $(filter eco,$(2)),$(if $(filter det_panel,$(1)),$(ECO_PANEL),$(ECO_TOP)),$(if $(filter det_panel,$(1)),$(FROZEN_PANEL),$(FROZEN_TOP)))/6_final.odb
+stage_platform = $(if $(filter frozen_rc,$(1)),$(PLATFORM_DIR),$(KIT))
+stage_panel    = $(if $(filter eco,$(1)),$(ECO_PANEL),$(FROZEN_PANEL))
+stage_libs     = $(if $(filter frozen_rc,$(2)),$(if $(filter slow,$(3)),$(SLOW_LIBS),$(FAST_LIBS)),$(if $(filter slow,$(3)),$(KIT_SLOW_LIBS),$(KIT_FAST_LIBS))) \
+                 $(if $(filter det_panel,$(1)),$(call stage_macros,$(2)),$(call stage_regfile,$(2)) $(call stage_panel,$(2))/det_panel_$(3).lib)
+stage_macros   = $(if $(filter frozen_rc,$(1)),$(MACRO_LIBS),$(KIT_MACRO_LIBS))
+stage_regfile  = $(if $(filter frozen_rc,$(1)),$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib,$(KIT_REGFILE_LIB))
+
+# timing_rule: level, stage, mode, corner
+define timing_rule
+$(ECO_REPORT)/$(1)/$(2)_$(3)_$(4).txt: $(call stage_odb,$(1),$(2)) $(if $(filter frozen_rc,$(2)),,$(KIT_STAMP)) eco/eco_report.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call eco_timing,$$<,$(call stage_platform,$(2)),$(call stage_libs,$(1),$(2),$(4)),constraints/$(1)_$(3).sdc,$(1)_$(2)_$(3)_$(4),$$(basename $$@).spef,$$@)
+endef
+$(foreach level,det_panel maradi_det,$(foreach stage,$(ECO_STAGES),$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(eval $(call timing_rule,$(level),$(stage),$(mode),$(corner)))))))
+
+eco_reports = $(foreach stage,$(2),$(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORT)/$(1)/$(stage)_$(mode)_$(corner).txt)))
+
+# Setup is read at SS and hold at FF.
+define timing_table
+	@{ printf '%-12s %-10s %-6s %10s %10s\n' level stage mode 'setup SS' 'hold FF'; \
+	  for file in $(2); do \
+	    name=$$(basename $$file .txt); corner=$${name##*_}; rest=$${name%_*}; mode=$${rest##*_}; stage=$${rest%_*}; \
+	    [ $$corner = slow ] || continue; \
+	    setup=$$(grep -a "^slack .* setup " $$file | awk '{print $$4}'); \
+	    hold=$$(grep -a "^slack .* hold " $${file%_slow.txt}_fast.txt | awk '{print $$4}'); \
+	    printf '%-12s %-10s %-6s %10s %10s\n' $(1) $$stage $$mode "$$setup" "$$hold"; \
+	  done; } > $(3)
+	@cat $(3)
+endef
+
+.PHONY: eco-rc-cost eco-timing
+# The raised capacitance alone on the frozen levels
+eco-rc-cost: $(call eco_reports,det_panel,frozen_rc new_rc) $(call eco_reports,maradi_det,frozen_rc new_rc)
+	$(call timing_table,det_panel,$(call eco_reports,det_panel,frozen_rc new_rc),$(ECO_REPORT)/rc_cost_det_panel.txt)
+	$(call timing_table,maradi_det,$(call eco_reports,maradi_det,frozen_rc new_rc),$(ECO_REPORT)/rc_cost_maradi_det.txt)
+
+eco-timing-panel: $(call eco_reports,det_panel,$(ECO_STAGES))
+	$(call timing_table,det_panel,$(call eco_reports,det_panel,$(ECO_STAGES)),$(ECO_REPORT)/timing_det_panel.txt)
+
+eco-timing-top: $(call eco_reports,maradi_det,$(ECO_STAGES))
+	$(call timing_table,maradi_det,$(call eco_reports,maradi_det,$(ECO_STAGES)),$(ECO_REPORT)/timing_maradi_det.txt)
