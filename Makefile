@@ -568,3 +568,4 @@ ci: model-test function-check det_panel-place det_panel-check check-bad-inputs s
 include tools/sim.mk
 include mk/sim_checks.mk
 include mk/flat_checks.mk
+include mk/eco.mk
