@@ -1082,35 +1082,82 @@ inputs, and each carries its reason in the constraints.
 10 Kit Update ECO
 =================
 
-After the first sign-off, the kit update is applied as an ECO. The update
-bans every x1-drive SLVT cell, every SLVT flip-flop and every inverting AOI
-or OAI gate with a three-input group (AOI31 to OAI333), and it raises the
-wire capacitance of M1 to M7 by 10%. A script applies it at build time to a
-copy of the installed platform, in both the layer RC settings and the
-extraction rules. The installed kit is never changed.
+After the first sign-off, a late update of the kit is carried into the
+design by an ECO on the frozen routed databases. The frozen design's RTL,
+scripts and databases stay as they are, so that make still rebuilds them.
 
-The frozen design's RTL and scripts stay as they are, so that make still
-rebuilds the frozen databases. The ECO is a script on copies of those routed
-databases and runs in the steps below.
+10.1 Kit update
+---------------
 
-1. Read the frozen routed database of a level with the updated kit, and
-   list every banned instance.
-2. Replace each banned cell in place by an allowed cell of the same
-   function, nearest in drive and threshold: the same flip-flop in RVT or
-   LVT, the next SLVT drive above x1, or two allowed gates for a
-   three-input AOI or OAI group.
-3. Legalize only the changed cells, with every other cell locked.
-4. Extract with the new RC and repair setup and hold on the changed paths.
-5. Reroute the nets whose pins changed or moved, and rerun fill and the
-   supply connections.
-6. Write the change list, the GDS, the netlist, the parasitics and the
-   abstract.
+The update bans three classes of cells and raises wire capacitance, as
+follows.
 
-The panel is changed first and the top after it, on the panel's new
-abstract. The ECO leaves every partition pin where the frozen abstract has
-it, so the top's wiring to the panels is untouched. The whitespace and the
-SLVT limit of 35% at every level in the frozen design leave room for the
-larger replacements. The ECO must end with no banned instance at any level,
-and it has its own sign-off configuration with the same limits, the frozen
-design's figures and its own targets. An RTL or test change, if any is
-needed, is a patch in eco/ that make applies to a copy.
+* Every SLVT cell of x1 drive or weaker (xp33, xp5, xp67, x1 and the like)
+  is banned. Fill, decap and tap cells have no drive and are not affected.
+* Every SLVT flip-flop is banned, scan flip-flops included.
+* Every AOI or OAI gate with three transistors in series in either network
+  is banned, in every threshold flavour. Such a gate has a three-input
+  group (AOI31 to OAI333) or three or more groups (AOI211, AOI221, AOI222
+  and their OAI twins). The rule applies to the gates named AOI or OAI,
+  so AO and OA gates and mixed gates such as A2O1A1I fall outside it.
+* Wire capacitance on M1 to M7 rises by 10%, both in the layer RC that the
+  flow sets and in the rules that parasitic extraction reads. Nothing else
+  changes.
+
+The update is applied at build time to a copy of the installed ASAP7
+platform under ``build/``. Every banned cell is marked ``dont_use`` in the
+copy's Liberty and listed in its DONT_USE cells, and every capacitance of M1
+to M7 is scaled by 1.10, the signal and clock wire defaults included. The
+installed platform is never changed, and the ECO reads only the copy. A
+check compares the copy with the installed platform and fails on any other
+difference.
+
+10.2 Banned cells
+-----------------
+
+The list of banned cells, ``eco/banned_cells.txt``, is generated from the
+platform's Liberty by ``eco/kit_update.py`` and committed with it. Its
+classes are counted below.
+
+===========================================  ==========
+Class                                        Cells
+===========================================  ==========
+SLVT cell of x1 drive or weaker              71
+SLVT flip-flop                               17
+AOI or OAI gate with three in series         112
+Total                                        200
+===========================================  ==========
+
+The third class counts 28 gates in each of the four threshold flavours (LVT,
+RVT, SLVT and the SRAM flavour). The ECO target is no banned instance at
+any level.
+
+10.3 ECO steps
+--------------
+
+The ECO runs on each level in the steps below, the panel first and the top
+after it on the ECO panel's abstract and timing views.
+
+1. Read the frozen routed database with the updated copy, and time it with
+   the new capacitance.
+2. Replace each banned SLVT cell by the LVT cell of the same function and
+   size, which has the same outline and pins, so its wires stay.
+3. Replace each banned AOI or OAI gate in place by an AND (OR) gate for each
+   group of two or three inputs feeding a NOR (NAND) gate of all groups.
+4. Repair setup at SS and hold at FF with the new capacitance. Registers
+   that start a failing path may take the next drive of their own kind.
+5. Legalize the new, resized and moved cells with every other cell locked,
+   and route again only the nets whose pins changed or moved.
+6. Repeat steps 4 and 5 on a fresh extraction while a slack is negative,
+   up to the set number of rounds.
+7. Place fill again, and write the database, DEF, GDS, netlist, SPEF at each
+   corner, the change list and, for the panel, its abstract and timing
+   views.
+
+The ECO keeps every partition pin, the pin order and the outline of the
+frozen abstract, so the top's wiring to the panels is untouched. The
+whitespace and the SLVT limit of 35% at every level in the frozen design
+leave room for the larger replacements. Each ECO level has its own sign-off
+configuration with the frozen levels' limits, whose frozen start is the
+frozen routed database. An RTL or test change, if any is needed, is a patch
+in ``eco/`` that make applies to a copy.
