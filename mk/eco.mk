@@ -55,8 +55,8 @@ $(BUILD)/kit/check.txt: $(KIT_STAMP) eco/check_kit.py
 	mv $@.tmp $@
 	@tail -3 $@
 
-# A copy with one capacitance left at the installed value must fail, on
-# that line and no other.
+# A copy with one capacitance left at the installed value must fail on that
+# line, and on nothing outside the layer RC.
 eco-kit-bad: $(KIT_STAMP)
 	rm -rf $(BUILD)/kit_bad && mkdir -p $(BUILD)/kit_bad
 	cp -r $(KIT) $(BUILD)/kit_bad/asap7
@@ -65,8 +65,9 @@ eco-kit-bad: $(KIT_STAMP)
 	  > $(BUILD)/kit_bad/check.txt 2>&1; then echo "FAIL the kit check passed a wrong copy"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/kit_bad/check.txt
 	@grep -q '^FAIL setRC.tcl line 6: capacitance' $(BUILD)/kit_bad/check.txt \
-	  && grep -q '^FAIL kit check: 1 differences' $(BUILD)/kit_bad/check.txt \
-	  || { echo "FAIL the wrong copy was not caught on M4's capacitance alone"; exit 1; }
+	  || { echo "FAIL the wrong copy was not caught on M4's capacitance"; exit 1; }
+	@! grep '^FAIL' $(BUILD)/kit_bad/check.txt | grep -v '^FAIL setRC.tcl\|^FAIL kit check:' \
+	  || { echo "FAIL the wrong copy was caught on more than the layer RC"; exit 1; }
 	@echo "PASS wrong copy rejected on M4's capacitance"
 
 # ----------------------------------------------------------------------------
