@@ -270,7 +270,7 @@ define timing_table
 	@cat $(3)
 endef
 
-.PHONY: eco-rc-cost eco-timing
+.PHONY: eco-rc-cost eco-timing-panel eco-timing-top
 # The raised capacitance alone on the frozen levels
 eco-rc-cost: $(call eco_reports,det_panel,frozen_rc new_rc) $(call eco_reports,maradi_det,frozen_rc new_rc)
 	$(call timing_table,det_panel,$(call eco_reports,det_panel,frozen_rc new_rc),$(ECO_REPORT)/rc_cost_det_panel.txt)

@@ -1,2 +1,5 @@
-# one_value.sed : leaves M4's capacitance at the installed value
+# ============================================================================
+# one_value.sed : M4 capacitance left at the installed value
+# ============================================================================
+
 s/^\(set_layer_rc -layer M4 .*-capacitance \)[^ ]*/\11.89434E-01/
