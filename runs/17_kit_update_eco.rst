@@ -108,8 +108,8 @@ maradi_det  shift   +270.9       +275.5       +6.8         +8.9
 
 The frozen columns are with the raised capacitance.
 
-6 Sign-off of the ECO Panel
-===========================
+6 Sign-off of the ECO Levels
+============================
 
 ``signoff run signoff/det_panel_eco.toml --only lock,frozen,slack,electrical``
 passed all four checks::
@@ -131,6 +131,19 @@ outputs not compared, and found no router violation, open or short::
    PASS  equiv        6 of 6 items passed, 60 s
    PASS  routing      6 of 6 items passed, 416 s
 
+The same four checks on the ECO top, with two jobs, failed on setup alone::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 313 s
+   PASS  electrical   13 of 13 items passed, 1938 s
+   FAIL  slack        41 of 42 items passed, 1942 s
+           fail setup/func/SS: -0.050637 ns (at least 0), u_recip.st_m[5][1]$_DFF_P_/QN to
+           u_recip.st_rem[6][1]$_DFF_P_/D; 324 of 56295 endpoints miss, by 5.812 ns in all
+
+Hold is +8.6 ps at FF, and setup +293.7 ps at SS in the shift mode. The
+top's ECO netlist was proved equal to its frozen netlist by ``--only
+equiv`` (6 of 6 items, 91 s), with the panels compared at their pins.
+
 7 Misses and What Was Not Checked
 =================================
 
@@ -144,16 +157,19 @@ outputs not compared, and found no router violation, open or short::
   into MAJx2, INVx2, XOR2x2 and XNOR2x2 SLVT cells gained 9 ps, with no
   wire on the new nets, and a repair allowed to spend more area reached
   -52.2 ps. Neither was kept. The top of run 16 cannot take the update in
-  place, and the top's sign-off was not run.
+  place. In a one-corner session of the functional mode at SS, 428
+  endpoints miss setup: 121 in ``u_recip`` (worst -53.9 ps), 105 in
+  ``u_ldl`` (-43.9), 95 in ``u_prior`` (-37.5), 67 in ``u_solve`` (-43.9),
+  23 in ``u_extr`` (-43.9) and 17 in ``u_demap`` (-43.8). Sign-off reads
+  -50.6 ps on the same path.
 * The panel's worst path in the ECO's own sessions is ``ing_ready`` from
   the reset synchronizer's last flip-flop, whose LVT twin has only x1
   drive. It reads -0.2 ps there and meets in sign-off.
 * Equivalence rests on the sign-off command's equiv check, whose start
   netlist is the frozen routed netlist. The scan paths are not compared.
-  The top's ECO netlist passed it too (``--only equiv``, 6 of 6 items,
-  91 s), with the panels compared at their pins.
 * Of the panel's sign-off, only lock, frozen, slack, electrical, equiv and
-  routing ran. DRC, LVS, antenna, power, IR and the rest did not.
+  routing ran, and of the top's only lock, frozen, slack, electrical and
+  equiv. DRC, LVS, antenna, power, IR and the rest did not run.
 * The three SPEF files of a level are equal, since ASAP7 has one set of
   extraction rules.
 * The ECO's timing sessions load both corners, and their port budgets then
