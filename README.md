@@ -65,7 +65,7 @@ the RTL or layout that the run used.
 | DRC and LVS | no class of error beyond a stock block's | both pass at both levels (top deck on 612 windows) | 11, 16 | met |
 | Scan | every chain shifts | 35 of 35 chains of the routed netlists | 16 | met |
 | No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 16 | met |
-| Kit update ECO | zero banned cells, pins kept | on run 16: no banned cell at either level; panel pins and outline kept, setup +1.0 ps and hold +8.5 ps in sign-off; top setup -53.9 ps at SS | 17 | open |
+| Kit update ECO | zero banned cells, pins kept | on run 16: no banned cell at either level, pins and outline kept; sign-off setup +1.0 ps (panel) and -50.6 ps (top) at SS, hold +8.5 and +8.6 ps at FF | 17 | open |
 
 The die is 1,529.328 x 196.56 um (7.8:1) and the panel 158.976 x 187.92 um,
 sized from the first synthesis (run 01), against the plan's estimate of
