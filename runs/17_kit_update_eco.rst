@@ -49,7 +49,7 @@ Level       Layout      Cells     Flip-flops  Weak SLVT  Stack  Banned
 ==========  ==========  ========  ==========  =========  =====  ======
 det_panel   run 16      53,583    142         1,355      5      1,502
 maradi_det  run 16      138,169   309         9,014      26     9,349
-det_panel   ECO         53,752    0           0          0      0
+det_panel   ECO         53,750    0           0          0      0
 maradi_det  ECO         138,203   0           0          0      0
 ==========  ==========  ========  ==========  =========  =====  ======
 
@@ -79,7 +79,9 @@ sign-off command does (the panel's ECO layout reads -0.2 ps here and
 =============
 
 ``make det_panel-eco-final`` and ``make maradi_det-eco-final`` ran the ECO
-with a setup margin of 10 ps, a hold margin of 0 and two rounds. Every
+with the scripts of commit 938fcf6, from a build folder without a kit copy
+or ECO output, with a setup margin of 10 ps, a hold margin of 0 and two
+rounds. Every
 banned SLVT cell became its LVT twin in place, and each three-stack gate
 became an AND gate per group of two inputs feeding a NOR gate. The change
 lists counted the following.
@@ -87,7 +89,7 @@ lists counted the following.
 ==========  ========  =======  =====  =======  =====  =============
 Level       Replaced  Resized  Added  Removed  Moved  Nets rerouted
 ==========  ========  =======  =====  =======  =====  =============
-det_panel   1,497     834      174    5        114    2,428
+det_panel   1,497     833      172    5        114    2,424
 maradi_det  9,323     175      60     26       112    1,092
 ==========  ========  =======  =====  =======  =====  =============
 
@@ -103,7 +105,7 @@ Level       Mode    Setup SS,    Setup SS,    Hold FF,     Hold FF,
 det_panel   func    +3.0         -0.2         +5.1         +8.8
 det_panel   shift   +261.7       +265.7       +5.1         +8.8
 maradi_det  func    +5.4         -53.9        +6.8         +8.9
-maradi_det  shift   +270.9       +275.5       +6.8         +8.9
+maradi_det  shift   +270.9       +275.3       +6.8         +8.9
 ==========  ======  ===========  ===========  ===========  ===========
 
 The frozen columns are with the raised capacitance.
@@ -115,9 +117,9 @@ The frozen columns are with the raised capacitance.
 passed all four checks::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  frozen       4 of 4 items passed, 118 s
-   PASS  electrical   13 of 13 items passed, 351 s
-   PASS  slack        42 of 42 items passed, 353 s
+   PASS  frozen       4 of 4 items passed, 126 s
+   PASS  electrical   13 of 13 items passed, 435 s
+   PASS  slack        42 of 42 items passed, 438 s
    figures: period_ns=0.909 setup_slack_ns=0.001027 hold_slack_ns=0.008458
 
 Setup is +1.0 ps at SS in the functional mode and +268.0 ps in the shift
@@ -128,21 +130,21 @@ A second run, ``--only equiv,routing``, proved the ECO panel's netlist
 equal to the frozen routed netlist, with scan_en held at 0 and the scan
 outputs not compared, and found no router violation, open or short::
 
-   PASS  equiv        6 of 6 items passed, 60 s
-   PASS  routing      6 of 6 items passed, 416 s
+   PASS  equiv        6 of 6 items passed, 48 s
+   PASS  routing      6 of 6 items passed, 314 s
 
-The same four checks on the ECO top, with two jobs, failed on setup alone::
+The same four checks on the ECO top failed on setup alone::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  frozen       4 of 4 items passed, 313 s
-   PASS  electrical   13 of 13 items passed, 1938 s
-   FAIL  slack        41 of 42 items passed, 1942 s
+   PASS  frozen       4 of 4 items passed, 286 s
+   PASS  electrical   13 of 13 items passed, 1257 s
+   FAIL  slack        41 of 42 items passed, 1260 s
            fail setup/func/SS: -0.050637 ns (at least 0), u_recip.st_m[5][1]$_DFF_P_/QN to
            u_recip.st_rem[6][1]$_DFF_P_/D; 324 of 56295 endpoints miss, by 5.812 ns in all
 
-Hold is +8.6 ps at FF, and setup +293.7 ps at SS in the shift mode. The
+Hold is +8.6 ps at FF, and setup +293.5 ps at SS in the shift mode. The
 top's ECO netlist was proved equal to its frozen netlist by ``--only
-equiv`` (6 of 6 items, 91 s), with the panels compared at their pins.
+equiv`` (6 of 6 items, 76 s), with the panels compared at their pins.
 
 7 Misses and What Was Not Checked
 =================================
