@@ -601,3 +601,4 @@ ci-checks: $(CI_CHECKS)
 include tools/sim.mk
 include mk/sim_checks.mk
 include mk/flat_checks.mk
+include mk/eco.mk
