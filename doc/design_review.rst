@@ -312,7 +312,7 @@ four cases below reopened the RTL and the outline.
        within 1%, with die-area goals of 27,000 and 280,000 um2.
      - The floorplan check on both routed levels (utilization window and
        aspect), which rejects the former outline as a bad input, and the
-       sign-off goals of both levels (runs 17 and 18).
+       sign-off goals of both levels (runs 17 and 20).
    * - DR-23
      - After a clk_fe reset alone, lanes that offer ``ing_first`` one cycle
        apart let the panels resume on different batches, and every later sum

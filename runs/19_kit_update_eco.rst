@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   17_kit_update_eco.rst : kit update ECO exercised on run 16's layouts
+   19_kit_update_eco.rst : kit update ECO exercised on run 16's layouts
    ===========================================================================
 
 =============================================
-Run 17: Kit Update ECO on the Run 16 Layouts
+Run 19: Kit Update ECO on the Run 16 Layouts
 =============================================
 
 1 Cause

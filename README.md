@@ -66,7 +66,7 @@ the RTL or layout that the run used.
 | DRC and LVS | no class of error beyond a stock block's | both pass at both levels (top deck on 612 windows) | 11, 16 | met |
 | Scan | every chain shifts | 35 of 35 chains of the routed netlists | 16 | met |
 | No unknown control output after reset | four-state simulation | 12 controls known in 3,297 samples | 16 | met |
-| Kit update ECO | zero banned cells, pins kept | on run 16: no banned cell at either level, pins and outline kept; sign-off setup +1.0 ps (panel) and -50.6 ps (top) at SS, hold +8.5 and +8.6 ps at FF | 17 | open |
+| Kit update ECO | zero banned cells, pins kept | on run 16: no banned cell at either level, pins and outline kept; sign-off setup +1.0 ps (panel) and -50.6 ps (top) at SS, hold +8.5 and +8.6 ps at FF | 19 | open |
 
 The die is 1,391.04 x 198.72 um (7.000:1) and the panel 140.832 x 190.08 um,
 sized in run 17 from the routed cells of runs 11 and 16 for the
