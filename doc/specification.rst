@@ -863,11 +863,9 @@ det_seq      ``bc_rst``, behind the core reset      clk_core    1
 
 The layout takes every flip-flop whose data input comes straight from a
 synchronizer's output as a further stage, which also leaves ``bc_rst`` off
-the chains. That made 50 flip-flops in each panel and 19 in the top logic
-in run 16, before the batch number added the synchronizers above.
-
-A panel thus leaves 50 flip-flops off its chains and the top logic 18. The
-shift simulation of every chain checks the rest.
+the chains. A panel thus leaves 78 flip-flops off its chains and the top
+logic 23, 647 in the routed top with its eight panels (run 20). The shift
+simulation of every chain checks the rest.
 
 7 Floorplan
 ===========

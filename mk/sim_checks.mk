@@ -30,17 +30,17 @@ scan_flush_cmd = rm -rf $(5) && mkdir -p $(5) \
 PANEL_NETLIST := $(PANEL)/final.v
 TOP_NETLIST   := $(TOP)/final.v
 
-# The specification's scan section leaves 50 flip-flops of a panel and 19 of
+# The specification's scan section leaves 78 flip-flops of a panel and 23 of
 # the top logic off the chains.
 scan-flush-panel: $(PANEL_NETLIST)
 	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
-	$(call scan_flush_cmd,det_panel,4,$(PANEL_NETLIST),50,$(CHECKS)/scan_panel,)
+	$(call scan_flush_cmd,det_panel,4,$(PANEL_NETLIST),78,$(CHECKS)/scan_panel,)
 
 # The top netlist holds the panels as instances, so the panel netlist is read
 # with it and all 35 chains run through the gates of both levels.
 scan-flush-top: $(TOP_NETLIST) $(PANEL_NETLIST)
 	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
-	$(call scan_flush_cmd,maradi_det,35,$(TOP_NETLIST) $(PANEL_NETLIST),419,$(CHECKS)/scan_top,FLUSH_TOP)
+	$(call scan_flush_cmd,maradi_det,35,$(TOP_NETLIST) $(PANEL_NETLIST),647,$(CHECKS)/scan_top,FLUSH_TOP)
 
 # Chain 2 of the small netlist shifts through a flip-flop whose scan enable
 # is tied low. The check must fail on that chain alone.
