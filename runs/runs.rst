@@ -51,9 +51,19 @@ and the overflow of global routing before its last passes.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7a8f4a3, the last change to ``rtl/``, with the
-testbench and coverage of commit ede738d. Runs 11 to 16 use it, with the
-bench's assertions enabled at the release of the resets from run 13 on. A later
+The RTL was frozen at commit 7a8f4a3, with the testbench and coverage of
+commit ede738d, for runs 11 to 16. It was reopened for three reasons and no
+others, each recorded in run 18:
+
+- the batch number beside ``ing_first`` (DR-15 and DR-23 of the design
+  review record), and the fixes that the review of its specification asked
+  for (DR-26, DR-30 and DR-31);
+- the ingress slot freed before it was read (DR-24);
+- the surviving mutant of the broadcast decode, which got bench runs and no
+  RTL change.
+
+The RTL is frozen again at commit 924f854, the last change to ``rtl/``, with
+the testbench of commit 5d5ba10. At commit 6dfb5ab the bench, coverage and
+mutant checks passed on it (run 18). Runs 20 and later use it. A later
 change to the RTL needs a reason from a report, a review or a failing test,
-and is recorded here. Run 16 changed the top's bench, not the RTL: its slow front-end run
-became ``+test=clock_ratio`` (commit 1fa5b62).
+and is recorded here.
