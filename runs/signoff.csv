@@ -1,27 +1,27 @@
 name,figure,value
-det_panel,bench_allmod_batch_cycles,31274
+det_panel,bench_allmod_batch_cycles,31273
 det_panel,bench_allmod_pass_cycles_per_rb,595
-det_panel,bench_batch_cycles,81468
+det_panel,bench_batch_cycles,81466
 det_panel,bench_pass_cycles_per_rb,577
-det_panel,bench_saturated_batch_cycles,61243
+det_panel,bench_saturated_batch_cycles,61241
 det_panel,bench_saturated_pass_cycles_per_rb,595
 det_panel,bench_slow_fe_batch_cycles,60006
 det_panel,bench_slow_fe_pass_cycles_per_rb,2323
-det_panel,bench_stalls_batch_cycles,39759
+det_panel,bench_stalls_batch_cycles,39742
 det_panel,bench_stalls_pass_cycles_per_rb,577
-det_panel,cell_area_um2,9285.54
-det_panel,core_area_um2,29380.2
-det_panel,die_area_um2,29874.8
-det_panel,excepted_endpoints,39003
+det_panel,cell_area_um2,9407.77
+det_panel,core_area_um2,26290.7
+det_panel,die_area_um2,26769.3
+det_panel,excepted_endpoints,39206
 det_panel,exceptions,15
-det_panel,hold_slack_ns,0.004308
+det_panel,hold_slack_ns,0.007149
 det_panel,max_delays_ns,11.209
 det_panel,period_ns,0.909
-det_panel,power_mw,51.2218
-det_panel,setup_slack_ns,0.014136
-det_panel,synth_cells,44985
-det_panel,timed_endpoints,66135
-det_panel,wire_length_um,352329
+det_panel,power_mw,52.5521
+det_panel,setup_slack_ns,0.007907
+det_panel,synth_cells,45595
+det_panel,timed_endpoints,66438
+det_panel,wire_length_um,357328
 maradi_det,bench_allmod_batch_cycles,31274
 maradi_det,bench_allmod_pass_cycles_per_rb,595
 maradi_det,bench_batch_cycles,81468

@@ -105,8 +105,8 @@ reason = "expected batch number into clk_fe as a Gray count that steps by one an
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.flush_seen"]
-reason = "flush acknowledge into clk_core, the synchronized flush request sent back, a level that falls only after the request"
+from   = ["u_ingress.u_flush_seen.q"]
+reason = "flush acknowledge into clk_core: the last stage of the flush request's synchronizer on clk_fe, sent back as a level that falls only after the request"
 
 [[crossing]]
 scheme = "synchroniser"
