@@ -9,10 +9,12 @@ module det_panel (bc_in_rst,
     bc_in_valid,
     bc_out_rst,
     bc_out_valid,
+    chn_in_ahead,
     chn_in_avail,
     chn_in_kind,
     chn_in_lost,
     chn_in_valid,
+    chn_out_ahead,
     chn_out_avail,
     chn_out_kind,
     chn_out_lost,
@@ -31,6 +33,7 @@ module det_panel (bc_in_rst,
     bc_out_data,
     chn_in_data,
     chn_out_data,
+    ing_batch,
     ing_data,
     scan_in,
     scan_out);
@@ -38,10 +41,12 @@ module det_panel (bc_in_rst,
  input bc_in_valid;
  output bc_out_rst;
  output bc_out_valid;
+ input chn_in_ahead;
  input chn_in_avail;
  input chn_in_kind;
  input chn_in_lost;
  input chn_in_valid;
+ output chn_out_ahead;
  output chn_out_avail;
  output chn_out_kind;
  output chn_out_lost;
@@ -56,6 +61,7 @@ module det_panel (bc_in_rst,
  input scan_en;
  input [3:0] bc_in_cmd;
  input [31:0] bc_in_data;
+ input [5:0] ing_batch;
  output [3:0] bc_out_cmd;
  output [31:0] bc_out_data;
  input [47:0] chn_in_data;
