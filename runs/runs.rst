@@ -41,6 +41,11 @@ Run  Record                Level      Stage reached     WNS          TNS        
 16   decoder hold ECO      top        sign-off, whole   +11.8 ps     0             +8.6 ps   1         0     138,161 routed
 17   outline re-sized      panel      GDS               +6.0 ps      0             +7.1 ps   16        0     54,329 routed
 17   outline re-sized      top        GDS               +5.7 ps      0             +5.3 ps   1         0     140,712 routed
+18   batch number, bench   RTL        simulation        n/a          n/a           n/a       n/a       n/a   n/a
+19   kit update ECO        panel      sign-off, part    +1.0 ps      0             +8.5 ps   n/a       0     run 16 layout
+19   kit update ECO        top        sign-off, part    -50.6 ps     n/a           +8.6 ps   n/a       0     run 16 layout
+20   frozen RTL, sign-off  panel      sign-off, whole   +7.9 ps      0             +7.1 ps   12        0     54,598 routed
+20   frozen RTL, sign-off  top        sign-off, part    +5.9 ps      0             +9.2 ps   1         0     141,300 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
