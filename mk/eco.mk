@@ -27,6 +27,18 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 0
 ECO_ROUNDS       ?= 2
 
+# Carry select on chains of at least this many full adders on failing
+# paths (0: none), in up to ECO_CHAIN_PASSES passes before the repair
+ECO_PANEL_CHAIN_MIN ?= 8
+ECO_TOP_CHAIN_MIN   ?= 8
+ECO_CHAIN_PASSES    ?= 3
+# Late inputs of AND and OR cascades go to the last gate where its other
+# input has this much more slack, in ps (0: never).
+ECO_REBALANCE_PS    ?= 40
+# Threads of the ECO sessions, pinned, since routing repeats exactly only at
+# a fixed count
+ECO_THREADS         ?= 3
+
 # ----------------------------------------------------------------------------
 # Kit update
 # ----------------------------------------------------------------------------
@@ -37,7 +49,11 @@ eco-kit-check: $(BUILD)/kit/check.txt
 
 # The copy is made afresh from the installed platform, and its banned list
 # must equal the committed one.
-$(KIT_STAMP): eco/kit_update.py $(KIT_LIST)
+# Stages of the ECO rerun when the sums of their inputs change.
+$(BUILD)/kit/kit.sum: FORCE
+	$(call write_sum,eco/kit_update.py $(KIT_LIST),$(PLATFORM_DIR))
+
+$(KIT_STAMP): $(BUILD)/kit/kit.sum
 	@mkdir -p $(dir $@)
 	python3 eco/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT) --list $(BUILD)/kit/banned_cells.txt
 	@cmp -s $(BUILD)/kit/banned_cells.txt $(KIT_LIST) \
@@ -95,7 +111,8 @@ eco-banned: $(ECO_PANEL)/final.v $(ECO_TOP)/final.v
 # ----------------------------------------------------------------------------
 
 # run_eco: frozen folder, eco folder, slow libs, fast libs, signal layers,
-#          clock layers, bottom layer, top layer, hooks before and after routing
+#          clock layers, bottom layer, top layer, hooks before and after routing,
+#          shortest adder chain split
 define run_eco
 	rm -rf $(2) && mkdir -p $(2)/frozen
 	cp $(1)/6_final.odb $(1)/final.def $(1)/final.v $(1)/layout.sdc $(2)/frozen/
@@ -104,8 +121,10 @@ define run_eco
 	  ECO_SIGNAL_LAYERS=$(5) ECO_CLOCK_LAYERS=$(6) ECO_BOTTOM_LAYER=$(7) ECO_TOP_LAYER=$(8) \
 	  ECO_ROUTE_PRE="$(strip $(9))" ECO_ROUTE_POST="$(strip $(10))" FLOW_DIR=$(abspath flow) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_CHAIN_MIN=$(strip $(11)) ECO_CHAIN_PASSES=$(ECO_CHAIN_PASSES) \
+	  ECO_REBALANCE_PS=$(ECO_REBALANCE_PS) \
 	  ECO_FILL_CELLS="$(call kit_files,$(call platform_var,FILL_CELLS))" ECO_OUT_DIR=$(abspath $(2)) \
-	  timeout 5400 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit eco/eco_kit.tcl > $(2)/eco.log 2>&1 \
+	  timeout 5400 $(OPENROAD_EXE) -no_init -threads $(ECO_THREADS) -exit eco/eco_kit.tcl > $(2)/eco.log 2>&1 \
 	  || { tail -30 $(2)/eco.log; exit 1; }
 	@grep -a '^ECO:' $(2)/eco.log
 endef
@@ -120,10 +139,15 @@ ECO_PANEL_FAST := $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
 .PHONY: det_panel-eco
 det_panel-eco: $(ECO_PANEL)/6_final.odb $(ECO_PANEL)/final.def $(ECO_PANEL)/final.v
 
-$(ECO_PANEL)/6_final.odb: $(KIT_STAMP) eco/eco_kit.tcl $(FROZEN_PANEL)/6_final.odb $(FROZEN_PANEL)/layout.sdc \
-                          flow/det_panel/route_pre.tcl flow/det_panel/route_post.tcl
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_CHAIN_PASSES) $(ECO_REBALANCE_PS) $(ECO_THREADS)
+
+$(ECO_REPORT)/det_panel_eco.sum: $(KIT_STAMP) $(FROZEN_PANEL)/6_final.odb FORCE
+	$(call write_sum,$(BUILD)/kit/kit.sum eco/eco_kit.tcl $(FROZEN_PANEL)/6_final.odb $(FROZEN_PANEL)/layout.sdc \
+	  flow/det_panel/route_pre.tcl flow/det_panel/route_post.tcl,$(ECO_SETTINGS) $(ECO_PANEL_CHAIN_MIN))
+
+$(ECO_PANEL)/6_final.odb: $(ECO_REPORT)/det_panel_eco.sum
 	$(call run_eco,$(FROZEN_PANEL),$(ECO_PANEL),$(ECO_PANEL_SLOW),$(ECO_PANEL_FAST),M2-M5,M4-M5,M2,M5,\
-	  $(abspath flow/det_panel/route_pre.tcl),$(abspath flow/det_panel/route_post.tcl))
+	  $(abspath flow/det_panel/route_pre.tcl),$(abspath flow/det_panel/route_post.tcl),$(ECO_PANEL_CHAIN_MIN))
 	cp $(ECO_PANEL)/eco.odb $@
 
 $(ECO_PANEL)/final.def: $(ECO_PANEL)/6_final.odb
@@ -150,7 +174,7 @@ $(ECO_PANEL)/final.gds: $(ECO_PANEL)/final.def
 define eco_timing
 	env REPORT_LIBS="$(3)" REPORT_ODB=$(abspath $(1)) REPORT_PLATFORM=$(abspath $(2)) REPORT_SDC="$(abspath $(4))" \
 	  REPORT_LABEL=$(5) REPORT_SPEF=$(abspath $(6)) \
-	  timeout 1800 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit eco/eco_report.tcl > $(7) 2>&1 \
+	  timeout 1800 $(OPENROAD_EXE) -no_init -threads $(ECO_THREADS) -exit eco/eco_report.tcl > $(7) 2>&1 \
 	  || { tail -20 $(7); exit 1; }
 	@grep -a '^slack' $(7)
 endef
@@ -194,18 +218,23 @@ $(ECO_PANEL)/change_list.txt: $(ECO_PANEL)/6_final.odb eco/change_list.py
 # ----------------------------------------------------------------------------
 
 # The top reads the ECO panel's views in place of the frozen ones.
-ECO_TOP_SLOW := $(KIT_SLOW_LIBS) $(KIT_REGFILE_LIB) $(ECO_PANEL)/det_panel_slow.lib
-ECO_TOP_FAST := $(KIT_FAST_LIBS) $(KIT_REGFILE_LIB) $(ECO_PANEL)/det_panel_fast.lib
-ECO_TOP_TYPICAL := $(KIT_TYPICAL_LIBS) $(KIT_REGFILE_LIB) $(ECO_PANEL)/det_panel_typical.lib
+# The top logic holds no memory, so no memory view is read.
+ECO_TOP_SLOW := $(KIT_SLOW_LIBS) $(ECO_PANEL)/det_panel_slow.lib
+ECO_TOP_FAST := $(KIT_FAST_LIBS) $(ECO_PANEL)/det_panel_fast.lib
+ECO_TOP_TYPICAL := $(KIT_TYPICAL_LIBS) $(ECO_PANEL)/det_panel_typical.lib
 
 .PHONY: maradi_det-eco maradi_det-eco-final
 maradi_det-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v
 maradi_det-eco-final: maradi_det-eco $(ECO_TOP)/final.gds $(ECO_TOP)/final.spef $(ECO_TOP)/final_typical.spef \
                       $(ECO_TOP)/final_fast.spef $(ECO_TOP)/change_list.txt
 
-$(ECO_TOP)/6_final.odb: $(KIT_STAMP) eco/eco_kit.tcl $(FROZEN_TOP)/6_final.odb $(FROZEN_TOP)/layout.sdc \
-                        $(ECO_PANEL)/det_panel_slow.lib $(ECO_PANEL)/det_panel_fast.lib
-	$(call run_eco,$(FROZEN_TOP),$(ECO_TOP),$(ECO_TOP_SLOW),$(ECO_TOP_FAST),M2-M7,M4-M7,M2,M7,,)
+$(ECO_REPORT)/maradi_det_eco.sum: $(KIT_STAMP) $(FROZEN_TOP)/6_final.odb $(ECO_PANEL)/det_panel_slow.lib \
+                                  $(ECO_PANEL)/det_panel_fast.lib FORCE
+	$(call write_sum,$(BUILD)/kit/kit.sum eco/eco_kit.tcl $(FROZEN_TOP)/6_final.odb $(FROZEN_TOP)/layout.sdc \
+	  $(ECO_PANEL)/det_panel_slow.lib $(ECO_PANEL)/det_panel_fast.lib,$(ECO_SETTINGS) $(ECO_TOP_CHAIN_MIN))
+
+$(ECO_TOP)/6_final.odb: $(ECO_REPORT)/maradi_det_eco.sum
+	$(call run_eco,$(FROZEN_TOP),$(ECO_TOP),$(ECO_TOP_SLOW),$(ECO_TOP_FAST),M2-M7,M4-M7,M2,M7,,,$(ECO_TOP_CHAIN_MIN))
 	cp $(ECO_TOP)/eco.odb $@
 
 $(ECO_TOP)/final.def: $(ECO_TOP)/6_final.odb
@@ -217,11 +246,11 @@ $(ECO_TOP)/final.v: $(ECO_TOP)/6_final.odb
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PANEL)/final.gds $(ECO_PANEL)/det_panel.lef
 	$(call eco_gds,maradi_det,$(ECO_TOP),PANEL_DIR=$(abspath $(ECO_PANEL)))
 
-$(ECO_TOP)/final_slow.spef: $(ECO_TOP)/6_final.odb
+$(ECO_TOP)/final_slow.spef: $(ECO_TOP)/6_final.odb $(ECO_PANEL)/det_panel_slow.lib
 	$(call eco_timing,$<,$(KIT),$(ECO_TOP_SLOW),constraints/maradi_det_func.sdc,eco_func_slow,$@,$(ECO_TOP)/timing_func_slow.txt)
-$(ECO_TOP)/final_fast.spef: $(ECO_TOP)/6_final.odb
+$(ECO_TOP)/final_fast.spef: $(ECO_TOP)/6_final.odb $(ECO_PANEL)/det_panel_fast.lib
 	$(call eco_timing,$<,$(KIT),$(ECO_TOP_FAST),constraints/maradi_det_func.sdc,eco_func_fast,$@,$(ECO_TOP)/timing_func_fast.txt)
-$(ECO_TOP)/final_typical.spef: $(ECO_TOP)/6_final.odb
+$(ECO_TOP)/final_typical.spef: $(ECO_TOP)/6_final.odb $(ECO_PANEL)/det_panel_typical.lib
 	$(call eco_timing,$<,$(KIT),$(ECO_TOP_TYPICAL),constraints/maradi_det_func.sdc,eco_func_typical,$@,$(ECO_TOP)/timing_func_typical.txt)
 $(ECO_TOP)/final.spef: $(ECO_TOP)/final_slow.spef
 	cp $< $@
@@ -229,6 +258,23 @@ $(ECO_TOP)/final.spef: $(ECO_TOP)/final_slow.spef
 $(ECO_TOP)/change_list.txt: $(ECO_TOP)/6_final.odb eco/change_list.py
 	python3 eco/change_list.py --level maradi_det --changes $(ECO_TOP)/changes.tsv \
 	  --nets $(ECO_TOP)/rerouted_nets.txt --out $@
+
+# Views of the ECO top, one corner a session, from an SDC without the
+# driving cells
+$(ECO_TOP)/abstract.sdc: $(ECO_TOP)/6_final.odb
+	grep -v '^\s*set_driving_cell' $(ECO_TOP)/frozen/layout.sdc > $@
+
+$(ECO_TOP)/maradi_det.lef: $(ECO_TOP)/maradi_det_slow.lib
+$(ECO_TOP)/maradi_det_slow.lib: $(ECO_TOP)/6_final.odb $(ECO_TOP)/final_slow.spef $(ECO_TOP)/abstract.sdc
+	$(call write_view,maradi_det_slow,$<,$(ECO_TOP)/final_slow.spef,$(ECO_TOP)/abstract.sdc,$(ECO_TOP_SLOW),$@,$(abspath $(ECO_TOP)/maradi_det.lef),$(ECO_TOP)/view_slow.log)
+$(ECO_TOP)/maradi_det_typical.lib: $(ECO_TOP)/6_final.odb $(ECO_TOP)/final_typical.spef $(ECO_TOP)/abstract.sdc
+	$(call write_view,maradi_det_typical,$<,$(ECO_TOP)/final_typical.spef,$(ECO_TOP)/abstract.sdc,$(ECO_TOP_TYPICAL),$@,,$(ECO_TOP)/view_typical.log)
+$(ECO_TOP)/maradi_det_fast.lib: $(ECO_TOP)/6_final.odb $(ECO_TOP)/final_fast.spef $(ECO_TOP)/abstract.sdc
+	$(call write_view,maradi_det_fast,$<,$(ECO_TOP)/final_fast.spef,$(ECO_TOP)/abstract.sdc,$(ECO_TOP_FAST),$@,,$(ECO_TOP)/view_fast.log)
+
+.PHONY: maradi_det-eco-views
+maradi_det-eco-views: $(ECO_TOP)/maradi_det.lef $(ECO_TOP)/maradi_det_slow.lib \
+                      $(ECO_TOP)/maradi_det_typical.lib $(ECO_TOP)/maradi_det_fast.lib
 
 # ----------------------------------------------------------------------------
 # Timing before and after
@@ -281,3 +327,82 @@ eco-timing-panel: $(call eco_reports,det_panel,$(ECO_STAGES))
 
 eco-timing-top: $(call eco_reports,maradi_det,$(ECO_STAGES))
 	$(call timing_table,maradi_det,$(call eco_reports,maradi_det,$(ECO_STAGES)),$(ECO_REPORT)/timing_maradi_det.txt)
+
+# ----------------------------------------------------------------------------
+# Project checks on the ECO levels
+# ----------------------------------------------------------------------------
+
+# The same checks as on the frozen levels: floorplan and SLVT share of the
+# routed layouts, scan shift through every chain, the four-state reset check
+# on the routed netlists, and flat timing and skew across both ECO levels.
+ECO_CHECKS := $(BUILD)/checks/eco
+FLAT_ECO   := $(ECO_CHECKS)/flat
+
+.PHONY: eco-checks eco-final-checks eco-scan-flush-panel eco-scan-flush-top eco-reset-x eco-flat-timing
+eco-checks: eco-kit-check eco-kit-bad eco-banned-frozen eco-banned eco-pins eco-pins-bad eco-final-checks eco-scan-flush-panel eco-scan-flush-top eco-reset-x eco-flat-timing
+
+# Every partition pin of the ECO panel's abstract stands where the frozen
+# abstract has it: the pin sections of the two LEF files must be equal.
+# pin_check: frozen LEF, ECO LEF, folder
+pin_sections = awk '/^ *PIN /{keep=1} keep{print} /^ *END /{if (keep && $$2 != "PORT") keep=0}' $(1)
+pin_check = mkdir -p $(3) && $(call pin_sections,$(1)) > $(3)/pins_frozen.txt && $(call pin_sections,$(2)) > $(3)/pins_eco.txt \
+  && { test $$(grep -c '^ *PIN ' $(3)/pins_frozen.txt) -gt 0 || { echo "FAIL: no pin in $(1)"; exit 1; }; } \
+  && { diff -q $(3)/pins_frozen.txt $(3)/pins_eco.txt > /dev/null \
+       || { echo "FAIL: the ECO panel's pins differ from the frozen abstract"; diff $(3)/pins_frozen.txt $(3)/pins_eco.txt | head; exit 1; }; } \
+  && echo "PASS $$(grep -c '^ *PIN ' $(3)/pins_eco.txt) partition pins as in the frozen abstract"
+
+.PHONY: eco-pins eco-pins-bad
+eco-pins: $(ECO_PANEL)/det_panel.lef $(FROZEN_PANEL)/det_panel.lef
+	@$(call pin_check,$(FROZEN_PANEL)/det_panel.lef,$(ECO_PANEL)/det_panel.lef,$(ECO_CHECKS))
+
+# A copy of the frozen abstract with one pin shape moved by one track must fail.
+eco-pins-bad: $(FROZEN_PANEL)/det_panel.lef
+	@mkdir -p $(ECO_CHECKS)/pins_bad
+	python3 tests/cases/eco_pins_bad/move_pin.py $< $(ECO_CHECKS)/pins_bad/det_panel.lef
+	@if ( $(call pin_check,$<,$(ECO_CHECKS)/pins_bad/det_panel.lef,$(ECO_CHECKS)/pins_bad) ) > $(ECO_CHECKS)/pins_bad/check.log 2>&1; \
+	  then echo "FAIL: the pin check passed a moved pin"; exit 1; fi
+	@grep -q "^FAIL: the ECO panel's pins differ" $(ECO_CHECKS)/pins_bad/check.log \
+	  || { echo "FAIL: the moved pin was not caught as a pin difference"; exit 1; }
+	@grep -A3 '^FAIL' $(ECO_CHECKS)/pins_bad/check.log
+	@echo "PASS moved pin rejected"
+
+eco-final-checks: $(ECO_PANEL)/check_final.txt $(ECO_TOP)/check_final.txt
+	python3 scripts/vt_share.py --max 35 $(ECO_PANEL)/final.v
+	python3 scripts/vt_share.py --max 35 $(ECO_TOP)/final.v
+
+$(ECO_PANEL)/check_final.txt: $(ECO_PANEL)/final.def scripts/check_floorplan.tcl flow/det_panel/config.mk
+	@mkdir -p $(dir $@)
+	$(call check_floorplan_cmd,det_panel,$<,$@,routed) > $@.log 2>&1 || { grep -a '^FAIL' $@.log; exit 1; }
+	@grep -a '^PASS floorplan' $@
+
+$(ECO_TOP)/check_final.txt: $(ECO_TOP)/final.def $(ECO_PANEL)/det_panel.lef scripts/check_floorplan.tcl flow/maradi_det/config.mk
+	@mkdir -p $(dir $@)
+	$(call check_floorplan_cmd,maradi_det,$<,$@,routed,$(abspath $(ECO_PANEL)/det_panel.lef)) > $@.log 2>&1 \
+	  || { grep -a '^FAIL' $@.log; exit 1; }
+	@grep -a '^PASS floorplan' $@
+
+eco-scan-flush-panel: $(ECO_PANEL)/final.v
+	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	$(call scan_flush_cmd,det_panel,4,$(ECO_PANEL)/final.v,78,$(ECO_CHECKS)/scan_panel,)
+
+eco-scan-flush-top: $(ECO_TOP)/final.v $(ECO_PANEL)/final.v
+	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	$(call scan_flush_cmd,maradi_det,35,$(ECO_TOP)/final.v $(ECO_PANEL)/final.v,647,$(ECO_CHECKS)/scan_top,FLUSH_TOP)
+
+# The four-state reset check on the routed ECO netlists of both levels
+eco-reset-x: $(ECO_TOP)/final.v $(ECO_PANEL)/final.v
+	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	rm -rf $(ECO_CHECKS)/reset_x && mkdir -p $(ECO_CHECKS)/reset_x
+	python3 scripts/vt_wrappers.py $(addprefix --netlist ,$^) --models $(CELL_MODELS) --out $(ECO_CHECKS)/reset_x/vt_cells.v
+	$(call reset_x_cmd,$^ $(ECO_CHECKS)/reset_x/vt_cells.v $(CELL_MODELS) $(MACRO_MODELS),,$(ECO_CHECKS)/reset_x)
+
+# Flat timing reads the updated copy's Liberty and the ECO's extraction.
+FLAT_ECO_INPUTS  := $(ECO_TOP)/final.v $(ECO_TOP)/final_slow.spef $(ECO_PANEL)/final.v $(ECO_PANEL)/final_slow.spef
+FLAT_ECO_REPORTS := $(call flat_reports,$(FLAT_ECO))
+flat_eco_libs     = $(if $(filter slow,$(1)),$(KIT_SLOW_LIBS),$(KIT_FAST_LIBS)) $(KIT_MACRO_LIBS)
+
+eco-flat-timing: $(FLAT_ECO_REPORTS) scripts/flat_summary.tcl
+	$(call flat_verdict,extracted,$(FLAT_ECO_REPORTS),$(FLAT_ECO)/summary.txt)
+
+$(FLAT_ECO_REPORTS): $(FLAT_ECO)/%.rpt: $(FLAT_ECO_INPUTS) $(FLAT_SCRIPTS) $(foreach mode,$(FLAT_MODES),$(FLAT)/panel_crossings_$(mode).sdc)
+	$(call flat_report,$*,$(ECO_TOP)/final.v,$(ECO_TOP)/final_$(lastword $(subst _, ,$*)).spef,$(ECO_PANEL)/final.v,$(ECO_PANEL)/final_$(lastword $(subst _, ,$*)).spef,FLAT_LIBS="$(call flat_eco_libs,$(lastword $(subst _, ,$*)))")
