@@ -477,17 +477,37 @@ $(TOP)/maradi_det_typical.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstr
 $(TOP)/maradi_det_fast.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TOP)/abstract.sdc
 	$(call write_view,maradi_det_fast,$<,$(TOP)/final.spef,$(TOP)/abstract.sdc,$(TOP_FAST_VIEWS),$@,,$(TOP)/view_fast.log)
 
-.PHONY: handoff
-handoff: det_panel-final det_panel-abstract maradi_det-final \
-         $(TOP)/maradi_det.lef $(TOP)/maradi_det_slow.lib $(TOP)/maradi_det_typical.lib $(TOP)/maradi_det_fast.lib
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/det_panel $(HANDOFF)/maradi_det
-	cp $(PANEL)/final.gds $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib $(PANEL)/det_panel_typical.lib \
-	  $(PANEL)/det_panel_fast.lib $(PANEL)/final.v $(PANEL)/final.spef $(HANDOFF)/det_panel/
-	cp constraints/det_panel_func.sdc constraints/det_panel_shift.sdc $(HANDOFF)/det_panel/
-	cp $(TOP)/final.gds $(TOP)/maradi_det.lef $(TOP)/maradi_det_slow.lib $(TOP)/maradi_det_typical.lib \
-	  $(TOP)/maradi_det_fast.lib $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/maradi_det/
-	cp constraints/maradi_det_func.sdc constraints/maradi_det_shift.sdc $(HANDOFF)/maradi_det/
-	@ls -l $(HANDOFF)/*
+# handoff_level: source folder, level, destination, SPEF per corner or
+#                empty for one SPEF of all corners
+define handoff_level
+	mkdir -p $(3)
+	cp $(1)/final.gds $(1)/$(2).lef $(1)/$(2)_slow.lib $(1)/$(2)_typical.lib $(1)/$(2)_fast.lib $(1)/final.v $(3)/
+	$(if $(4),cp $(1)/final_slow.spef $(1)/final_typical.spef $(1)/final_fast.spef $(3)/,\
+	  for corner in slow typical fast; do cp $(1)/final.spef $(3)/final_$${corner}.spef; done)
+	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(3)/
+endef
+
+# The frozen design and its kit update ECO, each at both levels. ASAP7 has
+# one set of extraction rules, so the frozen level's three SPEF files are
+# one extraction under three names; the ECO extracts once a corner, with
+# equal results.
+.PHONY: handoff handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@ls -l $(HANDOFF)/*/*
+
+handoff-frozen: det_panel-final det_panel-abstract maradi_det-final \
+                $(TOP)/maradi_det.lef $(TOP)/maradi_det_slow.lib $(TOP)/maradi_det_typical.lib $(TOP)/maradi_det_fast.lib
+	rm -rf $(HANDOFF)/frozen
+	$(call handoff_level,$(PANEL),det_panel,$(HANDOFF)/frozen/det_panel,)
+	$(call handoff_level,$(TOP),maradi_det,$(HANDOFF)/frozen/maradi_det,)
+
+handoff-eco: det_panel-eco-final maradi_det-eco-final maradi_det-eco-views
+	rm -rf $(HANDOFF)/eco
+	$(call handoff_level,$(ECO_PANEL),det_panel,$(HANDOFF)/eco/det_panel,per corner)
+	$(call handoff_level,$(ECO_TOP),maradi_det,$(HANDOFF)/eco/maradi_det,per corner)
+	cp $(ECO_PANEL)/change_list.txt $(HANDOFF)/eco/det_panel/
+	cp $(ECO_TOP)/change_list.txt $(HANDOFF)/eco/maradi_det/
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -498,14 +518,22 @@ handoff: det_panel-final det_panel-abstract maradi_det-final \
 # make -k signoff, so that one failure does not hide the others.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff signoff-panel signoff-top final-checks
-signoff: signoff-panel signoff-top final-checks scan-flush-panel scan-flush-top reset-x flat-timing
+# The kit update ECO of both levels is signed off and checked the same way.
+.PHONY: signoff signoff-panel signoff-top signoff-panel-eco signoff-top-eco final-checks
+signoff: signoff-panel signoff-top final-checks scan-flush-panel scan-flush-top reset-x flat-timing \
+         signoff-panel-eco signoff-top-eco eco-checks
 
 signoff-panel: det_panel-final det_panel-abstract
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/det_panel.toml --out $(BUILD)/signoff/det_panel
 
 signoff-top: maradi_det-final det_panel-abstract
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/maradi_det.toml --out $(BUILD)/signoff/maradi_det
+
+signoff-panel-eco: det_panel-eco-final
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/det_panel_eco.toml --out $(BUILD)/signoff/det_panel_eco
+
+signoff-top-eco: maradi_det-eco-final det_panel-eco-final
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/maradi_det_eco.toml --out $(BUILD)/signoff/maradi_det_eco
 
 # Utilization, channels, pins, tracks, layers and the SLVT share of the
 # routed layouts
