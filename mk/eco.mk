@@ -87,6 +87,32 @@ eco-kit-bad: $(KIT_STAMP)
 	@echo "PASS wrong copy rejected on M4's capacitance"
 
 # ----------------------------------------------------------------------------
+# Sign-off configurations of the ECO levels
+# ----------------------------------------------------------------------------
+
+# Generated from the frozen levels' configurations, so that both judge the
+# same modes, budgets, macros and crossings.
+.PHONY: eco-configs eco-config-check eco-config-bad
+eco_config = python3 scripts/eco_config.py --level $(1) --frozen signoff/$(1).toml --out $(2)
+
+eco-configs:
+	$(call eco_config,det_panel,signoff/det_panel_eco.toml)
+	$(call eco_config,maradi_det,signoff/maradi_det_eco.toml)
+
+eco-config-check:
+	$(call eco_config,det_panel,signoff/det_panel_eco.toml) --check
+	$(call eco_config,maradi_det,signoff/maradi_det_eco.toml) --check
+
+# An ECO configuration that lacks one crossing of the frozen one must fail.
+eco-config-bad:
+	@mkdir -p $(BUILD)/checks/eco_config_bad
+	python3 tests/cases/eco_config_bad/drop_crossing.py signoff/det_panel_eco.toml $(BUILD)/checks/eco_config_bad/det_panel_eco.toml
+	@if $(call eco_config,det_panel,$(BUILD)/checks/eco_config_bad/det_panel_eco.toml) --check \
+	  > $(BUILD)/checks/eco_config_bad/check.txt; then echo "FAIL: the configuration check passed a dropped crossing"; exit 1; fi
+	@cat $(BUILD)/checks/eco_config_bad/check.txt
+	@echo "PASS configuration without a crossing rejected"
+
+# ----------------------------------------------------------------------------
 # Banned cells in the frozen levels
 # ----------------------------------------------------------------------------
 
