@@ -630,3 +630,4 @@ include tools/sim.mk
 include mk/sim_checks.mk
 include mk/flat_checks.mk
 include mk/eco.mk
+include mk/rebuild.mk
