@@ -613,7 +613,7 @@ early-top: $(PANEL)/det_panel.lef $(PANEL)/det_panel_slow.lib $(PANEL)/det_panel
 # The checks run three at a time; the function check and the panel's layout
 # take most of the time and share the machine.
 CI_CHECKS := model-test function-check det_panel-place det_panel-check check-bad-inputs scan-flush-bad reset-x \
-             reset-x-bad det_panel-equiv early-check
+             reset-x-bad det_panel-equiv early-check eco-config-check eco-config-bad
 
 .PHONY: ci ci-checks
 ci:

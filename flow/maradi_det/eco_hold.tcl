@@ -21,10 +21,20 @@ set eco_pins {
 # 1.3 ps of flat hold. A buffer between the port and its input buffer gives
 # about 13 ps more hold at SS and costs 15 to 17 ps of setup. Each decoder
 # input with under 29 ps of hold at SS here (about 2 ps flat) gets the buffer
-# if it has 20 ps of setup to give. A port short of both is named in the log
-# and left to the flat check.
+# if it has 20 ps of setup to give. A port short of both gets the buffer,
+# for each register that it reaches with under 29 ps of hold, on the input
+# pin along that path with the most setup to give, if that is 20 ps: in run
+# 21 dec_prior_data[15], with 17.5 ps of setup at the port, reached
+# u_prior.buffer[7][7] with -7.4 ps of flat hold. The gap between this
+# session's hold and flat hold reached 36 ps there (dec_prior_data[14], 31 ps
+# here and -5.1 ps flat), so every decoder input's paths are taken from
+# 40 ps. Their buffer is the slower RVT one, which cost up to 39 ps of flat
+# setup on those paths, so a pin needs 30 ps of setup to take it. A path
+# short of both is named in the log and left to the flat check.
 set hold_below  29.0
+set path_below  40.0
 set setup_above 20.0
+set path_setup_above 30.0
 
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
@@ -39,6 +49,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 
 # Decoder inputs to buffer
 set eco_ports {}
+set short_ports {}
 foreach port [get_ports -filter "direction==input" dec_prior_*] {
   set name  [get_full_name $port]
   set setup [get_property [lindex [find_timing_paths -from $port -path_delay max] 0] slack]
@@ -50,8 +61,49 @@ foreach port [get_ports -filter "direction==input" dec_prior_*] {
     lappend eco_ports $name
   } else {
     set action "short of setup for a buffer"
+    lappend short_ports $name
   }
   puts [format "ECO: %-20s hold %6.1f ps, setup %6.1f ps, %s" $name $hold $setup $action]
+}
+
+# Paths with too little hold from a decoder input: the input pin along each
+# with the most setup through it takes a buffer, in passes until no such path
+# is left, since each buffer adds only a few ps of hold along one branch.
+proc path_pins { below setup_above } {
+  set picks {}
+  foreach port [get_ports -filter "direction==input" dec_prior_*] {
+    set name [get_full_name $port]
+    foreach path [find_timing_paths -from $port -path_delay min -slack_max $below \
+                    -group_path_count 100 -endpoint_path_count 1] {
+      set end  [get_full_name [get_property $path endpoint]]
+      set hold [get_property $path slack]
+      set best ""
+      set best_setup -1e30
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] || [get_property $pin direction] ne "input" } {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if { $setup ne "" && $setup ne "INF" && $setup > $best_setup } {
+          set best [get_full_name $pin]
+          set best_setup $setup
+        }
+      }
+      if { $best ne "" && $best_setup > $setup_above && [lsearch -exact $picks $best] < 0 } {
+        # inserted at once, so that the next path sees the setup it costs
+        set action "buffered at $best"
+        lappend picks $best
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $best] \
+          -buffer_name eco_hold_$::index -net_name eco_hold_$::index
+        incr ::index
+      } else {
+        set action "short of setup for a buffer"
+      }
+      puts [format "ECO: %-20s to %-36s hold %6.1f ps, setup %6.1f ps, %s" $name $end $hold $best_setup $action]
+    }
+  }
+  return [lsort -unique $picks]
 }
 
 # Fillers make room. Only the nets that change are routed again.
@@ -73,6 +125,13 @@ foreach name $eco_ports {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $loads \
     -buffer_name eco_hold_$index -net_name eco_hold_$index
   incr index
+}
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set picks [path_pins $path_below $path_setup_above]
+  puts "ECO: pass $pass, [llength $picks] path buffers"
+  if { [llength $picks] == 0 } {
+    break
+  }
 }
 puts "ECO: $index hold buffers"
 detailed_placement
