@@ -1253,15 +1253,31 @@ after it on the ECO panel's abstract and timing views.
    size, which has the same outline and pins, so its wires stay.
 3. Replace each banned AOI or OAI gate in place by an AND (OR) gate for each
    group of two or three inputs feeding a NOR (NAND) gate of all groups.
-4. Repair setup at SS and hold at FF with the new capacitance. Registers
+4. At the top, split long carry chains by carry select. FAx1 has a single
+   drive, so the update leaves it only in LVT and RVT, and a ripple chain
+   loses about 6 ps a stage at SS. Where a failing path at SS runs through
+   at least eight full adders or majority gates in a stretch of carry-chain
+   cells (full adders, majority gates, inverters and the AO21, OA21, AOI21
+   and OAI21 gates of the adders), the stretch is cut where the path's
+   arrival is halfway along it. The cells after the cut are built a second
+   time; the frozen cells take a constant 0 for the net at the cut and the
+   copies a constant 1, and each of their outputs that leaves the stretch
+   is chosen by the real value of that net in an AO22 gate (Shannon
+   expansion). The function of every output is unchanged. Up to three
+   passes are made, each on the paths that still fail.
+5. Repair setup at SS and hold at FF with the new capacitance. Registers
    that start a failing path may take the next drive of their own kind.
-5. Legalize the new, resized and moved cells with every other cell locked,
+   Where a failing path enters an AND (OR) gate whose only load is another
+   AND (OR) gate, its input is exchanged with the second gate's input that
+   has at least 40 ps more slack; where it runs through an AND (OR) gate
+   whose only load is a buffer, the pair becomes a NAND (NOR) gate and an
+   inverter of the buffer's drive. Both keep the function.
+6. Legalize the new, resized and moved cells with every other cell locked,
    and route again only the nets whose pins changed or moved.
-6. Repeat steps 4 and 5 on a fresh extraction while a slack is negative,
+7. Repeat steps 5 and 6 on a fresh extraction while a slack is negative,
    up to the set number of rounds.
-7. Place fill again, and write the database, DEF, GDS, netlist, SPEF at each
-   corner, the change list and, for the panel, its abstract and timing
-   views.
+8. Place fill again, and write the database, DEF, GDS, netlist, SPEF at each
+   corner, the change list and the level's abstract and timing views.
 
 The ECO keeps every partition pin, the pin order and the outline of the
 frozen abstract, so the top's wiring to the panels is untouched. The

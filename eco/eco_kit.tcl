@@ -243,14 +243,22 @@ set csel_count 0
 set csel_record {}
 
 proc is_adder { cell } {
-  return [regexp {^FAx1_ASAP7_75t_} $cell]
+  return [regexp {^(FAx1|MAJx\d|MAJIx\w+)_ASAP7_75t_} $cell]
 }
 
-# Runs of full adders along the worst path to each failing endpoint, linked
-# carry to carry directly or through inverters. A run is a list of
-# {instance pin} pairs, the pin being the one the path enters by.
+# Runs along the worst path to each failing endpoint: the stretch of
+# combinational cells between two registers or ports. A run is a list of
+# {instance pin arrival} entries, the pin being the one the path enters by
+# and the arrival the path's at that pin. A run qualifies when it holds at
+# least min_length full adders.
 proc is_inverter { cell } {
   return [regexp {^INVx} $cell]
+}
+
+# Cells that a carry chain runs through: full adders, majority gates,
+# inverters and the two-level carry gates of the adders that synthesis built
+proc is_combinational { cell } {
+  return [regexp {^(FAx|MAJx|MAJIx|INVx|OAI21x|AOI21x|OA21x|AO21x)} $cell]
 }
 
 proc adder_count { run } {
@@ -263,14 +271,9 @@ proc adder_count { run } {
   return $count
 }
 
-# Trailing inverters are left out of a run.
-proc close_run { run min_length } {
-  while { [llength $run] > 0
-          && ![is_adder [[[$::block findInst [lindex $run end 0]] getMaster] getName]] } {
-    set run [lrange $run 0 end-1]
-  }
+proc close_run { run end_arrival min_length } {
   if { [adder_count $run] >= $min_length } {
-    lappend ::found_runs $run
+    lappend ::found_runs [list $run $end_arrival]
   }
 }
 
@@ -281,10 +284,12 @@ proc adder_runs { min_length max_paths } {
   foreach path $paths {
     set run {}
     set last_inst ""
+    set last_arrival 0
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
       if { [catch { get_cells -of_objects $pin } cell] || [llength $cell] != 1 } {
-        close_run $run $min_length
+        close_run $run $last_arrival $min_length
         set run {}
         set last_inst ""
         continue
@@ -292,27 +297,21 @@ proc adder_runs { min_length max_paths } {
       set name [get_full_name $cell]
       set ref [get_property $cell ref_name]
       if { $name eq $last_inst } {
-        # the output pin of the cell just entered: a run goes on through the
-        # carry of an adder or through an inverter
-        if { [llength $run] > 0 && ![is_inverter $ref]
-             && !([is_adder $ref] && [get_property $pin lib_pin_name] eq "CON") } {
-          close_run $run $min_length
-          set run {}
-        }
+        set last_arrival $arrival
         continue
       }
       set last_inst $name
       if { [get_property $pin direction] ne "input" } {
         continue
       }
-      if { [is_adder $ref] || ([is_inverter $ref] && [llength $run] > 0) } {
-        lappend run [list $name [get_property $pin lib_pin_name]]
+      if { [is_combinational $ref] } {
+        lappend run [list $name [get_property $pin lib_pin_name] $arrival]
       } else {
-        close_run $run $min_length
+        close_run $run $last_arrival $min_length
         set run {}
       }
     }
-    close_run $run $min_length
+    close_run $run $last_arrival $min_length
   }
   return $::found_runs
 }
@@ -488,19 +487,20 @@ proc carry_select { upper x } {
 proc split_adder_chains { min_length max_paths } {
   set used [dict create]
   set done 0
-  foreach run [adder_runs $min_length $max_paths] {
-    # the middle is counted in adders
-    set half [expr { [adder_count $run] / 2 }]
-    set seen 0
+  foreach found [adder_runs $min_length $max_paths] {
+    lassign $found run end_arrival
+    # the middle is where the path's arrival is halfway along the run
+    set start_arrival [lindex $run 0 2]
+    set half [expr { ($start_arrival + $end_arrival) / 2.0 }]
     set middle 0
     foreach entry $run {
-      if { [is_adder [[[$::block findInst [lindex $entry 0]] getMaster] getName]] } {
-        incr seen
-      }
-      if { $seen > $half } {
+      if { [lindex $entry 2] >= $half } {
         break
       }
       incr middle
+    }
+    if { $middle < 1 || $middle >= [llength $run] } {
+      continue
     }
     set names {}
     foreach entry $run {
@@ -918,7 +918,11 @@ foreach entry $rebalance_record {
 foreach entry $csel_record {
   lassign $entry carry size parts rewired
   foreach name $rewired {
-    puts $changes "rewired\t$name\t[[[$block findInst $name] getMaster] getName]\tcarry select on $carry, constant carry 0"
+    # a cell that the repair removed later is listed as removed
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      puts $changes "rewired\t$name\t[[$inst getMaster] getName]\tcarry select on $carry, constant carry 0"
+    }
   }
 }
 close $changes

@@ -29,7 +29,7 @@ ECO_ROUNDS       ?= 2
 
 # Carry select on chains of at least this many full adders on failing
 # paths (0: none), in up to ECO_CHAIN_PASSES passes before the repair
-ECO_PANEL_CHAIN_MIN ?= 8
+ECO_PANEL_CHAIN_MIN ?= 0
 ECO_TOP_CHAIN_MIN   ?= 8
 ECO_CHAIN_PASSES    ?= 3
 # Late inputs of AND and OR cascades go to the last gate where its other
