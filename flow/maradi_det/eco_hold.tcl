@@ -28,13 +28,15 @@ set eco_pins {
 # u_prior.buffer[7][7] with -7.4 ps of flat hold. The gap between this
 # session's hold and flat hold reached 36 ps there (dec_prior_data[14], 31 ps
 # here and -5.1 ps flat), so every decoder input's paths are taken from
-# 40 ps. Their buffer is the slower RVT one, which cost up to 39 ps of flat
-# setup on those paths, so a pin needs 30 ps of setup to take it. A path
-# short of both is named in the log and left to the flat check.
+# 40 ps. Their buffer is the slower RVT one where the pin has 50 ps of setup
+# (it cost up to 44 ps of setup at sign-off, run 21), and the SLVT one where
+# it has 30 ps. A path short of both is named in the log and left to the
+# flat check.
 set hold_below  29.0
 set path_below  40.0
 set setup_above 20.0
-set path_setup_above 30.0
+set path_setup_above 50.0
+set path_fast_above 30.0
 
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
@@ -90,11 +92,13 @@ proc path_pins { below setup_above } {
           set best_setup $setup
         }
       }
-      if { $best ne "" && $best_setup > $setup_above && [lsearch -exact $picks $best] < 0 } {
-        # inserted at once, so that the next path sees the setup it costs
-        set action "buffered at $best"
+      if { $best ne "" && $best_setup > $::path_fast_above && [lsearch -exact $picks $best] < 0 } {
+        # inserted at once, so that the next path sees the setup it costs;
+        # the RVT buffer where the pin has the setup for it, else the SLVT one
+        set cell [expr { $best_setup > $setup_above ? "BUFx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_SL" }]
+        set action "buffered at $best with $cell"
         lappend picks $best
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $best] \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $best] \
           -buffer_name eco_hold_$::index -net_name eco_hold_$::index
         incr ::index
       } else {
