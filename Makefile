@@ -281,7 +281,9 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 $(TOP_SDC): $(TOP_FUNC_SDC) constraints/maradi_det_layout.sdc
 	$(call layout_sdc,$(TOP_FUNC_SDC),constraints/maradi_det_layout.sdc)
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TOP_SDC) $(PANEL_VIEWS) FORCE
+# The flow reads the panel's fast view too. It comes from the same routed
+# panel as the slow one, whose content the sums hold, so it is only ordered.
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TOP_SDC) $(PANEL_VIEWS) FORCE | $(PANEL)/det_panel_fast.lib
 	$(call write_sum,$(TOP)/synth.v $(TOP_SDC) $(PANEL_VIEWS) $(TOP_FLOW),)
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
