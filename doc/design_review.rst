@@ -285,6 +285,31 @@ change was worked through with the case below.
        The panel's output budget for ``ing_ready`` (1850 ps from its mean
        arrival) holds the port within 920 ps even from the die pin's edge.
      - Top clock tree stage of run 11, and the top's sign-off.
+   * - DR-35
+     - The drop analysis feeds each panel M5 supply pin at its middle, and
+       the via stack next to that point carries most of the pin's current.
+       With the top's VSS strap 1.33 um from those points, the static drop
+       read 3.28% on VSS against 2.5% once the panels counted with their own
+       power (run 21).
+     - high
+     - The top's M8 strap pairs come every 3.6 um, a pair centred on the
+       panels' middle, so each feed point has a stack of its rail 0.25 um
+       away and a second 3.6 um along the pin.
+     - The top's sign-off ir check of run 21: 1.63% VDD, 2.00% VSS.
+   * - DR-36
+     - The decoder's prior inputs reach ``u_prior`` registers through a few
+       gates, and their budgets leave a narrow window: flat timing, counted
+       from the mean clock arrival of all registers, wanted up to 36 ps more
+       hold than the top's own session showed, while the sign-off command's
+       setup, counted from its own reference, lost up to 43.5 ps to one RVT
+       buffer. A grid change that reroutes the top can open either side
+       (run 21).
+     - medium
+     - The top's hold ECO stage buffers each decoder path under 40 ps of
+       hold at the input pin with the most setup, RVT where that pin has
+       50 ps, SLVT where it has 30, one buffer at a time.
+     - Flat timing (``make flat-timing``) and the sign-off slack check of
+       run 21; a whole top run on that stage is still to come.
 
 4 Review at RTL Freeze
 ======================

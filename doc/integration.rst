@@ -117,10 +117,15 @@ limit of 3% of the supply is taken inside the block, from the bumps down to
 the cells, as 2.5% in the top grid and 0.5% in the panels. The chip's own
 drop up to the bumps is not part of it.
 
-The block's power has not been measured yet. It will come from the sign-off
-power analysis with the activity of the testbench's sustained workload. For
-the IR analysis the SRAMs count 3 mW for each of the 24 256x128 macros and
-1.5 mW for each of the 16 128x64 register files, 96 mW in all.
+The sign-off power analysis, with the activity of the testbench's
+sustained workload at TT, gives 52.6 mW for a panel (run 20) and 52.7 mW
+for the panel after the kit update ECO (run 21), each with the SRAMs'
+typical-only views, so these figures are estimates. The top level counts
+each panel with its own run's figure. For the IR analysis the SRAMs count
+3 mW for each of the 24 256x128 macros and 1.5 mW for each of the 16 128x64
+register files, 96 mW in all. The static drop read 0.29% in the ECO panel
+(run 21) against its 0.5% share, and 1.63% on VDD and 2.00% on VSS in the
+top level of run 21 against its 2.5%.
 
 7 Scan
 ======
@@ -175,3 +180,54 @@ three passes take 3 x (16 x 600 + 300) = 29,700 cycles including the fill and
 drain of each. Two turnarounds of 4,000 cycles bring the batch to 37,700,
 which leaves 1,585 cycles of margin. A fourth pass does not fit in real time
 at full load whatever the turnaround, so ITER is 3 or less there.
+
+10 Frozen Design and Kit Update ECO
+===================================
+
+Two designs are handed over, each at both levels: the frozen design, built
+from the frozen RTL on the installed kit, and the kit update ECO, made from
+the frozen routed databases on the updated kit (Maradi-DET specification,
+section 10). ``make handoff`` writes them to ``build/handoff/frozen`` and
+``build/handoff/eco``, with a list of sums.
+
+=====================  ======================================================
+Item                   Both designs
+=====================  ======================================================
+Pins and outline       the same ports, pin shapes, pin order and outline;
+                       the ECO panel's LEF has the frozen panel's pins, and
+                       the sign-off command's frozen check holds the ECO
+                       levels to the frozen layouts
+Timing views           Liberty at SS, TT and FF, each written in a session
+                       with one corner, from an SDC without driving cells,
+                       from the routed level and its extraction; the ECO's
+                       views use the updated extraction rules
+What the views omit    crosstalk, and the SRAMs' own corners: their views
+                       are typical only, with a 10% derate; the top's views
+                       count the panels through their own views
+Clock insertion        a panel's tree adds a mean of 259 ps at SS from its
+                       clk_core pin to its registers (ECO panel sign-off,
+                       run 21), and the top's trunk is built for 262 ps;
+                       the top's registers are clocked 0.8 to 0.9 ns after
+                       the block's clk_core pin at SS (run 21)
+IR share               2.5% in the top grid, 0.5% in a panel
+Scan and reset         unchanged by the ECO: 35 chains, the same resets and
+                       their order
+=====================  ======================================================
+
+The ECO changes the following, per level, as its change list states:
+
+- Every banned cell is gone: weak SLVT cells and SLVT flip-flops became
+  their LVT twins in place, and three-stack AOI and OAI gates became an AND
+  or OR gate per group feeding a NOR or NAND gate.
+- At the top, carry chains on failing paths are split by carry select: the
+  upper part is built twice and chosen by AO22 gates, so the top has more
+  cells and the same function. Equivalence to the frozen netlist is the
+  sign-off command's equiv check.
+- Timing is repaired with the raised wire capacitance, which resizes cells
+  and adds buffers, and the changed nets are routed again. The panel's
+  clock-to-output and setup arcs in its views move by a few ps.
+
+Only the frozen panel and the ECO panel are signed off (run 20 and run 21);
+the top level of either design is not, as the README states with the
+figures that are open.
+

@@ -1082,9 +1082,11 @@ bump per rail every 50 um in both directions, with each VSS bump 25 um east
 of a VDD bump. Each bump is modelled as the M9 strap segments under a 16 um
 pad, fed at points 2 um apart, rather than as a single point. A script
 writes these feed points from the die size into the top's sign-off
-settings. The top's M8
-and M9 straps cover the die and reach each panel's M5 straps and the top
-logic region through via stacks. Inside the panel the cells take the supply
+settings. The top's M8 and M9 straps cover the die and reach each panel's
+M5 straps and the top logic region through via stacks. The M8 straps come
+in VDD and VSS pairs every 3.6 um, one pair centred on the panels' middle,
+where the drop analysis feeds each panel M5 pin, so that each feed point
+has a stack of its rail 0.25 um away and another 3.6 um along the pin. Inside the panel the cells take the supply
 from M1 and M2 rails, which M5 straps cross over the full height of the
 panel. The M5 straps are also the panel's supply pins, and they cross the M4
 supply stripes of every macro.

@@ -46,12 +46,18 @@ Run  Record                Level      Stage reached     WNS          TNS        
 19   kit update ECO        top        sign-off, part    -50.6 ps     n/a           +8.6 ps   n/a       0     run 16 layout
 20   frozen RTL, sign-off  panel      sign-off, whole   +7.9 ps      0             +7.1 ps   12        0     54,598 routed
 20   frozen RTL, sign-off  top        sign-off, part    +5.9 ps      0             +9.2 ps   1         0     141,300 routed
+21   grid, ECO, sign-off   top        sign-off, whole   -4.5 ps      -12.0 ps      +4.6 ps   3         0     140,389 routed
+21   grid, ECO, sign-off   top        sign-off, slack   +0.5 ps      0             +4.5 ps   3         n/a   140,389 routed
+21   grid, ECO, sign-off   panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
+21   grid, ECO, sign-off   top ECO    ECO sessions      +8.4 ps      n/a           +1.0 ps   n/a       0     146,142 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
 arithmetic units synthesized one by one, and the routed ones. Runs 11 to 16
 give the sign-off command's setup at SS and its worst hold over both modes,
-and the overflow of global routing before its last passes.
+and the overflow of global routing before its last passes. Run 21's first
+top row is the whole run of commit ea75cc2, its second the slack check of
+commit 312218a, and its ECO rows the ECO levels built from runs 20 and 21.
 
 RTL freeze
 ==========

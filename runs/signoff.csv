@@ -22,6 +22,29 @@ det_panel,setup_slack_ns,0.007907
 det_panel,synth_cells,45595
 det_panel,timed_endpoints,66438
 det_panel,wire_length_um,357328
+det_panel_eco,bench_allmod_batch_cycles,31273
+det_panel_eco,bench_allmod_pass_cycles_per_rb,595
+det_panel_eco,bench_batch_cycles,81466
+det_panel_eco,bench_pass_cycles_per_rb,577
+det_panel_eco,bench_saturated_batch_cycles,61241
+det_panel_eco,bench_saturated_pass_cycles_per_rb,595
+det_panel_eco,bench_slow_fe_batch_cycles,60006
+det_panel_eco,bench_slow_fe_pass_cycles_per_rb,2323
+det_panel_eco,bench_stalls_batch_cycles,39742
+det_panel_eco,bench_stalls_pass_cycles_per_rb,577
+det_panel_eco,cell_area_um2,9420.09
+det_panel_eco,core_area_um2,26290.7
+det_panel_eco,die_area_um2,26769.3
+det_panel_eco,excepted_endpoints,39206
+det_panel_eco,exceptions,15
+det_panel_eco,hold_slack_ns,0.009065
+det_panel_eco,max_delays_ns,11.209
+det_panel_eco,period_ns,0.909
+det_panel_eco,power_mw,52.698
+det_panel_eco,setup_slack_ns,0.011507
+det_panel_eco,synth_cells,54593
+det_panel_eco,timed_endpoints,66438
+det_panel_eco,wire_length_um,357618
 maradi_det,bench_allmod_batch_cycles,31274
 maradi_det,bench_allmod_pass_cycles_per_rb,595
 maradi_det,bench_batch_cycles,81468
