@@ -247,6 +247,23 @@ run's inputs equal those of commits fbe67aa and ea75cc2::
 Setup is +11.5 ps at SS and hold +9.1 ps at FF, the static drop 0.29%, power
 52.7 mW, with 0 design-rule violations.
 
+A run of the sign-off command on the ECO top built from commit 312218a,
+limited to the checks below (``--only``, so no sign-off), passed each of
+them; setup is +9.4 ps at SS and hold +3.0 ps at FF in both modes. Its
+routing check was still running when this record was written, and the
+drop, deck, power, gate-level, mutant, audit and level checks did not run::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  placement    4 of 4 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 231 s
+   PASS  crossings    11 of 11 items passed, 366 s
+   PASS  frozen       4 of 4 items passed, 454 s
+   PASS  lvs          7 of 7 items passed, 1277 s
+   PASS  electrical   13 of 13 items passed, 1363 s
+   PASS  slack        42 of 42 items passed, 1370 s
+
 7 Clean Checkout
 ================
 
@@ -272,8 +289,8 @@ frozen top's views are written from the commit ea75cc2 layout.
 - The top's whole sign-off of the commit 312218a layout, whose slack check
   passes. The top is not signed off; its slack row stands in
   ``signoff/pending``.
-- The ECO top's sign-off, ``make signoff-top-eco``; only the project's
-  checks and the ECO's own timing sessions judged it.
+- The ECO top's whole sign-off, ``make signoff-top-eco``; a run limited to
+  ten checks passed them (section 6), and the project's checks passed.
 - ``make signoff`` from a clean checkout, and with it release 1.0. The four
   configurations need about eight hours of machine time between them, two
   top runs of about three hours each, most of that the exception audit.

@@ -31,7 +31,7 @@ from it (specification, section 10). Their sign-off stands as follows:
 | `det_panel` | `SIGNOFF PASS det_panel: 28 passed` | 20, 4d31fe1 |
 | `det_panel_eco` | `SIGNOFF PASS det_panel_eco: 29 passed` | 21, fbe67aa (inputs equal at ea75cc2) |
 | `maradi_det` | slack failed (setup -4.5 ps at SS on 4 decoder-input endpoints); the exception audit (clocks, exceptions, constrained, sdc) was still running, so the run has no verdict yet | 21, ea75cc2 |
-| `maradi_det_eco` | not run | - |
+| `maradi_det_eco` | no whole run; a run of ten checks (frozen, equiv, crossings, LVS, electrical, slack and others) passed them all, setup +9.4 ps at SS, hold +3.0 ps at FF | 21, 312218a |
 
 The top's whole run of run 20's layout failed its static drop check (3.28%
 on VSS against 2.5%) once the panels counted with their own power, so the
@@ -40,8 +40,8 @@ top's M8 straps were rebuilt (run 21). The rebuilt top passes the drop check
 then given a cheaper cell where setup is short (commit 312218a): on that
 layout the sign-off command's slack check passes (`42 of 42`, setup +0.5 ps
 at SS, hold +4.5 ps at FF) and flat timing meets, but no whole run of it
-has been made. The ECO top is built on that layout, meets timing in the
-ECO's own sessions and passes the project's checks; its sign-off has not
+has been made. The ECO top is built on that layout and passes the project's
+checks and ten checks of the sign-off command; its whole sign-off has not
 run. The project's own checks pass on both designs.
 
 ## Targets and results
@@ -80,7 +80,7 @@ views, so they are estimates in that sense.
 | DRC and LVS | no class of error beyond a stock block's | panel and ECO panel: both pass; top (ea75cc2): both pass, the deck on all 560 windows | 20, 21 | met |
 | Scan | every chain shifts | 35 of 35 chains at the top and 4 of 4 in the panel, routed netlists of both designs | 21 | met |
 | No unknown control output after reset | four-state simulation | RTL, and the ECO's routed netlists of both levels: 12 controls known in 3,297 samples | 21 | met |
-| Kit update ECO | zero banned cells, pins kept | 0 banned at both levels (2,515 and 5,315 in the frozen ones); 270 panel pins as frozen; ECO panel signed off; ECO top setup +8.4 ps at SS and hold +1.0 ps at FF in the ECO's one-corner sessions, not signed off | 21 | panel met, top open |
+| Kit update ECO | zero banned cells, pins kept | 0 banned at both levels (2,515 and 5,315 in the frozen ones); 270 panel pins as frozen; ECO panel signed off; ECO top: sign-off slack check +9.4 ps setup at SS, +3.0 ps hold at FF, not signed off whole | 21 | panel met, top open |
 
 The die is 1,391.04 x 198.72 um (7.000:1, 276,427 um2) and the panel
 140.832 x 190.08 um (26,769 um2), sized in run 17 for the specification's
