@@ -249,8 +249,7 @@ Setup is +11.5 ps at SS and hold +9.1 ps at FF, the static drop 0.29%, power
 
 A run of the sign-off command on the ECO top built from commit 312218a,
 limited to the checks below (``--only``, so no sign-off), passed each of
-them; setup is +9.4 ps at SS and hold +3.0 ps at FF in both modes. Its
-routing check was still running when this record was written, and the
+them; setup is +9.4 ps at SS and hold +3.0 ps at FF in both modes. The
 drop, deck, power, gate-level, mutant, audit and level checks did not run::
 
    PASS  lock         2 of 2 items passed, 0 s
@@ -263,6 +262,8 @@ drop, deck, power, gate-level, mutant, audit and level checks did not run::
    PASS  lvs          7 of 7 items passed, 1277 s
    PASS  electrical   13 of 13 items passed, 1363 s
    PASS  slack        42 of 42 items passed, 1370 s
+   PASS  routing      6 of 6 items passed, 1941 s
+   SIGNOFF PARTIAL maradi_det_eco (not signed off): 11 passed; not run: design, bench, coverage, ...
 
 7 Clean Checkout
 ================
@@ -290,7 +291,7 @@ frozen top's views are written from the commit ea75cc2 layout.
   passes. The top is not signed off; its slack row stands in
   ``signoff/pending``.
 - The ECO top's whole sign-off, ``make signoff-top-eco``; a run limited to
-  ten checks passed them (section 6), and the project's checks passed.
+  eleven checks passed them (section 6), and the project's checks passed.
 - ``make signoff`` from a clean checkout, and with it release 1.0. The four
   configurations need about eight hours of machine time between them, two
   top runs of about three hours each, most of that the exception audit.

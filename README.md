@@ -31,7 +31,7 @@ from it (specification, section 10). Their sign-off stands as follows:
 | `det_panel` | `SIGNOFF PASS det_panel: 28 passed` | 20, 4d31fe1 |
 | `det_panel_eco` | `SIGNOFF PASS det_panel_eco: 29 passed` | 21, fbe67aa (inputs equal at ea75cc2) |
 | `maradi_det` | slack failed (setup -4.5 ps at SS on 4 decoder-input endpoints); the exception audit (clocks, exceptions, constrained, sdc) was still running, so the run has no verdict yet | 21, ea75cc2 |
-| `maradi_det_eco` | no whole run; a run of ten checks (frozen, equiv, crossings, LVS, electrical, slack and others) passed them all, setup +9.4 ps at SS, hold +3.0 ps at FF | 21, 312218a |
+| `maradi_det_eco` | no whole run; a run of eleven checks (frozen, equiv, crossings, LVS, electrical, slack, routing and others) passed them all, setup +9.4 ps at SS, hold +3.0 ps at FF | 21, 312218a |
 
 The top's whole run of run 20's layout failed its static drop check (3.28%
 on VSS against 2.5%) once the panels counted with their own power, so the
@@ -41,7 +41,7 @@ then given a cheaper cell where setup is short (commit 312218a): on that
 layout the sign-off command's slack check passes (`42 of 42`, setup +0.5 ps
 at SS, hold +4.5 ps at FF) and flat timing meets, but no whole run of it
 has been made. The ECO top is built on that layout and passes the project's
-checks and ten checks of the sign-off command; its whole sign-off has not
+checks and eleven checks of the sign-off command; its whole sign-off has not
 run. The project's own checks pass on both designs.
 
 ## Targets and results
