@@ -102,8 +102,7 @@ session after the grid change.
 ==========================
 
 ``make signoff-top SIGNOFF_JOBS=11`` judged the commit ea75cc2 layout. Its
-checks ended as follows, in the order they ended (the drop and deck excerpts
-first)::
+checks ended as follows, in the order they ended::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 47 s
@@ -129,9 +128,19 @@ first)::
    PASS  routing      6 of 6 items passed, 3082 s
    PASS  drc          3 of 3 items passed, 6724 s
 
-The exception audit of both modes (clocks, exceptions, constrained and
-sdc), which began 21 minutes into the run, had not ended at 10:57, 133
-minutes into it, so levels, goals and the verdict had not come.
+The exception audit of both modes took most of the run, and the run ended
+as follows::
+
+   PASS  exceptions   3 of 3 items passed, 10702 s
+   PASS  clocks       16 of 16 items passed, 10703 s
+   PASS  constrained  19 of 19 items passed, 10704 s
+   PASS  sdc          22 of 22 items passed, 10705 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL maradi_det (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power is 479.1 mW at TT with each panel counted at 52.55 mW, 0 design-rule
+and router violations, and hold +4.6 ps at FF.
 
 The top's drop is 1.63% on VDD and 2.00% on VSS, and the deck passed all
 560 windows. The slack miss is the one of section 3, which commit 312218a
@@ -288,8 +297,9 @@ frozen top's views are written from the commit ea75cc2 layout.
 ===================
 
 - The top's whole sign-off of the commit 312218a layout, whose slack check
-  passes. The top is not signed off; its slack row stands in
-  ``signoff/pending``.
+  passes. The whole run of ea75cc2 ended ``SIGNOFF FAIL maradi_det: 28
+  passed; failed: slack``, so the top is not signed off, and its slack row
+  stands in ``signoff/pending``.
 - The ECO top's whole sign-off, ``make signoff-top-eco``; a run limited to
   eleven checks passed them (section 6), and the project's checks passed.
 - ``make signoff`` from a clean checkout, and with it release 1.0. The four

@@ -45,26 +45,26 @@ det_panel_eco,setup_slack_ns,0.011507
 det_panel_eco,synth_cells,54593
 det_panel_eco,timed_endpoints,66438
 det_panel_eco,wire_length_um,357618
-maradi_det,bench_allmod_batch_cycles,31274
+maradi_det,bench_allmod_batch_cycles,31273
 maradi_det,bench_allmod_pass_cycles_per_rb,595
-maradi_det,bench_batch_cycles,81468
+maradi_det,bench_batch_cycles,81466
 maradi_det,bench_pass_cycles_per_rb,577
-maradi_det,bench_saturated_batch_cycles,61243
+maradi_det,bench_saturated_batch_cycles,61241
 maradi_det,bench_saturated_pass_cycles_per_rb,595
 maradi_det,bench_slow_fe_batch_cycles,60006
 maradi_det,bench_slow_fe_pass_cycles_per_rb,2323
-maradi_det,bench_stalls_batch_cycles,39759
+maradi_det,bench_stalls_batch_cycles,39742
 maradi_det,bench_stalls_pass_cycles_per_rb,577
-maradi_det,cell_area_um2,21573.9
-maradi_det,core_area_um2,298606
-maradi_det,die_area_um2,300605
-maradi_det,excepted_endpoints,110702
+maradi_det,cell_area_um2,21589.1
+maradi_det,core_area_um2,274584
+maradi_det,die_area_um2,276427
+maradi_det,excepted_endpoints,110758
 maradi_det,exceptions,20
-maradi_det,hold_slack_ns,0.008597
+maradi_det,hold_slack_ns,0.004555
 maradi_det,max_delays_ns,10.909
 maradi_det,period_ns,0.909
-maradi_det,power_mw,470.196
-maradi_det,setup_slack_ns,0.011774
-maradi_det,synth_cells,121397
-maradi_det,timed_endpoints,140500
-maradi_det,wire_length_um,749664
+maradi_det,power_mw,479.086
+maradi_det,setup_slack_ns,-0.004533
+maradi_det,synth_cells,121350
+maradi_det,timed_endpoints,140686
+maradi_det,wire_length_um,756154

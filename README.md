@@ -30,13 +30,15 @@ from it (specification, section 10). Their sign-off stands as follows:
 |---|---|---|
 | `det_panel` | `SIGNOFF PASS det_panel: 28 passed` | 20, 4d31fe1 |
 | `det_panel_eco` | `SIGNOFF PASS det_panel_eco: 29 passed` | 21, fbe67aa (inputs equal at ea75cc2) |
-| `maradi_det` | slack failed (setup -4.5 ps at SS on 4 decoder-input endpoints); the exception audit (clocks, exceptions, constrained, sdc) was still running, so the run has no verdict yet | 21, ea75cc2 |
+| `maradi_det` | `SIGNOFF FAIL maradi_det: 28 passed; failed: slack` (setup -4.5 ps at SS on 4 decoder-input endpoints) | 21, ea75cc2 |
 | `maradi_det_eco` | no whole run; a run of eleven checks (frozen, equiv, crossings, LVS, electrical, slack, routing and others) passed them all, setup +9.4 ps at SS, hold +3.0 ps at FF | 21, 312218a |
 
 The top's whole run of run 20's layout failed its static drop check (3.28%
 on VSS against 2.5%) once the panels counted with their own power, so the
 top's M8 straps were rebuilt (run 21). The rebuilt top passes the drop check
-(1.63% VDD, 2.00% VSS). Its whole run (commit ea75cc2) passed 22 checks, the deck on all 560 windows, LVS, power and the gate-level runs among them, and failed only slack; its exception audit had not ended when this record was written. The decoder inputs' hold buffers were
+(1.63% VDD, 2.00% VSS). Its whole run (commit ea75cc2) passed 28 checks, the deck on all 560
+windows, LVS, the exception audit, power (479 mW) and the gate-level runs
+among them, and failed only slack. The decoder inputs' hold buffers were
 then given a cheaper cell where setup is short (commit 312218a): on that
 layout the sign-off command's slack check passes (`42 of 42`, setup +0.5 ps
 at SS, hold +4.5 ps at FF) and flat timing meets, but no whole run of it
