@@ -119,12 +119,16 @@ eco-config-bad:
 .PHONY: eco-banned-frozen eco-banned
 count_banned = python3 eco/count_banned.py --list $(KIT_LIST) --expect-zero
 
-# The frozen levels hold banned cells, so the count must fail on them.
-eco-banned-frozen: $(KIT_LIST)
+# The frozen levels hold banned cells, so the count must fail on them, and
+# fail by counting them: a count that stops on a missing or unread netlist
+# is no such failure.
+eco-banned-frozen: $(KIT_LIST) $(FROZEN_PANEL)/final.v $(FROZEN_TOP)/final.v
 	@mkdir -p $(ECO_REPORT)
 	@if $(count_banned) det_panel=$(FROZEN_PANEL)/final.v maradi_det=$(FROZEN_TOP)/final.v \
 	  > $(ECO_REPORT)/banned_frozen.txt 2>&1; then \
 	  cat $(ECO_REPORT)/banned_frozen.txt; echo "FAIL no banned cell found in the frozen levels"; exit 1; fi
+	@grep -q '^FAIL banned cells: [1-9][0-9]* instances' $(ECO_REPORT)/banned_frozen.txt || \
+	  { tail -5 $(ECO_REPORT)/banned_frozen.txt; echo "FAIL the count of the frozen levels stopped before its end"; exit 1; }
 	@head -3 $(ECO_REPORT)/banned_frozen.txt && tail -1 $(ECO_REPORT)/banned_frozen.txt
 
 eco-banned: $(ECO_PANEL)/final.v $(ECO_TOP)/final.v
