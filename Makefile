@@ -521,20 +521,39 @@ handoff-eco: det_panel-eco-final maradi_det-eco-final maradi_det-eco-views
 SIGNOFF_JOBS ?= 4
 
 # The kit update ECO of both levels is signed off and checked the same way.
-.PHONY: signoff signoff-panel signoff-top signoff-panel-eco signoff-top-eco final-checks
-signoff: signoff-panel signoff-top final-checks scan-flush-panel scan-flush-top reset-x flat-timing \
-         signoff-panel-eco signoff-top-eco eco-checks
+# A top's run reads its panel's run, for the panel's power and for its
+# verdict on the same GDS, so the panels are judged first and each top only
+# after its panel has passed. The two top runs go one after the other: each
+# holds 10 to 16 GB in its main process, and together with the panels' runs
+# they outgrew the machine's memory.
+.PHONY: signoff signoff-levels signoff-panel signoff-top signoff-panel-eco signoff-top-eco final-checks
+signoff: signoff-levels final-checks scan-flush-panel scan-flush-top reset-x flat-timing eco-checks
+
+signoff-levels:
+	@status=0; \
+	$(MAKE) signoff-panel signoff-panel-eco || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	exit $$status
+
+# panel_passed: the panel's configuration name
+define panel_passed
+	@grep -q '"verdict": *"PASS"' $(BUILD)/signoff/$(1)/report.json 2>/dev/null || \
+	  { echo "FAIL: no passing run of $(1) in $(BUILD)/signoff/$(1), which the top's run reads"; exit 1; }
+endef
 
 signoff-panel: det_panel-final det_panel-abstract
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/det_panel.toml --out $(BUILD)/signoff/det_panel
 
 signoff-top: maradi_det-final det_panel-abstract
+	$(call panel_passed,det_panel)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/maradi_det.toml --out $(BUILD)/signoff/maradi_det
 
 signoff-panel-eco: det_panel-eco-final
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/det_panel_eco.toml --out $(BUILD)/signoff/det_panel_eco
 
 signoff-top-eco: maradi_det-eco-final det_panel-eco-final
+	$(call panel_passed,det_panel_eco)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/maradi_det_eco.toml --out $(BUILD)/signoff/maradi_det_eco
 
 # Utilization, channels, pins, tracks, layers and the SLVT share of the
