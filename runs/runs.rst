@@ -50,6 +50,10 @@ Run  Record                Level      Stage reached     WNS          TNS        
 21   grid, ECO, sign-off   top        sign-off, slack   +0.5 ps      0             +4.5 ps   3         n/a   140,389 routed
 21   grid, ECO, sign-off   panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
 21   grid, ECO, sign-off   top ECO    ECO sessions      +8.4 ps      n/a           +1.0 ps   n/a       0     146,142 routed
+22   clean checkout        panel      sign-off, whole   +7.9 ps      0             +7.1 ps   n/a       0     54,593 routed
+22   clean checkout        top        sign-off, whole   +0.5 ps      0             +4.5 ps   n/a       0     140,389 routed
+22   clean checkout        panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
+22   clean checkout        top ECO    sign-off, whole   +9.4 ps      0             +3.0 ps   n/a       0     146,142 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
@@ -58,6 +62,8 @@ give the sign-off command's setup at SS and its worst hold over both modes,
 and the overflow of global routing before its last passes. Run 21's first
 top row is the whole run of commit ea75cc2, its second the slack check of
 commit 312218a, and its ECO rows the ECO levels built from runs 20 and 21.
+Run 22's rows are the whole runs of a clean checkout of commit 90e751b;
+both tops failed ``levels`` alone.
 
 RTL freeze
 ==========
