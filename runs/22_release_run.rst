@@ -256,5 +256,5 @@ from the power and drop checks run alone (section 4).
   equal to these.
 - The bench's time, 43 s at the top against 40 s.
 - Mutants 23 and 104 of the top (section 6).
-- The session's other runs: none. CI (``.ci/run`` with an empty HOME) was
-  run in a clean clone of commit e9298ec after the sign-off runs ended.
+- CI (``.ci/run`` with an empty HOME) passed in a clean clone of commit
+  e9298ec in about 14 minutes, with nothing else running.
