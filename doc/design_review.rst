@@ -309,8 +309,9 @@ change was worked through with the case below.
        hold at the input pin with the most setup, RVT where that pin has
        50 ps, SLVT where it has 30, one buffer at a time.
      - Flat timing (``make flat-timing``) and the sign-off slack check of
-       run 21; the top's whole run of run 22, whose slack check passed
-       (setup +0.5 ps at SS, hold +4.5 ps at FF).
+       run 21; the top's whole runs of runs 22 and 23, whose slack check
+       passed (setup +0.5 ps at SS, hold +4.5 ps at FF), the second
+       ending ``SIGNOFF PASS maradi_det: 29 passed``.
 
 4 Review at RTL Freeze
 ======================

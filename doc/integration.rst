@@ -227,7 +227,9 @@ The ECO changes the following, per level, as its change list states:
   and adds buffers, and the changed nets are routed again. The panel's
   clock-to-output and setup arcs in its views move by a few ps.
 
-Only the frozen panel and the ECO panel are signed off (run 20 and run 21);
-the top level of either design is not, as the README states with the
-figures that are open.
+Both designs are signed off at both levels at release 1.0, commit 90e751b:
+``SIGNOFF PASS`` for the frozen panel and the ECO panel (run 22) and for
+the frozen top and the ECO top (run 23), on layouts built from a clean
+checkout. ``make handoff`` wrote the views above from those layouts
+(run 23).
 

@@ -65,8 +65,10 @@ the frozen panel and top and of the ECO panel and top, the DEFs of both
 ECO levels, the databases of the frozen levels, the SPEFs of the frozen
 and ECO tops and the ECO panel's slow timing view. The frozen top was
 rebuilt from a clean checkout for the first time since its grid changed.
-The hand-off of run 21 was written from those same layouts; ``make
-handoff`` was not run again.
+``make handoff`` was not run again here. (Correction, run 23: run 21's
+hand-off equals these layouts only for the two panels; both of its tops
+came from the commit ea75cc2 layouts, before the decoder-input hold stage.
+Run 23 wrote the hand-off again from these layouts.)
 
 4 Sign-off
 ==========
@@ -253,7 +255,8 @@ from the power and drop checks run alone (section 4).
 - Release 1.0 is not declared: it needs all four configurations passing
   from one clean checkout, in the order of section 7.
 - ``make handoff`` was not run again; run 21's hand-off came from layouts
-  equal to these.
+  equal to these for the two panels, not for the tops (correction in
+  run 23, which wrote it again).
 - The bench's time, 43 s at the top against 40 s.
 - Mutants 23 and 104 of the top (section 6).
 - CI (``.ci/run`` with an empty HOME) passed in a clean clone of commit

@@ -54,6 +54,8 @@ Run  Record                Level      Stage reached     WNS          TNS        
 22   clean checkout        top        sign-off, whole   +0.5 ps      0             +4.5 ps   n/a       0     140,389 routed
 22   clean checkout        panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
 22   clean checkout        top ECO    sign-off, whole   +9.4 ps      0             +3.0 ps   n/a       0     146,142 routed
+23   release 1.0           top        sign-off, whole   +0.5 ps      0             +4.5 ps   n/a       0     140,389 routed
+23   release 1.0           top ECO    sign-off, whole   +9.4 ps      0             +3.0 ps   n/a       0     146,142 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
@@ -63,7 +65,9 @@ and the overflow of global routing before its last passes. Run 21's first
 top row is the whole run of commit ea75cc2, its second the slack check of
 commit 312218a, and its ECO rows the ECO levels built from runs 20 and 21.
 Run 22's rows are the whole runs of a clean checkout of commit 90e751b;
-both tops failed ``levels`` alone.
+both tops failed ``levels`` alone. Run 23's rows are the tops' whole runs
+again in that checkout and build, after the panels' runs had passed; both
+ended ``SIGNOFF PASS``, and with run 22's panels they make release 1.0.
 
 RTL freeze
 ==========

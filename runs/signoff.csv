@@ -63,7 +63,7 @@ maradi_det,exceptions,20
 maradi_det,hold_slack_ns,0.004489
 maradi_det,max_delays_ns,10.909
 maradi_det,period_ns,0.909
-maradi_det,power_mw,58.6701
+maradi_det,power_mw,479.087
 maradi_det,setup_slack_ns,0.000494
 maradi_det,synth_cells,121350
 maradi_det,timed_endpoints,140686

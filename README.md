@@ -22,41 +22,38 @@ M7, drawn by `make maradi_det-final`: the top logic's own wiring in the middle, 
 ingress lanes above the mirrored panels and the clock trunks in the strips
 along the row. The routed panel is in `doc/images/det_panel_routed.png`.
 
-**Status: not signed off; release 1.0 not declared.** Two designs are
-built at both levels: the frozen design, from the RTL frozen at 924f854,
-and the kit update ECO made from it (specification, section 10). Run 22
-made `make -k signoff` from a clean checkout of commit 90e751b; it rebuilt
-all four layouts with files equal to the working build's. Their sign-off
-stands as follows:
+**Status: signed off; release 1.0 is commit 90e751b** (tag
+`release-1.0`). Two designs are built at both levels: the frozen design,
+from the RTL frozen at 924f854, and the kit update ECO made from it
+(specification, section 10). Run 22 made `make -k signoff` from a clean
+checkout of commit 90e751b; it rebuilt all four layouts with files equal to
+the working build's. The sign-off command, run in that checkout's build
+folder on those layouts, gave:
 
 | Configuration | Verdict | Run, commit |
 |---|---|---|
-| `det_panel` | `SIGNOFF PASS det_panel: 28 passed` | 22, 90e751b (clean checkout); also 20, 4d31fe1 |
-| `det_panel_eco` | `SIGNOFF PASS det_panel_eco: 29 passed` | 22, 90e751b (clean checkout); `SIGNOFF PASS det_panel_eco: 29 passed` in 21, fbe67aa |
-| `maradi_det` | `SIGNOFF FAIL maradi_det: 28 passed; failed: levels` | 22, 90e751b (clean checkout) |
-| `maradi_det_eco` | `SIGNOFF FAIL maradi_det_eco: 29 passed; failed: levels` | 22, 90e751b (clean checkout) |
+| `det_panel` | `SIGNOFF PASS det_panel: 28 passed` | 22, 90e751b (clean checkout) |
+| `det_panel_eco` | `SIGNOFF PASS det_panel_eco: 29 passed` | 22, 90e751b (clean checkout) |
+| `maradi_det` | `SIGNOFF PASS maradi_det: 29 passed` | 23, 90e751b (same checkout and build) |
+| `maradi_det_eco` | `SIGNOFF PASS maradi_det_eco: 30 passed` | 23, 90e751b (same checkout and build) |
 
-The frozen top's whole run passed every check of the design itself, slack
-included (setup +0.5 ps at SS, hold +4.5 ps at FF), the deck on the 560
-windows that the command draws, LVS, the exception audit, gate-level runs
-and mutants. It failed only `levels`: under `make -j` it started beside the
-panel's first run, and the command takes the panel's verdict as it stands
-when the top's run starts. That panel run then failed its gate-level runs by
-time-outs on an overloaded machine, and passed when run again. The same
-start left the top's power and drop without the panels' own power; a run of
-those two checks alone after the panel's run had passed read 479.1 mW and
-1.63% (VDD) and 2.00% (VSS) of drop. The ECO top's whole run likewise
-passed every check but `levels`, for the same reason, with setup +9.4 ps at
-SS, hold +3.0 ps at FF and 1.64% and 2.01% of drop. The Makefile now judges
-each panel first and starts its top only after the panel's run has passed
-(commit e9298ec); neither top has been judged again since. The project's
-own checks pass on both designs (run 22).
+Each configuration passed on its second run there. The panels' first runs
+failed their gate-level runs by time-outs on an overloaded machine, and
+the tops' first runs failed `levels` alone, since they had started before
+their panels' runs passed and the command takes a panel's verdict when the
+top's run starts (run 22). The tops were judged again after both panels
+had passed, with nothing rebuilt (run 23). The project's own checks passed
+on both designs in run 22, and `signoff/pending` is empty. `make handoff`
+wrote the hand-off views of both designs from the signed-off layouts in
+run 23. What is still missed is listed under open items below: the bench's
+run time and two surviving mutants, neither of which a sign-off check
+fails.
 
 ## Targets and results
 
 The table below sets the targets of the specification against the figures
-measured so far. Run numbers refer to the records in `runs/`. Runs 18 to 22
-use the RTL frozen at commit 924f854. Run 22's layouts, from a clean
+measured so far. Run numbers refer to the records in `runs/`. Runs 18 to 23
+use the RTL frozen at commit 924f854. The layouts of runs 22 and 23, from a clean
 checkout of commit 90e751b, equal those of run 21's commit 312218a file for
 file; figures that name ea75cc2 come from a layout that differs from them
 only in the decoder inputs' hold buffers. Figures on paths through
@@ -67,16 +64,16 @@ views, so they are estimates in that sense.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, panel | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +7.9 ps at SS, hold +7.1 ps at FF; ECO panel +11.5 ps and +9.1 ps | 22 | met |
-| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | whole run of 90e751b: setup +0.5 ps at SS, hold +4.5 ps at FF (42 of 42 items); ECO top +9.4 ps and +3.0 ps | 22 | met; the top's whole run failed on levels alone |
+| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | whole run of 90e751b: setup +0.5 ps at SS, hold +4.5 ps at FF (42 of 42 items); ECO top +9.4 ps and +3.0 ps | 22, 23 | met |
 | Flat timing across the levels | no violation | setup +12.5 ps (func) and +48.1 ps (shift) at SS; hold +5.9 ps (SS), +0.5 ps (FF); ECO levels +4.7 ps setup, +8.9 ps (SS) and +8.7 ps (FF) hold | 22 | met |
 | Core skew | 100 ps through the hierarchy | 66.8 ps at SS, 39.0 ps at FF over 131,851 register clock pins, flat; ECO 59.2 ps and 41.9 ps | 22 | met |
 | Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 577 in the workload, 595 at 256-QAM | 18 | met |
 | Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload on 7a8f4a3; not measured again on 924f854, whose workload figure moved from 81,468 to 81,466 cycles | 04, 18 | met |
 | Testbench on RTL | every run passes | 12 of 12 runs in Verilator at each level; the new runs also in the four-state simulator | 18 | met |
-| Bench time | all runs under 40 s | 43 s at the top (the sign-off command's own count), 36 s in the panel's configuration | 22 | missed at the top, listed |
+| Bench time | all runs under 40 s | at the top 43 s (run 22), 57 s with two top runs on the machine and 41 s at the ECO top (run 23), by the sign-off command's own count; 36 s in the panel's configuration (run 22) | 22, 23 | missed at the top, listed |
 | Coverage | 90% of lines and branches | top 99.1% and 98.4%, panel 99.5% and 99.1% | 18 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 19 of 20, panel 28 of 30 and 16 of 20; survivors 23 and 104 of the top listed | 22 | met |
-| Gate-level runs | every run on both netlists | 24 of 24 at the frozen panel and top and the ECO top; the panels' first runs timed out on an overloaded machine and passed when run again | 22 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 19 of 20, panel 28 of 30 and 16 of 20; survivors 23 and 104 of the top listed | 22, 23 | met |
+| Gate-level runs | every run on both netlists | 24 of 24 at every level of both designs; the panels' first runs timed out on an overloaded machine and passed when run again | 22, 23 | met |
 | Equivalence | proved | both levels: final netlist to synthesized netlist and register check against the RTL; each ECO level to its frozen level | 22 | met |
 | Panel utilization | 54% routed, 53 to 55% | 54.4% routed, frozen and ECO | 22 | met |
 | Die | 7:1 within 1%; at most 27,000 um2 (panel) and 280,000 um2 (top) | 7.000:1; 26,769 and 276,427 um2 | 22 | met |
@@ -85,11 +82,11 @@ views, so they are estimates in that sense.
 | Cells, panel | 45,000 planned, 90,000 allowed | 45,595 after synthesis, 54,598 routed | 20 | met |
 | Cells, top logic | 121,500 planned, 243,000 allowed | 121,350 after synthesis | 20 | met |
 | Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | as specified; checked on both routed DEFs of both designs | 21 | met |
-| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.29%, ECO panel 0.29%; top 1.63% (VDD) and 2.00% (VSS) with the panels' own power (power and drop checks alone, after the panel's run), ECO top 1.64% and 2.01% | 22 | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass at the panel and the top of the frozen design, and at the ECO panel and ECO top; the deck runs on 560 of the top's 2,800 windows, as the command draws them | 22 | met |
+| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.29%, ECO panel 0.29% (run 22); top 1.63% (VDD) and 2.00% (VSS), ECO top 1.64% and 2.01%, each with the panels' own power (run 23) | 22, 23 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at the panel and the top of the frozen design, and at the ECO panel and ECO top; the deck runs on 560 of the top's 2,800 windows, as the command draws them | 22, 23 | met |
 | Scan | every chain shifts | 35 of 35 chains at the top and 4 of 4 in the panel, routed netlists of both designs | 22 | met |
 | No unknown control output after reset | four-state simulation | RTL, and the ECO's routed netlists of both levels: 12 controls known in 3,297 samples | 22 | met |
-| Kit update ECO | zero banned cells, pins kept | 0 banned at both levels (2,515 and 5,315 in the frozen ones); 270 panel pins as frozen; ECO panel signed off; ECO top: every check of its whole run passed but `levels` (setup +9.4 ps at SS, hold +3.0 ps at FF) | 22 | panel met, top open |
+| Kit update ECO | zero banned cells, pins kept | 0 banned at both levels (2,515 and 5,315 in the frozen ones); 270 panel pins as frozen; ECO panel and ECO top signed off (setup +9.4 ps at SS, hold +3.0 ps at FF at the top) | 22, 23 | met |
 
 The die is 1,391.04 x 198.72 um (7.000:1, 276,427 um2) and the panel
 140.832 x 190.08 um (26,769 um2), sized in run 17 for the specification's
@@ -144,7 +141,8 @@ panel's pins). The panels are judged first; each top is judged only after
 its panel's run has passed, since the top's run reads the panel's power
 and its verdict on the same GDS, and the two top runs go one after the
 other, since each holds 10 to 16 GB. On this machine the panels take about
-1.5 hours and each top about 3 hours, most of it the exception audit.
+1.5 hours and each top 2.5 to 3 hours, most of it the exception audit
+(runs 22 and 23).
 `make handoff` writes GDS, LEF, Liberty at three corners,
 netlist, SPEF per corner and SDC per mode of both levels of both designs,
 and the ECO's change lists, to `build/handoff/`. `make rebuild-compare
@@ -161,22 +159,24 @@ frozen levels' configurations.
 
 ## Open items
 
-Every check of the sign-off command that a finished run failed is listed
-in `signoff/pending` with its reason and figure. What remains open is
-listed here and in the closing section of run 22:
+`signoff/pending` is empty: every check of the sign-off command passed at
+every level of both designs at release 1.0. What the project still misses
+or has not settled, and what was not run, is listed here and in the
+closing section of run 23:
 
-- the frozen top's whole sign-off after its panel's passing run: the run
-  of run 22 failed `levels` alone (`signoff/pending`), and its power and
-  drop counted the panels without their own power; with the panels' power
-  counted, its power and drop checks pass (run 22, section 4);
-- the ECO top's whole sign-off likewise, whose run of run 22 failed
-  `levels` alone for the same reason (`signoff/pending`);
-- release 1.0, which waits for whole passing runs of all four
-  configurations from one clean checkout, in the order above;
-- the bench's run time, 43 s against 40 s at the top, from the batch-start
-  reset sweep;
-- the survivors 23 and 104 of the top's mutant check, which no test catches
-  and no proof settled (run 22, section 6).
+- the bench's run time at the top, 43 s in run 22 and 41 s and 57 s in
+  run 23, against the 40 s aimed at, from the batch-start reset sweep; the
+  sign-off command notes it and fails no check on it;
+- the survivors 23 and 104 of the top's mutant check, which no test
+  catches and no proof settled; both are read as unobservable (run 22,
+  section 6);
+- `make signoff` has not been run in one pass from a clean checkout of a
+  commit with the Makefile's new order of the sign-off runs (e9298ec or
+  later); release 1.0 kept that order by running the tops' targets after
+  the panels had passed (run 23);
+- the ECO's own timing sessions read the top 5 to 7 ps worse than the
+  sign-off command (run 21).
 
 A clean checkout of commit 90e751b rebuilt every layout of both designs
-with files equal to the working build's (run 22).
+with files equal to the working build's (run 22), and its hand-off was
+written from those layouts (run 23).
