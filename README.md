@@ -52,7 +52,8 @@ fails.
 ## Targets and results
 
 The table below sets the targets of the specification against the figures
-measured so far. Run numbers refer to the records in `runs/`. Runs 18 to 23
+measured so far, each with the run that measured it and the commit that run
+built. Run numbers refer to the records in `runs/`. Runs 18 to 23
 use the RTL frozen at commit 924f854. The layouts of runs 22 and 23, from a clean
 checkout of commit 90e751b, equal those of run 21's commit 312218a file for
 file; figures that name ea75cc2 come from a layout that differs from them
@@ -61,32 +62,32 @@ the SRAMs, and power and IR drop, rest on the SRAMs' typical-only views
 with a 10% derate, and the top's figures on the panel's abstract and timing
 views, so they are estimates in that sense.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock, panel | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +7.9 ps at SS, hold +7.1 ps at FF; ECO panel +11.5 ps and +9.1 ps | 22 | met |
-| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | whole run of 90e751b: setup +0.5 ps at SS, hold +4.5 ps at FF (42 of 42 items); ECO top +9.4 ps and +3.0 ps | 22, 23 | met |
-| Flat timing across the levels | no violation | setup +12.5 ps (func) and +48.1 ps (shift) at SS; hold +5.9 ps (SS), +0.5 ps (FF); ECO levels +4.7 ps setup, +8.9 ps (SS) and +8.7 ps (FF) hold | 22 | met |
-| Core skew | 100 ps through the hierarchy | 66.8 ps at SS, 39.0 ps at FF over 131,851 register clock pins, flat; ECO 59.2 ps and 41.9 ps | 22 | met |
-| Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 577 in the workload, 595 at 256-QAM | 18 | met |
-| Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload on 7a8f4a3; not measured again on 924f854, whose workload figure moved from 81,468 to 81,466 cycles | 04, 18 | met |
-| Testbench on RTL | every run passes | 12 of 12 runs in Verilator at each level; the new runs also in the four-state simulator | 18 | met |
-| Bench time | all runs under 40 s | at the top 43 s (run 22), 57 s with two top runs on the machine and 41 s at the ECO top (run 23), by the sign-off command's own count; 36 s in the panel's configuration (run 22) | 22, 23 | missed at the top, listed |
-| Coverage | 90% of lines and branches | top 99.1% and 98.4%, panel 99.5% and 99.1% | 18 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 19 of 20, panel 28 of 30 and 16 of 20; survivors 23 and 104 of the top listed | 22, 23 | met |
-| Gate-level runs | every run on both netlists | 24 of 24 at every level of both designs; the panels' first runs timed out on an overloaded machine and passed when run again | 22, 23 | met |
-| Equivalence | proved | both levels: final netlist to synthesized netlist and register check against the RTL; each ECO level to its frozen level | 22 | met |
-| Panel utilization | 54% routed, 53 to 55% | 54.4% routed, frozen and ECO | 22 | met |
-| Die | 7:1 within 1%; at most 27,000 um2 (panel) and 280,000 um2 (top) | 7.000:1; 26,769 and 276,427 um2 | 22 | met |
-| Top channels | 4 to 12 um | 5.136 to 5.208 um | 21 | met |
-| SLVT share | at most 35% at each level | frozen panel 9.5%, top 7.7%; ECO panel 5.1%, top 8.4%, routed | 22 | met |
-| Cells, panel | 45,000 planned, 90,000 allowed | 45,595 after synthesis, 54,598 routed | 20 | met |
-| Cells, top logic | 121,500 planned, 243,000 allowed | 121,350 after synthesis | 20 | met |
-| Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | as specified; checked on both routed DEFs of both designs | 21 | met |
-| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.29%, ECO panel 0.29% (run 22); top 1.63% (VDD) and 2.00% (VSS), ECO top 1.64% and 2.01%, each with the panels' own power (run 23) | 22, 23 | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass at the panel and the top of the frozen design, and at the ECO panel and ECO top; the deck runs on 560 of the top's 2,800 windows, as the command draws them | 22, 23 | met |
-| Scan | every chain shifts | 35 of 35 chains at the top and 4 of 4 in the panel, routed netlists of both designs | 22 | met |
-| No unknown control output after reset | four-state simulation | RTL, and the ECO's routed netlists of both levels: 12 controls known in 3,297 samples | 22 | met |
-| Kit update ECO | zero banned cells, pins kept | 0 banned at both levels (2,515 and 5,315 in the frozen ones); 270 panel pins as frozen; ECO panel and ECO top signed off (setup +9.4 ps at SS, hold +3.0 ps at FF at the top) | 22, 23 | met |
+| Target | Specification | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Core clock, panel | 909 ps at SS, hold at FF, both modes, extracted | sign-off: setup +7.9 ps at SS, hold +7.1 ps at FF; ECO panel +11.5 ps and +9.1 ps | 22 | 90e751b | met |
+| Core clock, top | 909 ps at SS, hold at FF, both modes, extracted | whole run of 90e751b: setup +0.5 ps at SS, hold +4.5 ps at FF (42 of 42 items); ECO top +9.4 ps and +3.0 ps | 22, 23 | 90e751b | met |
+| Flat timing across the levels | no violation | setup +12.5 ps (func) and +48.1 ps (shift) at SS; hold +5.9 ps (SS), +0.5 ps (FF); ECO levels +4.7 ps setup, +8.9 ps (SS) and +8.7 ps (FF) hold | 22 | 90e751b | met |
+| Core skew | 100 ps through the hierarchy | 66.8 ps at SS, 39.0 ps at FF over 131,851 register clock pins, flat; ECO 59.2 ps and 41.9 ps | 22 | 90e751b | met |
+| Throughput, `pass_cycles_per_rb` | at most 600 in every pass | 577 in the workload, 595 at 256-QAM; the same in the bench runs of the sign-off runs of runs 22 and 23 | 18; 22, 23 | 6dfb5ab; 90e751b | met |
+| Real time, 3-pass batch | 39,285 cycles a symbol | 38,153 for the 3-pass batch of the workload on 7a8f4a3; not measured again on 924f854, whose workload figure moved from 81,468 to 81,466 cycles (81,466 again in runs 22 and 23) | 04, 18; 22, 23 | 7a8f4a3, 6dfb5ab; 90e751b | met |
+| Testbench on RTL | every run passes | 12 of 12 runs in Verilator at each level, again in the sign-off runs of runs 22 and 23; the new runs also in the four-state simulator (run 18) | 18; 22, 23 | 6dfb5ab; 90e751b | met |
+| Bench time | all runs under 40 s | at the top 43 s (run 22), 57 s with two top runs on the machine and 41 s at the ECO top (run 23), by the sign-off command's own count; 36 s in the panel's configuration (run 22) | 22, 23 | 90e751b | missed at the top, listed |
+| Coverage | 90% of lines and branches | top 99.1% and 98.4%, panel 99.5% and 99.1%, in run 18 and again in runs 22 and 23 | 18; 22, 23 | 6dfb5ab; 90e751b | met |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 19 of 20, panel 28 of 30 and 16 of 20; survivors 23 and 104 of the top listed | 22, 23 | 90e751b | met |
+| Gate-level runs | every run on both netlists | 24 of 24 at every level of both designs; the panels' first runs timed out on an overloaded machine and passed when run again | 22, 23 | 90e751b | met |
+| Equivalence | proved | both levels: final netlist to synthesized netlist and register check against the RTL; each ECO level to its frozen level | 22 | 90e751b | met |
+| Panel utilization | 54% routed, 53 to 55% | 54.4% routed, frozen and ECO | 22 | 90e751b | met |
+| Die | 7:1 within 1%; at most 27,000 um2 (panel) and 280,000 um2 (top) | 7.000:1; 26,769 and 276,427 um2 | 22 | 90e751b | met |
+| Top channels | 4 to 12 um | 5.136 to 5.208 um | 22 | 90e751b | met |
+| SLVT share | at most 35% at each level | frozen panel 9.5%, top 7.7%; ECO panel 5.1%, top 8.4%, routed | 22 | 90e751b | met |
+| Cells, panel | 45,000 planned, 90,000 allowed | 45,595 after synthesis, 54,593 routed | 22 | 90e751b | met |
+| Cells, top logic | 121,500 planned, 243,000 allowed | 121,350 after synthesis | 22, 23 | 90e751b | met |
+| Layers | panel M1 to M5, top M1 to M7, power M8 and M9 | as specified; checked on both routed DEFs of both designs | 22 | 90e751b | met |
+| Static IR drop | 3% (0.5% panel, 2.5% top) | panel 0.29%, ECO panel 0.29% (run 22); top 1.63% (VDD) and 2.00% (VSS), ECO top 1.64% and 2.01%, each with the panels' own power (run 23) | 22, 23 | 90e751b | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at the panel and the top of the frozen design, and at the ECO panel and ECO top; the deck runs on 560 of the top's 2,800 windows, as the command draws them | 22, 23 | 90e751b | met |
+| Scan | every chain shifts | 35 of 35 chains at the top and 4 of 4 in the panel, routed netlists of both designs | 22 | 90e751b | met |
+| No unknown control output after reset | four-state simulation | RTL, and the ECO's routed netlists of both levels: 12 controls known in 3,297 samples | 22 | 90e751b | met |
+| Kit update ECO | zero banned cells, pins kept | 0 banned at both levels (2,515 and 5,315 in the frozen ones); 270 panel pins as frozen; ECO panel and ECO top signed off (setup +9.4 ps at SS, hold +3.0 ps at FF at the top) | 22, 23 | 90e751b | met |
 
 The die is 1,391.04 x 198.72 um (7.000:1, 276,427 um2) and the panel
 140.832 x 190.08 um (26,769 um2), sized in run 17 for the specification's
