@@ -160,12 +160,44 @@ failure that has counted (run 22, section 6); no RTL, testbench,
 constraint, layout script or sign-off configuration. The tag
 ``release-1.0`` marks the commit in this repository.
 
-6 Not Run, and Open
+6 Mutant 104, a Third Proof Attempt
+===================================
+
+A register-correspondence proof of mutant 104 on the panel was tried with
+the open synthesis tool, in a scratch folder and not committed. Both the
+RTL and the RTL with ``live = bc_out_valid`` in ``pnl_bcast`` were read,
+flattened, their memories mapped to registers and their asynchronous
+resets made synchronous; the SRAM macros and the clock gate cells were cut
+out, their outputs made inputs and their inputs outputs, so that every
+memory write and every clock enable is a compare point. ``equiv_make``
+paired the two by names and ``equiv_simple`` and ``equiv_induct`` tried to
+prove the pairs, each attempt in about two minutes.
+
+The decode wires that differ in reset by design (``live``, the ``is_``
+terms, ``cmd_valid``, ``cmd_op`` and the other decode outputs, and their
+copies in ``u_ingress`` and ``u_seq``) were left unpaired, in two rounds
+of 12 and 16 names. The proof then failed on registers, not wires: the
+32 entries of the panel sequencer's command queue, ``u_seq.cq_mem``. That
+queue is written whenever ``cmd_valid`` is high and has no reset, so the
+mutant writes a command into the entry at ``cq_wr`` while the panel is in
+reset. Its pointers and count are reset, and the head register loads an
+entry only when the count is not zero, so by reading no such entry is
+ever used before it is written again; but the states of the two designs
+differ, and a proof needs an invariant over the queue's valid entries that
+register pairing cannot state. Leaving the queue unpaired spread the
+failures to its head register and then to the sequencer's state (80, then
+623 unproved pairs), and the attempt was stopped. The mutant stays listed,
+unproved, with this reading.
+
+7 Not Run, and Open
 ===================
 
+- CI (``.ci/run`` with an empty HOME) passed in a clean clone of commit
+  f6a8c1e in about 13 minutes, with nothing else running.
 - The bench's time, 57 s and 41 s at the tops in this run and 43 s in run
   22, against 40 s.
-- Mutants 23 and 104 of the top survive, unproved (run 22, section 6).
+- Mutants 23 and 104 of the top survive, unproved (run 22, section 6,
+  and section 6 above).
 - ``make signoff`` has not been run from a clean checkout of a commit with
   the new order of the Makefile (e9298ec or later) in one pass; in this
   release the order was kept by running the tops' targets after the panels

@@ -170,7 +170,9 @@ closing section of run 23:
   sign-off command notes it and fails no check on it;
 - the survivors 23 and 104 of the top's mutant check, which no test
   catches and no proof settled; both are read as unobservable (run 22,
-  section 6);
+  section 6). A register-correspondence proof of 104 failed on the panel
+  sequencer's command queue, which the mutant writes during reset and
+  whose reset pointers keep that entry unread (run 23, section 6);
 - `make signoff` has not been run in one pass from a clean checkout of a
   commit with the Makefile's new order of the sign-off runs (e9298ec or
   later); release 1.0 kept that order by running the tops' targets after
