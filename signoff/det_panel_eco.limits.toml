@@ -39,3 +39,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "die_area_um2"
 max = 27000
+
+# Release 1.1: power on the workload at TT, with the memories' own figures,
+# after clock gating and clock tree sizing
+[[goal]]
+figure = "power_mw"
+max = 49.0

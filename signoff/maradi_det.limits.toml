@@ -74,3 +74,10 @@ max = 600
 [[goal]]
 figure = "die_area_um2"
 max = 280000
+
+# Release 1.1: power of the block on the workload at TT, eight panels at
+# their own runs' figures and the top logic, after clock gating and clock
+# tree sizing
+[[goal]]
+figure = "power_mw"
+max = 430.0
