@@ -182,20 +182,23 @@ module det_prior (
   // LLR byte buffer
   // ==========================================================================
 
-  // Free places in the x̄ write queue, taken by each symbol
-  localparam int WQ_DEPTH = 16;
+  // Free places in the x̄ write queue, taken by each symbol. The queue holds
+  // the last WQ_LEFT entries of one RB-symbol and all entries of the next, so
+  // a symbol is never held here and the link never waits for det_extr.
+  localparam int WQ_LEFT  = 16;
+  localparam int WQ_DEPTH = WQ_LEFT + ENTRIES;
 
-  logic [4:0] wq_free;
+  logic [6:0] wq_free;
   logic       wq_drain;
   logic       take_hold;
 
-  assign take_hold = (wq_free == 5'd0);
+  assign take_hold = (wq_free == 7'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wq_free <= 5'(WQ_DEPTH);
+      wq_free <= 7'(WQ_DEPTH);
     end else begin
-      wq_free <= wq_free - {4'd0, take} + {4'd0, wq_drain};
+      wq_free <= wq_free - {6'd0, take} + {6'd0, wq_drain};
     end
   end
 
@@ -567,45 +570,64 @@ module det_prior (
   // A slot is refilled while det_extr still reads the RB-symbol two before
   // from it, so entry n waits here until det_extr has read entry n of that
   // RB-symbol. det_extr reads every entry of a later pass once, in entry
-  // order. E_k and prior_done do not wait for the queue, so the Gram matrix
-  // of the RB-symbol can be sent while its last x̄ entries are queued.
-  logic [39:0] wq_mem [WQ_DEPTH];
-  logic [3:0]  wq_wr;
-  logic [3:0]  wq_rd;
-  logic [4:0]  wq_count;
+  // order. The head entry is held in a register of its own, so the drain
+  // decision and the store write start from flip-flops and not from the
+  // read multiplexer of the queue.
+  logic [39:0] wq_mem [WQ_DEPTH-1];
+  logic [6:0]  wq_wr;
+  logic [6:0]  wq_rd;
+  logic [6:0]  wq_tail;
+  logic [6:0]  wq_count;
+  logic        wq_valid;
   logic        wq_push;
+  logic [39:0] wq_in;
   logic [39:0] wq_head;
   logic        wq_slot;
   logic [6:0]  wq_entry;
+  logic        head_free;
+  logic        tail_pop;
+  logic        tail_push;
   logic [1:0]  slot_busy;
   logic [6:0]  slot_reads [2];
 
-  assign wq_push  = dv[VS] && dq[VS];
-  assign wq_head  = wq_mem[wq_rd];
-  assign wq_slot  = wq_head[39];
-  assign wq_entry = wq_head[38:32];
-  assign wq_drain = (wq_count != 5'd0)
-                  && !(slot_busy[wq_slot] && slot_reads[wq_slot] <= wq_entry);
+  assign wq_push   = dv[VS] && dq[VS];
+  assign wq_in     = {cur_slot, dentry[VS], xbar_q, xbar_i};
+  assign wq_count  = wq_tail + {6'd0, wq_valid};
+  assign wq_slot   = wq_head[39];
+  assign wq_entry  = wq_head[38:32];
+  assign wq_drain  = wq_valid && !(slot_busy[wq_slot] && slot_reads[wq_slot] <= wq_entry);
+  assign head_free = !wq_valid || wq_drain;
+  assign tail_pop  = head_free && (wq_tail != 7'd0);
+  assign tail_push = wq_push && !(head_free && (wq_tail == 7'd0));
 
   always_ff @(posedge clk) begin
-    if (wq_push) begin
-      wq_mem[wq_wr] <= {cur_slot, dentry[VS], xbar_q, xbar_i};
+    if (tail_push) begin
+      wq_mem[wq_wr] <= wq_in;
+    end
+    if (tail_pop) begin
+      wq_head <= wq_mem[wq_rd];
+    end else if (head_free && wq_push) begin
+      wq_head <= wq_in;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wq_wr    <= 4'd0;
-      wq_rd    <= 4'd0;
-      wq_count <= 5'd0;
+      wq_wr    <= 7'd0;
+      wq_rd    <= 7'd0;
+      wq_tail  <= 7'd0;
+      wq_valid <= 1'b0;
     end else begin
-      if (wq_push) begin
-        wq_wr <= wq_wr + 4'd1;
+      if (tail_push) begin
+        wq_wr <= (wq_wr == 7'(WQ_DEPTH - 2)) ? 7'd0 : wq_wr + 7'd1;
       end
-      if (wq_drain) begin
-        wq_rd <= wq_rd + 4'd1;
+      if (tail_pop) begin
+        wq_rd <= (wq_rd == 7'(WQ_DEPTH - 2)) ? 7'd0 : wq_rd + 7'd1;
       end
-      wq_count <= wq_count + {4'd0, wq_push} - {4'd0, wq_drain};
+      if (head_free) begin
+        wq_valid <= tail_pop || wq_push;
+      end
+      wq_tail <= wq_tail + {6'd0, tail_push} - {6'd0, tail_pop};
     end
   end
 
@@ -700,18 +722,29 @@ module det_prior (
   logic [1:0] e_last;
   logic [1:0] e_final;
   logic [2:0] e_stream [2];
+  logic       final_wait;
+  logic       final_go;
+  logic       wq_settled;
+
+  // E_k and prior_done wait until at most WQ_LEFT entries of the RB-symbol
+  // are queued. det_ldl may still read E_k of the RB-symbol two before from
+  // the same slot until det_extr has read most of that RB-symbol's entries.
+  assign wq_settled = wq_count <= 7'(WQ_LEFT);
+  assign final_go   = (final_wait || (e_valid[1] && e_last[1])) && wq_settled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       e_valid     <= '0;
       e_final     <= '0;
+      final_wait  <= 1'b0;
       final_run   <= 1'b0;
       final_count <= 4'd0;
       conv_done   <= 1'b0;
     end else begin
       e_valid <= {e_valid[0], sum_valid};
       e_final <= {e_final[0], final_run};
-      if (e_valid[1] && e_last[1]) begin
+      final_wait <= (final_wait || (e_valid[1] && e_last[1])) && !wq_settled;
+      if (final_go) begin
         final_run   <= 1'b1;
         final_count <= 4'd0;
       end else if (final_run) begin
@@ -772,10 +805,14 @@ module det_prior (
   // ==========================================================================
 
   a_wq_overflow: assert property (@(posedge clk) disable iff (rst)
-    wq_push |-> wq_count != 5'(WQ_DEPTH));
+    wq_push |-> wq_count != 7'(WQ_DEPTH));
 
   a_wq_credit: assert property (@(posedge clk) disable iff (rst)
     32'(wq_free) + 32'(wq_count) <= WQ_DEPTH);
+
+  // The queue never holds a symbol back, so the link does not wait for det_extr
+  a_wq_room: assert property (@(posedge clk) disable iff (rst)
+    fill >= 5'(qm_bytes) && (!sym_valid || sym_phase) |-> !take_hold);
 
   a_read_owed: assert property (@(posedge clk) disable iff (rst)
     wq_drain && wq_entry == 7'(ENTRIES - 1) |-> !slot_busy[wq_slot]);

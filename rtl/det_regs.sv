@@ -140,24 +140,32 @@ module det_regs (
 
   // Commit request
   // The commit copy stays frozen while the request is up, because clk_core
-  // samples it directly once the synchronized request is seen.
+  // samples it directly once the synchronized request is seen. The register
+  // reset leaves the copy alone, since clk_core still sees the request for
+  // two of its edges after the reset has cleared it.
+  logic commit_take;
+
+  assign commit_take = commit_write && !commit_pending;
+
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
       commit_req      <= 1'b0;
-      commit_n0       <= N0_RESET;
-      commit_mod      <= MOD_RESET;
-      commit_iter     <= ITER_RESET;
       commit_ack_seen <= 1'b0;
     end else begin
       commit_ack_seen <= commit_ack_sync;
-      if (commit_write && !commit_pending) begin
-        commit_req  <= 1'b1;
-        commit_n0   <= n0_stage;
-        commit_mod  <= mod_stage;
-        commit_iter <= iter_stage;
+      if (commit_take) begin
+        commit_req <= 1'b1;
       end else if (commit_ack_sync) begin
-        commit_req  <= 1'b0;
+        commit_req <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (commit_take && !rst_reg) begin
+      commit_n0   <= n0_stage;
+      commit_mod  <= mod_stage;
+      commit_iter <= iter_stage;
     end
   end
 
@@ -259,21 +267,31 @@ module det_regs (
   // ==========================================================================
 
   // Commit apply at batch start
+  // The core reset leaves applied_symbol alone, since clk_reg may still take
+  // it on an acknowledge that was in flight when the reset came.
+  logic commit_apply;
+
+  assign commit_apply = batch_start && commit_req_sync && !commit_ack;
+
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      commit_ack     <= 1'b0;
-      applied_symbol <= 6'd0;
-      cfg_n0         <= N0_RESET;
-      cfg_mod        <= MOD_RESET;
-      cfg_iter       <= ITER_RESET;
-    end else if (batch_start && commit_req_sync && !commit_ack) begin
-      commit_ack     <= 1'b1;
-      applied_symbol <= batch_symbol;
-      cfg_n0         <= commit_n0;
-      cfg_mod        <= commit_mod;
-      cfg_iter       <= commit_iter;
+      commit_ack <= 1'b0;
+      cfg_n0     <= N0_RESET;
+      cfg_mod    <= MOD_RESET;
+      cfg_iter   <= ITER_RESET;
+    end else if (commit_apply) begin
+      commit_ack <= 1'b1;
+      cfg_n0     <= commit_n0;
+      cfg_mod    <= commit_mod;
+      cfg_iter   <= commit_iter;
     end else if (!commit_req_sync) begin
-      commit_ack     <= 1'b0;
+      commit_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (commit_apply && !rst) begin
+      applied_symbol <= batch_symbol;
     end
   end
 

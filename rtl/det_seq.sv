@@ -373,8 +373,8 @@ module det_seq #(
   // ==========================================================================
 
   // One request is outstanding at a time. The x̄ slot of RB r is reused
-  // from RB r - 2, and det_prior converts each entry only after det_extr has
-  // read it there, so the request waits only for RB r - 3 to be demapped.
+  // from RB r - 2, and det_prior queues each entry until det_extr has read
+  // it there, so the request waits only for RB r - 3 to be demapped.
   logic       expect_ready;
   logic [6:0] expect_end;
 
