@@ -49,7 +49,9 @@ reg_rdata            out    32      clk_reg   read data, valid with reg_ack
 
 A transfer on a valid/ready link takes place in a cycle in which both are
 high. ``dec_*_first`` and ``dec_*_tag`` are sideband bits of the data word
-and follow its rules. The tag is valid with ``first``.
+and follow its rules. The tag is valid with ``first``. ``ing_first``,
+``ing_batch`` and the ``first`` and ``tag`` bits of the decoder links are
+read only in a transfer.
 
 2 Panel Ports
 =============
@@ -101,27 +103,34 @@ The register port uses a four-phase handshake on clk_reg. The host raises
 block answers with ``reg_ack`` (and ``reg_rdata`` for a read), the host drops
 ``reg_req`` and the block then drops ``reg_ack``. Addresses are byte
 addresses of 32-bit registers. An unmapped address reads as zero, ignores a
-write and is acknowledged.
+write and is acknowledged. Only the offsets in the table are mapped, so an
+address that is not a multiple of 4 is unmapped.
 
 =======  ==========  ====  ===========  ==============================================
 Offset   Name        Acc   Reset        Function
 =======  ==========  ====  ===========  ==============================================
 0x0000   ID          RO    0x4D445431   block identifier
-0x0004   N0          RW    0x00000400   [23:0] noise variance in chain units
+0x0004   N0          RW    0x00000400   [23:0] noise variance in chain units,
+                                        unsigned
 0x0008   MOD         RW    0x00000000   [1:0] modulation: QPSK, 16, 64, 256-QAM
 0x000C   ITER        RW    0x00000001   [2:0] passes per batch, 1 to 4
 0x0010   COMMIT      RW    0x00000000   [0] write 1 to apply N0, MOD and ITER at the
-                                        next batch start; reads 1 while pending
+                                        next batch start, reads 1 while pending.
+                                        A write of 0 has no effect.
 0x0014   STATUS      RW1C  0x00000000   [0] ingress loss, [1] prior discarded,
                                         [2] illegal write, [3] batch skipped,
-                                        [15:8] symbol of the last applied commit
+                                        [15:8] symbol of the last applied commit.
+                                        A 1 written to a bit of [3:0] clears it,
+                                        and [15:8] is read-only.
 0x0018   CONTROL     RW    0x00000000   [0] enable batches
 =======  ==========  ====  ===========  ==============================================
 
 N0, MOD and ITER are staged on clk_reg and take effect together at the first
-batch start after a COMMIT. A write of 0 or of 5 to 7 to ITER is ignored and
-sets STATUS bit 2. A COMMIT written while one is pending is ignored and sets
-STATUS bit 2. A skipped batch (section 6.2) sets STATUS bits 0 and 3.
+batch start after a COMMIT. Bits outside a register's fields are ignored on
+write and read as 0, and ITER is judged on bits [2:0]. A write of 0 or of 5
+to 7 to ITER is ignored and sets STATUS bit 2. A COMMIT written while one is
+pending is ignored and sets STATUS bit 2. A skipped batch (section 6.2) sets
+STATUS bits 0 and 3.
 
 4 Ingress Link
 ==============
@@ -247,11 +256,24 @@ For each pass after the first, the decoder returns one prior RB-symbol for
 every RB-symbol of the previous pass. The priors formed from the LLRs tagged
 (s, k, r) carry the tag (s, k + 1, r), and are in the same word order and
 count. The block awaits them in order RB 0 to RB 15, one RB-symbol at a time.
-It asks for the priors of an RB-symbol only once the RB-symbol two places
-before it, counted across passes, has been demapped, because the two share
-an x̄ slot. It holds ``dec_prior_ready`` low while it awaits no RB-symbol.
-The pass waits for each RB-symbol of priors, so the decoder should have each
-one ready to send by the time ``dec_prior_ready`` rises for it.
+It asks for the priors of RB-symbol r, and ``dec_prior_ready`` rises for it,
+once the priors of the RB-symbol before it have been converted and
+RB-symbol r - 3, counted across passes, has been demapped. It holds
+``dec_prior_ready`` low while it awaits no RB-symbol. The pass waits for each
+RB-symbol of priors, so the decoder should have each one ready to send by
+the time ``dec_prior_ready`` rises for it.
+
+RB-symbols r and r - 2 share an x̄ slot. The block converts the priors of r
+into 96 x̄ entries, one for each stream of each subcarrier, and puts them
+into a write queue. Entry n is written into the slot only after entry n of
+r - 2 has been read for the extrinsic step. The queue holds 112 entries,
+enough for the last 16 entries of r - 1 and all 96 entries of r.
+Once ``dec_prior_ready`` has risen for an RB-symbol, the block therefore
+takes all of its words without waiting for the LLR link, and the decoder may
+hold ``dec_llr_ready`` low while it sends them. Within the RB-symbol
+``dec_prior_ready`` still falls, for one cycle or more at a time, while the
+conversion catches up with the link, since it takes one entry every two
+cycles.
 
 While ``dec_prior_ready`` is high and the block is not inside an RB-symbol,
 it accepts a word and drops it unless the word has ``first`` high and the
@@ -300,7 +322,8 @@ rst_fe_n     the write side of every ingress      the core schedule, in which a
 rst_reg_n    staged N0, MOD and ITER, CONTROL,    the core domain, where a running
              STATUS and a pending COMMIT          batch finishes with its applied
                                                   settings and no new batch
-                                                  starts, since CONTROL bit 0 is 0
+                                                  starts once CONTROL bit 0 has
+                                                  reached it as 0
 ===========  ===================================  =================================
 
 After a core reset the block counts batches from 0 again, and the applied
@@ -313,11 +336,19 @@ The decoder must discard what it holds of the batch in process,
 including priors that it has not yet sent. The block will not finish that
 batch, and since it numbers batches from 0 again it could take a stale prior
 for one of a new batch. The first word that the block sends after the reset
-has ``dec_llr_first`` high.
+has ``dec_llr_first`` high. A core reset does not clear the symbol number
+of an applied COMMIT, so a COMMIT acknowledge that is in flight to the
+register port during the reset still records in STATUS bits [15:8] the
+batch at which the COMMIT was applied.
 
 After a register reset, a read returns the reset values of section 3. An
 event of the core domain that was in flight to STATUS during the reset is
-recorded once the reset has ended.
+recorded once the reset has ended. A register reset takes a few clk_core
+cycles to reach the core domain, through two synchronizer stages, and a
+batch that starts in that time takes the pending COMMIT with the values
+staged when it was written. The register reset leaves the copy of N0, MOD
+and ITER that the COMMIT took, which stays stable for as long as the core
+domain can still see its request.
 
 6.2 Loss of ingress data
 ------------------------
@@ -334,7 +365,7 @@ then completes the batch as follows.
 * The top marks every RB-symbol of the batch that a panel could not read in
   full. The LLRs of the marked RB-symbols are zero in every pass of the
   batch, and every other RB-symbol of the batch is computed exactly.
-* STATUS bit 0 is set.
+* STATUS bit 0 is set if any RB-symbol is marked.
 
 The top starts a batch on the ``avail`` that the panels reported some
 15 clk_core cycles earlier. A clk_fe reset that a panel sees in that time,

@@ -142,12 +142,20 @@ little LLR space issues its XBARs anyway and takes the credit with its RESID.
 LLR space is held for less time that way, which matters at 256-QAM, where the
 output FIFO covers the fewest subcarriers.
 
-The priors of RB r are requested once RB r - 3 has been demapped, one
-request at a time. The x̄ store holds two RB-symbols (RB mod 2), so x̄ of
-RB r pass through a queue of 16 entries, and each entry is written only
-after det_extr has read the same entry of RB r - 2. E and ``prior_done`` do
-not wait for the queue, so the GRAM of RB r can go out while the last x̄
-entries of RB r still wait.
+The priors of RB r are requested, one request at a time, once the priors
+of the RB-symbol before it have been converted and RB r - 3, counted across
+passes, has been demapped. The x̄ store holds two RB-symbols (RB mod 2), so
+RB r and RB r - 2 share a slot. det_prior converts each prior entry of RB r
+into a write queue, and entry n is written into the slot only after det_extr
+has read entry n of RB r - 2. The queue holds 112 entries, enough for the
+last 16 entries of RB r - 1 and all 96 entries of RB r, so once the request
+for RB r is out the block takes all of its prior words without waiting for
+the LLR link. The conversion takes one entry every two cycles, and
+``dec_prior_ready`` falls within the RB-symbol while it catches up with the
+link. E_k and ``prior_done`` of RB r wait until at most 16 entries of RB r
+remain in the queue, so that the factorization that reads E_k of RB r - 2
+from the same slot has ended. The GRAM of RB r can then go out while the
+last x̄ entries of RB r still wait.
 
 2.3 Sum chain
 -------------
@@ -559,9 +567,10 @@ flight is kept and sent next.
 
 ``det_prior`` takes the decoder's prior words for the RB-symbol that det_seq
 expects, converts the LLRs to x̄ and E as section 4.5 defines, and writes x̄
-into one of two slots (RB mod 2) from which det_seq reads it for the
-broadcast. A word that does not open the expected RB-symbol is accepted and
-dropped, and the drop is reported to det_regs.
+through its write queue (section 2.2) into one of two slots (RB mod 2), from
+which det_seq reads it for the broadcast. A word that does not open the
+expected RB-symbol is accepted and dropped, and the drop is reported to
+det_regs.
 
 ``det_seq`` runs batches and passes. It starts a batch only while CONTROL
 bit 0 is set and every panel reports ``avail``, skips a batch when
@@ -583,8 +592,8 @@ flag of each word, from which det_seq marks lost RB-symbols.
 
 ``det_ldl`` forms A from G, N0 and E, factors it as L D L^H, keeps the
 factors of two RB-symbols and forms the posterior variances P_k from them.
-Its factor store and the x̄ slots of det_prior are the only large state of
-the top.
+Its factor store, and the x̄ slots of det_prior with their write queue, are
+the only large state of the top.
 
 ``det_recip`` is the pipelined reciprocal of section 4.4. The factorization
 and the extrinsic step share it.
@@ -616,7 +625,7 @@ next decision                        1 cycle after a GRAM, 10 or more after a gr
 summed word to det_ldl or det_solve  4 cycles after both halves reach the top
 LLR word on the link                 4 cycles after the symbol that completes
                                      it, with the FIFO empty and ready high
-LLR credit                           18 words (16 FIFO entries and 2
+LLR credit                           34 words (32 FIFO entries and 2
                                      registers), Qm taken at each RESID
 first BATCH after a core reset       20 cycles after the first edge with the
                                      top's reset low, with CONTROL bit 0 set
@@ -646,8 +655,8 @@ clk_reg     10.0 ns     host side of det_regs
 
 Signals cross between the clocks only at the points listed below, and every
 crossing bit passes a ``sync_2ff`` or a ``rst_sync``. The only buses that
-cross are Gray counts and the commit copy, which is held stable while its
-request is raised.
+cross are Gray counts and the commit copy, which is held stable for as long
+as clk_core can still see its request.
 
 ==========================  ===================  ============================
 Crossing                    Clocks               Method
@@ -745,10 +754,13 @@ act as follows.
 A core reset clears every clk_core flip-flop that holds state: det_seq,
 det_prior, det_ldl, det_solve, det_llr_out and the core side of det_regs in
 the top, and the sequencer, chain and ingress read side of every panel. The
-applied settings return to their reset values. The ingress write sides
-follow through their catch, so every buffer is emptied. The host side of
-det_regs keeps running, and a pending COMMIT request stays raised until the
-core side, once out of reset, applies it.
+applied settings return to their reset values. The one exception is the
+symbol number of the last applied COMMIT, which is kept, so a COMMIT
+acknowledge that is in flight to clk_reg during the reset still records the
+batch at which the COMMIT was applied. The ingress write sides follow
+through their catch, so every buffer is emptied. The host side of det_regs
+keeps running, and a pending COMMIT request stays raised until the core
+side, once out of reset, applies it.
 
 A clk_fe reset clears the write side of every ingress buffer. The core side
 of each panel sees it through the catch, clears its read and claim pointers,
@@ -781,9 +793,13 @@ conservative erasures. det_llr_out zeroes the LLRs of every marked
 RB-symbol in every pass of the batch, and det_regs sets STATUS bit 0.
 
 A register reset clears the host side of det_regs: the staged settings,
-CONTROL, STATUS and the commit request. The core side drops its acknowledge
-when the request falls, and CONTROL bit 0 reaches det_seq as 0, so no new
-batch starts. The running batch keeps its applied settings.
+CONTROL, STATUS and the commit request. The commit copy of N0, MOD and ITER
+is kept. The cleared request and CONTROL bit 0 reach the core side through
+their two synchronizer stages a few clk_core cycles later, and a batch that
+starts in that time takes the pending COMMIT with the values staged when it
+was written. Once they have arrived, the core side drops its acknowledge
+and det_seq starts no new batch. The running batch keeps its applied
+settings.
 
 6.5 Minimum reset lengths
 -------------------------
@@ -1140,36 +1156,48 @@ scan_*              each own   4.0 ns      4.0 ns       shift
 
 Every minimum input delay at the top is 0.
 
-The panel's budgets are derived from the hops that cross its edges. A
+The panel's budgets are those of its constraints, derived from the hops that
+cross its edges and counted from the panel's own mean clock arrival. A
 broadcast or chain hop runs from a register in one panel, or in the top
 logic, to a register in its neighbour, in one cycle of 909 ps. The hop is
-shared out as 20 ps for the channel wire, 50 ps for the skew between the two
-levels' registers (section 8.1), 419 ps inside the launching panel and
-420 ps inside the capturing one. Each panel meets its share with the clock
-uncertainty of 27 ps taken from it. The panel therefore sees an input delay of
-20 + 50 + 419 = 489 ps, taken as 490 ps, and an output delay of
-20 + 50 + 420 = 490 ps. For hold, the capturing register can see its clock
-up to 50 ps later than the launching one, so the minimum input delay is
--50 ps and the panel adds the hold buffers behind these inputs itself.
+shared out as 200 ps inside the launching panel, 20 ps for the channel wire,
+50 ps for the skew between the two levels' registers (section 8.1) and
+639 ps inside the capturing panel. The capturing side takes the larger share
+because it holds the chain adder, while the launching side has only a
+register. Each panel meets its share with the clock uncertainty of 27 ps
+taken from it. The panel therefore sees an input delay of
+200 + 20 + 50 = 270 ps and an output delay of 20 + 50 + 639 = 709 ps, which
+leaves 200 ps from its clock to the output pin. For hold, the capturing
+register can see its clock up to 50 ps later than the launching one, so the
+minimum input delay is -50 ps and the panel adds the hold buffers behind
+these inputs itself.
 
 The ingress lanes reach the panels from the die's north edge. Above a
 mirrored panel the top reverses a lane over up to one panel width, which is
-allowed 60 ps, so the panel's ingress budgets are the top's 0.92 ns plus
-0.06 ns. The scan ports add 0.45 ns of top wiring from the west edge to the
-farthest panel to the top's 4 ns.
+allowed 60 ps, so the panel's ingress inputs have the top's 0.92 ns plus
+0.06 ns. ``ing_ready`` is budgeted so that it meets the top's 0.92 ns even
+when counted from the clk_fe edge at the die pin, behind the top's clk_fe
+trunk of about 800 ps. The cycle of 2,034 ps less 920 ps for the top's
+budget, 60 ps for the lane and 800 ps for the trunk leaves about 250 ps from
+the panel's clk_fe pin. The panel's mean clk_fe arrival lies about 75 ps
+behind that pin, so the output delay of ``ing_ready`` is 1,850 ps from it.
 
-The panel's budgets are listed below.
+The scan ports add 0.45 ns of top wiring from the west edge to the farthest
+panel to the top's budgets, 4 ns in the shift mode and a nominal 0.1 ns in
+the functional mode, where ``scan_en`` is held at 0 and the chains are idle.
 
-==========================  =========  ==========  ==========  ===========  ======
-Ports                       Clock      Input max   Input min   Output max   Mode
-==========================  =========  ==========  ==========  ===========  ======
-ing_data, ing_valid,        clk_fe     0.98 ns     0                        func
-ing_first
-ing_ready                   clk_fe                             0.98 ns      func
-bc_in_*, chn_in_*           clk_core   0.49 ns     -0.05 ns                 both
-bc_out_*, chn_out_*         clk_core                           0.49 ns      both
-scan_in, scan_out, scan_en  own        4.45 ns     0           4.45 ns      shift
-==========================  =========  ==========  ==========  ===========  ======
+The panel's budgets are listed below. Every minimum output delay is 0.
+
+==========================================  ========  =========  =========  ==========  =====
+Ports                                       Clock     Input max  Input min  Output max  Mode
+==========================================  ========  =========  =========  ==========  =====
+ing_data, ing_valid, ing_first, ing_batch   clk_fe    0.98 ns    0                      both
+ing_ready                                   clk_fe                          1.85 ns     both
+bc_in_*, chn_in_*                           clk_core  0.27 ns    -0.05 ns               both
+bc_out_*, chn_out_*                         clk_core                        0.709 ns    both
+scan_in, scan_out                           own       0.55 ns    0          0.55 ns     func
+scan_in, scan_out, scan_en                  own       4.45 ns    0          4.45 ns     shift
+==========================================  ========  =========  =========  ==========  =====
 
 Both timing modes keep the functional budgets of the ingress, broadcast and
 chain ports, so the capture edge after shift is timed on the same paths.

@@ -51,7 +51,8 @@ xb_rd_index           7      entry 8 s + k
 Signal                Width  Meaning
 ====================  =====  ===================================================
 xb_rd_data            32     x̄ {Q, I}, one cycle after xb_rd_en
-prior_done            1      strobe: the priors of prior_tag are in their slot
+prior_done            1      strobe: E_k of prior_tag is in its slot, and at
+                             most 16 of its x̄ entries are still queued
 prior_discard         1      strobe: a prior word was dropped for a wrong tag
 factor_free           2      free factor slots in det_ldl (0 to 2)
 solve_space           2      subcarriers det_solve can still accept (0 to 3)
@@ -65,11 +66,18 @@ issued by det_seq (``res_issue`` strobe from control, 1 bit), and frees the
 space when the subcarrier's last residual word has been used.
 
 The x̄ store in det_prior has two slots, one per RB-symbol in flight, selected
-by RB mod 2. det_seq issues ``prior_expect`` for RB r once RB r - 3 has been
-demapped. Converted entries wait in a queue of 16 in det_prior, and each
-entry of RB r is written only after det_extr has read the same entry of
-RB r - 2, so a slot entry is never overwritten while in use. In later passes det_seq issues GRAM for RB r only after ``prior_done``
-of RB r, since A needs E of that RB-symbol.
+by RB mod 2. det_seq issues ``prior_expect`` for RB r, one request at a time,
+once ``prior_done`` of RB r - 1 has come and RB r - 3, counted across passes,
+has been demapped. Converted entries wait in a write queue of 112 entries in
+det_prior, and entry n of RB r is written only after det_extr has read
+entry n of RB r - 2, so a slot entry is never overwritten while in use. The
+queue holds the last 16 entries of RB r - 1 and all 96 entries of RB r, so
+det_prior takes every prior word of RB r without waiting for det_extr or
+the LLR link. E_k and ``prior_done`` of RB r wait until at most 16 entries
+of RB r remain in the queue, so that the factorization that reads E_k of
+RB r - 2 from the same slot has ended. In later passes det_seq issues GRAM
+for RB r only after ``prior_done`` of RB r, since A needs E of that
+RB-symbol.
 
 det_llr_out packs the symbols' LLRs into 64-bit words, LLR n of the RB-symbol
 in byte n mod 8 of word n / 8, marks the first word of every RB-symbol with
