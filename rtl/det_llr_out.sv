@@ -3,7 +3,7 @@
 // ============================================================================
 
 module det_llr_out #(
-  parameter int DEPTH      = 32,
+  parameter int DEPTH      = 64,
   parameter int INFO_DEPTH = 4
 ) (
   input  logic        clk,
@@ -18,7 +18,7 @@ module det_llr_out #(
   input  logic [11:0] info_tag,
 
   input  logic        res_issue,
-  output logic [5:0]  credit,
+  output logic [6:0]  credit,
   output logic        rb_end,
 
   output logic [63:0] dec_llr_data,
@@ -320,17 +320,17 @@ module det_llr_out #(
   // The slot of a transfer returns a cycle late, which keeps
   // dec_llr_ready off the adder.
   logic       xfer_q;
-  logic [5:0] credit_take;
+  logic [6:0] credit_take;
 
-  assign credit_take = res_issue ? {2'd0, qm} : 6'd0;
+  assign credit_take = res_issue ? {3'd0, qm} : 7'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       xfer_q <= 1'b0;
-      credit <= 6'(SLOTS);
+      credit <= 7'(SLOTS);
     end else begin
       xfer_q <= xfer;
-      credit <= credit - credit_take + {5'd0, xfer_q};
+      credit <= credit - credit_take + {6'd0, xfer_q};
     end
   end
 
@@ -339,10 +339,10 @@ module det_llr_out #(
   // ==========================================================================
 
   a_credit_overflow: assert property (@(posedge clk) disable iff (rst)
-    res_issue |-> credit >= {2'd0, qm});
+    res_issue |-> credit >= {3'd0, qm});
 
   a_credit_range: assert property (@(posedge clk) disable iff (rst)
-    credit <= 6'(SLOTS));
+    credit <= 7'(SLOTS));
 
   a_fifo_overflow: assert property (@(posedge clk) disable iff (rst)
     push_valid |-> (fill_count < (AW+1)'(DEPTH)) || pop);

@@ -142,7 +142,9 @@ module det_regs (
   // The commit copy stays frozen while the request is up, because clk_core
   // samples it directly once the synchronized request is seen. The register
   // reset leaves the copy alone, since clk_core still sees the request for
-  // two of its edges after the reset has cleared it.
+  // two of its edges after the reset has cleared it. The copy's enable does
+  // not look at the reset either, whose assertion is not timed against
+  // clk_reg and could otherwise split the copy between two COMMITs.
   logic commit_take;
 
   assign commit_take = commit_write && !commit_pending;
@@ -162,7 +164,7 @@ module det_regs (
   end
 
   always_ff @(posedge clk_reg) begin
-    if (commit_take && !rst_reg) begin
+    if (commit_take) begin
       commit_n0   <= n0_stage;
       commit_mod  <= mod_stage;
       commit_iter <= iter_stage;
@@ -290,7 +292,7 @@ module det_regs (
   end
 
   always_ff @(posedge clk_core) begin
-    if (commit_apply && !rst) begin
+    if (commit_apply) begin
       applied_symbol <= batch_symbol;
     end
   end
@@ -382,9 +384,10 @@ module det_regs (
   a_skip_req_held: assert property (@(posedge clk_core) disable iff (rst)
     skip_req && !skip_ack_sync |=> skip_req);
 
-  // Core acknowledge only while requested
+  // Core acknowledge only while requested. The request can fall on the edge
+  // that raises the acknowledge when a register reset clears it.
   a_commit_ack: assert property (@(posedge clk_core) disable iff (rst)
-    $rose(commit_ack) |-> commit_req_sync);
+    $rose(commit_ack) |-> $past(commit_req_sync));
 
   a_cfg_iter: assert property (@(posedge clk_core) disable iff (rst)
     (cfg_iter != 3'd0) && (cfg_iter <= 3'd4));

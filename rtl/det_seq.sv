@@ -45,7 +45,7 @@ module det_seq #(
   input  logic [1:0]  solve_space,
   output logic        res_issue,
 
-  input  logic [5:0]  llr_credit,
+  input  logic [6:0]  llr_credit,
   input  logic        rb_end,
   output logic        info_valid,
   output logic        info_lost,
@@ -64,14 +64,14 @@ module det_seq #(
   logic       avail_q;
   logic       ahead_q;
   logic [1:0] solve_space_q;
-  logic [5:0] llr_credit_q;
+  logic [6:0] llr_credit_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       avail_q       <= 1'b0;
       ahead_q       <= 1'b0;
       solve_space_q <= 2'd0;
-      llr_credit_q  <= 6'd0;
+      llr_credit_q  <= 7'd0;
     end else begin
       avail_q       <= avail_west & avail_east;
       ahead_q       <= ahead_west | ahead_east;
@@ -174,7 +174,7 @@ module det_seq #(
   // credit at its RESID, so the LLR space is held for less time, and a GRAM
   // may go out while that RESID waits. The credit inputs lag a RESID by
   // three cycles, so a group starting within them does not take credit.
-  assign credit_ok    = (solve_space_q != 2'd0) & (llr_credit_q >= {2'd0, qm});
+  assign credit_ok    = (solve_space_q != 2'd0) & (llr_credit_q >= {3'd0, qm});
   assign credit_fresh = credit_ok & (pay_recent == 3'd0);
   assign group_hold   = group_active & (group_step == 4'd8) & ~group_paid & ~credit_ok;
   assign group_ready  = (gram_arrived > res_rb) & (first_pass ? credit_ok : (solve_space_q != 2'd0));
@@ -500,7 +500,7 @@ module det_seq #(
     gram_start |-> gram_waiting);
 
   a_group_credit: assert property (@(posedge clk) disable iff (rst)
-    resid_take |-> (solve_space_q != 2'd0) && (llr_credit_q >= {2'd0, qm}));
+    resid_take |-> (solve_space_q != 2'd0) && (llr_credit_q >= {3'd0, qm}));
 
   a_first_pass_paid: assert property (@(posedge clk) disable iff (rst)
     start_group && first_pass |-> pay_start);

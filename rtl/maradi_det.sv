@@ -481,7 +481,7 @@ module maradi_det (
   logic [1:0]  solve_space;
   logic        res_issue;
 
-  logic [5:0]  llr_credit;
+  logic [6:0]  llr_credit;
   logic        rb_end;
   logic        info_valid;
   logic        info_lost;
