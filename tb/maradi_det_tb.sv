@@ -125,7 +125,7 @@ module maradi_det_tb;
   logic          dec_llr_valid;
   logic          dec_llr_first;
   logic [11:0]   dec_llr_tag;
-  logic          dec_llr_ready   = 1'b0;
+  logic          dec_llr_ready;
 
   logic          reg_req   = 1'b0;
   logic          reg_we    = 1'b0;
@@ -328,6 +328,7 @@ module maradi_det_tb;
   int  turnaround    = 200;
   bit  turnaround_random = 1'b0;
   bit  gate_by_pass  = 1'b0;
+  bit  prior_holds_llr = 1'b0;
 
   longint progress_cycle = 0;
 
@@ -514,9 +515,13 @@ module maradi_det_tb;
     return 1'b1;
   endfunction
 
+  // Inside a prior RB-symbol from its first accepted word to its last
+  logic prior_inside = 1'b0;
+
   always @(posedge clk_core) begin
     if (!rst_core_n || !prior_enable) begin
       dec_prior_valid <= 1'b0;
+      prior_inside    <= 1'b0;
     end else begin
       if (dec_prior_valid && dec_prior_ready) begin
         if (wrong_on) begin
@@ -524,6 +529,7 @@ module maradi_det_tb;
           wrong_dropped++;
         end else begin
           prior_word = prior_word + 1;
+          prior_inside <= prior_word < prior_total && !prior_mem[prior_word][76];
         end
       end
       if (dec_prior_valid && !dec_prior_ready) begin
@@ -585,6 +591,75 @@ module maradi_det_tb;
   bit  group_zero  [0:MAX_GROUPS-1];
   longint batch_last_cycle [0:MAX_BATCHES-1];
 
+  // Pass 1 of a batch that may run with either of two settings: those of its
+  // own commit (open_words_new words an RB-symbol, checked against the case)
+  // or those of the batch before (open_words_old, whose LLRs the case does
+  // not hold, so only their framing is checked). The length of RB-symbol 0
+  // tells which, so the words are kept until then.
+  int          open_batch     = -1;
+  int          open_words_new = 0;
+  int          open_words_old = 0;
+  int          open_length    = 0;
+  int          open_count     = 0;
+  int          open_rbs       = 0;
+  logic [63:0] open_data [0:RB_COUNT*96-1];
+
+  task automatic check_open_word();
+    int first_group;
+    int longest;
+    first_group = batch_first_group[open_batch];
+    longest     = open_words_new > open_words_old ? open_words_new : open_words_old;
+    if (open_count == 0 && !dec_llr_first)
+      bench_fail($sformatf("first LLR word of case batch %0d without first", open_batch));
+    if (dec_llr_first) begin
+      if (open_rbs >= RB_COUNT)
+        bench_fail($sformatf("case batch %0d sends more than %0d RB-symbols in pass 1", open_batch, RB_COUNT));
+      if (open_rbs == 1) begin
+        open_length = open_count;
+        if (open_length != open_words_new && open_length != open_words_old)
+          bench_fail($sformatf("RB-symbol 0 of case batch %0d has %0d LLR words, expected %0d with its own commit or %0d with the settings of the batch before",
+                               open_batch, open_length, open_words_new, open_words_old));
+      end else if (open_rbs > 1 && open_count != open_rbs * open_length) begin
+        bench_fail($sformatf("RB-symbol %0d of case batch %0d has %0d LLR words, RB-symbol 0 had %0d",
+                             open_rbs - 1, open_batch, open_count - (open_rbs - 1) * open_length, open_length));
+      end
+      if (dec_llr_tag != dut_tag(llr_mem[llr_group_start[first_group + open_rbs]][75:64]))
+        bench_fail($sformatf("RB-symbol %0d of case batch %0d has tag %03h, expected %03h", open_rbs, open_batch,
+                             dec_llr_tag, dut_tag(llr_mem[llr_group_start[first_group + open_rbs]][75:64])));
+      llr_group_first_cycle[first_group + open_rbs] = core_cycle;
+      open_rbs++;
+    end else if (open_count >= open_rbs * (open_length > 0 ? open_length : longest)) begin
+      bench_fail($sformatf("RB-symbol %0d of case batch %0d has more than %0d LLR words", open_rbs - 1, open_batch,
+                           open_length > 0 ? open_length : longest));
+    end
+    open_data[open_count] = dec_llr_data;
+    open_count++;
+    progress_cycle = core_cycle;
+    if (open_length > 0 && open_count == open_rbs * open_length) begin
+      llr_group_done[first_group + open_rbs - 1]       = 1'b1;
+      llr_group_done_cycle[first_group + open_rbs - 1] = core_cycle;
+    end
+    if (open_rbs < RB_COUNT || open_length == 0 || open_count < RB_COUNT * open_length) return;
+
+    // Pass 1 complete
+    if (open_length == open_words_new) begin
+      for (int w = 0; w < open_count; w++)
+        if (open_data[w] !== llr_mem[llr_group_start[first_group] + w][63:0]) begin
+          if (llr_mismatches < 3)
+            $display("ERROR LLR word %0d of case batch %0d with its own commit: data %016h, expected %016h",
+                     w, open_batch, open_data[w], llr_mem[llr_group_start[first_group] + w][63:0]);
+          llr_mismatches++;
+        end
+    end
+    for (int g = first_group; g < first_group + RB_COUNT; g++) begin
+      llr_group_done[g]       = 1'b1;
+      llr_group_done_cycle[g] = core_cycle;
+    end
+    batch_last_cycle[open_batch] = core_cycle;
+    llr_word   = llr_group_start[batch_first_group[open_batch + 1]];
+    open_batch = -1;
+  endtask
+
   task automatic check_llr_word();
     logic [76:0] expected;
     logic [11:0] tag;
@@ -603,6 +678,10 @@ module maradi_det_tb;
       repeat_batch = -1;
       skip_seen    = 1'b1;
       groups_left -= RB_COUNT;
+    end
+    if (open_batch >= 0 && llr_word == llr_group_start[batch_first_group[open_batch]]) begin
+      check_open_word();
+      return;
     end
     expected = llr_mem[llr_word];
     group    = llr_word_group[llr_word];
@@ -650,13 +729,21 @@ module maradi_det_tb;
     end
   endtask
 
+  logic llr_ready_drive = 1'b0;
+
   always @(posedge clk_core) begin
     if (dec_llr_valid && dec_llr_ready && rst_core_n) check_llr_word();
 
-    if (llr_hold && core_cycle < hold_until) dec_llr_ready <= 1'b0;
-    else if (llr_stall) dec_llr_ready <= $urandom_range(99) < 60;
-    else dec_llr_ready <= 1'b1;
+    if (llr_hold && core_cycle < hold_until) llr_ready_drive <= 1'b0;
+    else if (llr_stall) llr_ready_drive <= $urandom_range(99) < 60;
+    else llr_ready_drive <= 1'b1;
   end
+
+  // A decoder that reads no LLR word while it sends a prior RB-symbol. The
+  // hold must begin in the cycle in which the first word is accepted, so it
+  // follows dec_prior_ready in that cycle.
+  assign dec_llr_ready = llr_ready_drive
+                       && !(prior_holds_llr && (prior_inside || (dec_prior_valid && dec_prior_ready && dec_prior_first)));
 
   // Expected stream restarts at a batch after a core reset, which numbers batches from 0
   task automatic decoder_restart(input int batch);
@@ -924,6 +1011,23 @@ module maradi_det_tb;
   // Figures
   // ==========================================================================
 
+  // Core cycles per RB-symbol of one pass, from the first LLR words of RB 0
+  // and RB 15, or -1 when the pass was not seen
+  function automatic int pass_rb_cycles(input int batch, input int pass);
+    longint rb0;
+    longint rb15;
+    rb0  = -1;
+    rb15 = -1;
+    for (int g = batch_first_group[batch]; g < batch_first_group[batch + 1]; g++) begin
+      logic [11:0] tag;
+      tag = llr_mem[llr_group_start[g]][75:64];
+      if (int'(tag[5:4]) == pass && tag[3:0] == 4'd0)  rb0  = llr_group_first_cycle[g];
+      if (int'(tag[5:4]) == pass && tag[3:0] == 4'd15) rb15 = llr_group_first_cycle[g];
+    end
+    if (rb0 >= 0 && rb15 > rb0) return int'((rb15 - rb0) / 15);
+    return -1;
+  endfunction
+
   task automatic report_figures(input string prefix);
     int pass_cycles;
     int batch_cycles;
@@ -931,19 +1035,9 @@ module maradi_det_tb;
     batch_cycles = 0;
     for (int b = batch_first; b < batch_stop; b++) begin
       for (int pass = 0; pass < batch_iter(b); pass++) begin
-        longint rb0;
-        longint rb15;
-        rb0  = -1;
-        rb15 = -1;
-        for (int g = batch_first_group[b]; g < batch_first_group[b + 1]; g++) begin
-          logic [11:0] tag;
-          tag = llr_mem[llr_group_start[g]][75:64];
-          if (int'(tag[5:4]) == pass && tag[3:0] == 4'd0)  rb0  = llr_group_first_cycle[g];
-          if (int'(tag[5:4]) == pass && tag[3:0] == 4'd15) rb15 = llr_group_first_cycle[g];
-        end
-        if (rb0 >= 0 && rb15 > rb0) begin
-          int cycles;
-          cycles = int'((rb15 - rb0) / 15);
+        int cycles;
+        cycles = pass_rb_cycles(b, pass);
+        if (cycles >= 0) begin
           $display("NOTE batch %0d pass %0d: %0d core cycles per RB-symbol", b, pass + 1, cycles);
           if (cycles > pass_cycles) pass_cycles = cycles;
         end
@@ -1077,6 +1171,91 @@ module maradi_det_tb;
     join
     wait_llr_done();
     expect_status_symbols(batch_first, batch_stop);
+    finish_status(32'hF, 32'h0);
+  endtask
+
+  // A decoder that returns the priors of each RB-symbol as soon as it has its
+  // LLRs, and reads no LLR word from the first accepted prior word of an
+  // RB-symbol to the last, on the first 64-QAM batch of the case with two or
+  // more passes after all three resets. Rules checked: neither decoder link
+  // stands still for LINK_STALL_CYCLES, the hold meets waiting LLR words,
+  // every LLR is bit-exact and every pass takes at most RB_CYCLES_MAX core
+  // cycles per RB-symbol.
+  localparam int LINK_STALL_CYCLES = 3000;
+  localparam int RB_CYCLES_MAX     = 600;
+
+  task automatic run_prior_holds_llr(input string name);
+    int batch;
+    int still;
+    int held;
+    int last_llr;
+    int last_prior;
+
+    fe_enable    = 1'b0;
+    prior_enable = 1'b0;
+    llr_hold     = 1'b0;
+    reg_write(ADDR_CONTROL, 32'd0);
+    turnaround = 0;
+    start_run(name, 0);
+    batch = -1;
+    for (int b = batch_total - 1; b >= 0; b--)
+      if (case_batches[b][25:24] == 2'd2 && batch_iter(b) >= 2) batch = b;
+    if (batch < 0) bench_fail($sformatf("case %s has no 64-QAM batch of two or more passes", name));
+    batch_first = batch;
+    batch_stop  = batch + 1;
+    open_streams(batch, batch + 1);
+    decoder_restart(batch);
+    status_offset[batch] = symbol_offset;
+    prior_holds_llr = 1'b1;
+
+    rst_core_n = 1'b0;
+    rst_fe_n   = 1'b0;
+    rst_reg_n  = 1'b0;
+    fork
+      begin #(CORE_RESET_MIN); rst_core_n = 1'b1; end
+      begin #(FE_RESET_MIN);   rst_fe_n   = 1'b1; end
+      begin #(REG_RESET_MIN);  rst_reg_n  = 1'b1; end
+    join
+    program_batch(batch);
+    reg_write(ADDR_CONTROL, 32'd1);
+    fe_enable    = 1'b1;
+    prior_enable = 1'b1;
+    wait_commit_applied(batch);
+
+    // Progress on either link
+    still      = 0;
+    held       = 0;
+    last_llr   = llr_word;
+    last_prior = prior_word;
+    while (llr_word < llr_end && !finished) begin
+      @(posedge clk_core);
+      if (prior_inside && dec_llr_valid) held++;
+      if (llr_word != last_llr || prior_word != last_prior) begin
+        still      = 0;
+        last_llr   = llr_word;
+        last_prior = prior_word;
+      end else if (++still >= LINK_STALL_CYCLES) begin
+        int group;
+        group = prior_word_group[prior_word < prior_total ? prior_word : prior_total - 1];
+        bench_fail($sformatf("decoder links stalled for %0d core cycles: prior RB-symbol tag %03h taken to word %0d of %0d with dec_prior_ready %0b and dec_prior_valid %0b, LLR word %0d of %0d with dec_llr_valid %0b and dec_llr_ready %0b",
+                             LINK_STALL_CYCLES, dut_tag(prior_mem[prior_group_start[group]][75:64]),
+                             prior_word - prior_group_start[group], prior_group_start[group + 1] - prior_group_start[group],
+                             dec_prior_ready, dec_prior_valid, llr_word, llr_end, dec_llr_valid, dec_llr_ready));
+      end
+    end
+    if (held == 0) bench_fail("the prior hold of dec_llr_ready met no waiting LLR word");
+    $display("NOTE dec_llr_ready held low for %0d cycles with an LLR word waiting", held);
+    if (llr_mismatches > 0)
+      bench_fail($sformatf("%0d LLR words differ from the case with dec_llr_ready held for the priors", llr_mismatches));
+    for (int pass = 0; pass < batch_iter(batch); pass++) begin
+      int cycles;
+      cycles = pass_rb_cycles(batch, pass);
+      $display("NOTE batch %0d pass %0d with the prior hold: %0d core cycles per RB-symbol", batch, pass + 1, cycles);
+      if (cycles < 0 || cycles > RB_CYCLES_MAX)
+        bench_fail($sformatf("batch %0d pass %0d takes %0d core cycles per RB-symbol, more than %0d",
+                             batch, pass + 1, cycles, RB_CYCLES_MAX));
+    end
+    expect_status_symbols(batch, batch + 1);
     finish_status(32'hF, 32'h0);
   endtask
 
@@ -1430,6 +1609,217 @@ module maradi_det_tb;
     wait_commit_applied(1);
     wait_llr_done();
     expect_status_symbols(1, 2);
+    finish_status(32'hF, 32'h0);
+  endtask
+
+  // Register resets whose first clk_reg edge falls in the last clk_core
+  // cycles before a batch start, with a COMMIT pending for that batch. After
+  // the batches above, case batches 1, 2, 3 and 0 follow as the block's next
+  // four batches with ITER 1, each with its COMMIT pending while the batch
+  // before runs. The starts of the batches of case batches 2 and 3 are the
+  // two trials. The LLR link is held at the end of the batch before until the
+  // block stalls on its LLR credit, and let go START_LAG clk_core cycles
+  // before the edge on which the next batch starts, so that this start falls
+  // on the first clk_core edge after a clk_reg edge in the first trial and on
+  // the second in the other. rst_reg_n falls just before that clk_reg edge,
+  // and CONTROL bit 0 is set again after the reset. Rules checked: each
+  // trial's batch runs with its own commit, bit-exact, or with the settings
+  // of the batch before, by its word count and tags, and with no others;
+  // COMMIT reads 0 after each reset; the last batch, committed after the
+  // second reset, runs bit-exact with its settings over its first
+  // RB-symbols. +start_shift moves both releases by a number of cycles.
+  localparam int HOLD_STALL_CYCLES = 1500;
+
+  int start_shift = 0;
+  int llr_burst   = 0;
+
+  // Cycles from the release of dec_llr_ready to the clk_core edge that starts
+  // the next batch, as simulated, by the LLR words that the block sends back
+  // to back after a stall and by the modulation of the held batch. The burst
+  // tells the block's LLR credit, on which the lag depends. Other latencies
+  // move the start out of the window too, which a sweep of +start_shift
+  // finds again.
+  function automatic int start_lag(input int burst, input logic [1:0] modulation);
+    case ({burst, modulation})
+      {32'd32, 2'd1}: return 868;
+      {32'd32, 2'd2}: return 1007;
+      {32'd64, 2'd1}: return 500;
+      {32'd64, 2'd2}: return 735;
+      default:        return 0;
+    endcase
+  endfunction
+
+  // Words accepted back to back once dec_llr_ready rises after a stall
+  task automatic measure_llr_burst();
+    int last;
+    llr_hold   = 1'b1;
+    hold_until = core_cycle + 64'd1000000000;
+    repeat (HOLD_STALL_CYCLES) @(posedge clk_core);
+    #0.1;
+    hold_until = 0;
+    llr_burst  = 0;
+    last       = llr_word;
+    for (int cycle = 0; cycle < 200 && !finished; cycle++) begin
+      @(posedge clk_core);
+      #0.1;
+      if (llr_word != last) llr_burst++;
+      else if (llr_burst > 0) break;
+      last = llr_word;
+    end
+    llr_hold = 1'b0;
+    $display("NOTE %0d LLR words back to back after a stall", llr_burst);
+  endtask
+
+  function automatic int rb_words(input logic [1:0] modulation);
+    return 12 * (2 * int'(modulation) + 2);
+  endfunction
+
+  // The held batch runs case batch `held` with modulation `held_mod`, and
+  // the next batch starts on clk_core edge `start_edge` after the reset's
+  // first clk_reg edge
+  task automatic reset_before_start(input int held, input logic [1:0] held_mod, input int start_edge);
+    int      lag;
+    int      steps;
+    longint  cycle_from;
+    realtime core_from;
+    realtime reg_from;
+    realtime core_step;
+    realtime reg_step;
+    realtime reg_edge;
+    realtime release_time;
+
+    lag = start_lag(llr_burst, held_mod) + start_shift;
+    if (start_lag(llr_burst, held_mod) == 0)
+      bench_fail($sformatf("no start lag for a burst of %0d LLR words and a held batch of modulation %0d", llr_burst, held_mod));
+
+    // Stall on the LLR credit near the end of the held batch
+    wait (llr_group_done[batch_first_group[held] + RB_COUNT - 3] || finished);
+    llr_hold   = 1'b1;
+    hold_until = core_cycle + 64'd1000000000;
+    repeat (HOLD_STALL_CYCLES) @(posedge clk_core);
+
+    // Clock steps as simulated
+    @(posedge clk_reg);
+    reg_from = $realtime;
+    @(posedge clk_core);
+    core_from  = $realtime;
+    cycle_from = core_cycle;
+    repeat (20) @(posedge clk_reg);
+    reg_edge = $realtime;
+    reg_step = (reg_edge - reg_from) / 20.0;
+    @(posedge clk_core);
+    core_step = ($realtime - core_from) / real'(core_cycle - cycle_from);
+
+    // The hold ends a quarter cycle after an edge, clear of the driver's sampling
+    do begin
+      reg_edge     = reg_edge + reg_step;
+      release_time = reg_edge + (real'(start_edge) - 0.5 - real'(lag)) * core_step;
+    end while (release_time < $realtime + 4.0 * core_step);
+    steps = int'((release_time - $realtime) / core_step);
+    repeat (steps - 1) @(posedge clk_core);
+    #(core_step / 4.0);
+    hold_until = 0;
+    release_time = $realtime + 0.75 * core_step;
+    #(reg_edge - 2.0 - $realtime);
+    rst_reg_n = 1'b0;
+    $display("NOTE register reset at %0.3f ns, clk_reg edge %0.3f ns after dec_llr_ready rose, start expected on clk_core edge %0d after it",
+             $realtime, reg_edge - release_time, start_edge);
+    #(REG_RESET_MIN);
+    rst_reg_n = 1'b1;
+    llr_hold  = 1'b0;
+
+    reg_expect(ADDR_COMMIT, 32'h1, 32'h0, "COMMIT after the register reset");
+    reg_write(ADDR_CONTROL, 32'd1);
+  endtask
+
+  // Pass 1 of case batch `batch` is awaited with its own settings or with the applied modulation
+  task automatic open_pass(input int batch, input logic [1:0] applied_mod);
+    open_batch     = batch;
+    open_words_new = rb_words(case_batches[batch][25:24]);
+    open_words_old = rb_words(applied_mod);
+    open_length    = 0;
+    open_count     = 0;
+    open_rbs       = 0;
+  endtask
+
+  task automatic close_pass(input int batch, inout logic [1:0] applied_mod);
+    string outcome;
+    wait (open_batch < 0 || finished);
+    if (open_length == open_words_new) begin
+      outcome     = "its own commit";
+      applied_mod = case_batches[batch][25:24];
+    end else begin
+      outcome = "the settings of the batch before";
+    end
+    $display("NOTE case batch %0d after the register reset: %0d LLR words an RB-symbol, %s", batch, open_length, outcome);
+  endtask
+
+  task automatic run_reg_reset_at_start();
+    int last_number;
+    logic [1:0] applied_mod;
+    logic [1:0] held_mod;
+
+    void'($value$plusargs("start_shift=%d", start_shift));
+    if (batch_total < 4 || case_batches[1][25:24] == case_batches[2][25:24] || case_batches[2][25:24] == case_batches[3][25:24])
+      bench_fail("the register resets at a batch start need four batches, the second to fourth of changing modulation");
+
+    // The block numbers these batches on from batch_stop
+    init_run_state();
+    fe_enable        = 1'b0;
+    pass1_only       = 1'b1;
+    symbol_offset    = batch_stop - batch_symbol[1];
+    fe_number_offset = symbol_offset;
+    last_number      = batch_symbol[3] + symbol_offset + 1;
+    batch_first      = 1;
+    batch_stop       = 4;
+    open_streams(1, 4);
+    prior_end = prior_word;
+    for (int b = 1; b < 4; b++) status_offset[b] = symbol_offset;
+
+    commit_pass1(1);
+    fe_enable = 1'b1;
+    wait_commit_applied(1);
+    applied_mod = case_batches[1][25:24];
+    commit_pass1(2);
+    wait (llr_group_done[batch_first_group[1]] || finished);
+    measure_llr_burst();
+
+    // First trial, then the commit of case batch 3 once case batch 2 shows its settings
+    open_pass(2, applied_mod);
+    reset_before_start(1, applied_mod, 1);
+    wait (open_length > 0 || finished);
+    commit_pass1(3);
+    held_mod = open_length == open_words_new ? case_batches[2][25:24] : applied_mod;
+
+    // Second trial, while case batch 2 ends and case batch 3 begins
+    fork
+      reset_before_start(2, held_mod, 2);
+      begin
+        close_pass(2, applied_mod);
+        open_pass(3, applied_mod);
+      end
+    join
+
+    // Case batch 0 on every lane after case batch 3
+    wait (open_rbs > 0 || finished);
+    commit_pass1(0);
+    for (int p = 0; p < LANES_FE; p++) wait (lane_word[p] >= fe_end_word || finished);
+    fe_enable        = 1'b0;
+    fe_resume_word   = 0;
+    fe_end_word      = BATCH_WORDS;
+    fe_number_offset = last_number - batch_symbol[0];
+    repeat (2) @(posedge clk_fe);
+    fe_enable = 1'b1;
+    close_pass(3, applied_mod);
+
+    // The last batch, over its first RB-symbols
+    symbol_offset    = last_number - batch_symbol[0];
+    status_offset[0] = symbol_offset;
+    llr_word = llr_group_start[batch_first_group[0]];
+    llr_end  = llr_group_start[batch_first_group[1]];
+    wait_commit_applied(0);
+    expect_status_symbols(0, 1);
+    wait (llr_word >= llr_group_start[batch_first_group[0] + 2] || finished);
     finish_status(32'hF, 32'h0);
   endtask
 
@@ -1959,7 +2349,10 @@ module maradi_det_tb;
         turnaround_random = 1'b1;
         run_case(name == "" ? "random_1" : name, batch_limit, "stalls_");
       end
-      "llr_hold": run_llr_hold(name == "" ? "random_2" : name);
+      "llr_hold": begin
+        run_llr_hold(name == "" ? "random_2" : name);
+        run_prior_holds_llr("allmod");
+      end
       "slow_fe": begin
         fe_slow = 1'b1;
         run_case(name == "" ? "workload" : name, batch_limit == 0 ? 1 : batch_limit, "slow_fe_");
@@ -1978,7 +2371,10 @@ module maradi_det_tb;
         run_rst_fe(name == "" ? "allmod" : name, FE_RESET_MIN);
         run_start_resets();
       end
-      "rst_reg":  run_rst_reg(name == "" ? "allmod" : name, REG_RESET_MIN);
+      "rst_reg": begin
+        run_rst_reg(name == "" ? "allmod" : name, REG_RESET_MIN);
+        run_reg_reset_at_start();
+      end
       "rst_min":  run_rst_min(name == "" ? "random_3" : name);
       "rst_fe_lanes": run_rst_fe_lanes(name == "" ? "allmod" : name);
       "regs":     run_regs(name == "" ? "fullscale" : name);
