@@ -263,17 +263,14 @@ RB-symbol r - 3, counted across passes, has been demapped. It holds
 RB-symbol of priors, so the decoder should have each one ready to send by
 the time ``dec_prior_ready`` rises for it.
 
-RB-symbols r and r - 2 share an x̄ slot. The block converts the priors of r
-into 96 x̄ entries, one for each stream of each subcarrier, and puts them
-into a write queue. Entry n is written into the slot only after entry n of
-r - 2 has been read for the extrinsic step. The queue holds 112 entries,
-enough for the last 16 entries of r - 1 and all 96 entries of r.
-Once ``dec_prior_ready`` has risen for an RB-symbol, the block therefore
-takes all of its words without waiting for the LLR link, and the decoder may
-hold ``dec_llr_ready`` low while it sends them. Within the RB-symbol
-``dec_prior_ready`` still falls, for one cycle or more at a time, while the
-conversion catches up with the link, since it takes one entry every two
-cycles.
+Once ``dec_prior_ready`` has risen for an RB-symbol, the block takes all of
+its words without waiting for the LLR link, so the decoder may hold
+``dec_llr_ready`` low while it sends them, and the pass still takes at most
+600 cycles per RB-symbol. Within the RB-symbol ``dec_prior_ready`` can fall
+for one cycle or more at a time while the conversion of the words catches up
+with the link. The decoder must not wait for ``dec_prior_ready`` to rise
+before it reads further LLR words, because the request for RB-symbol r
+waits for RB-symbol r - 3 to be demapped, which needs space for its LLRs.
 
 While ``dec_prior_ready`` is high and the block is not inside an RB-symbol,
 it accepts a word and drops it unless the word has ``first`` high and the
@@ -330,7 +327,8 @@ After a core reset the block counts batches from 0 again, and the applied
 settings are the reset values until a COMMIT is applied. A COMMIT that was
 pending when the core reset came is applied at the first batch start after
 it. If CONTROL bit 0 is still set, batches start again at once with the
-reset values of the settings. A host that needs other values therefore
+reset values of the settings, or with those of a pending COMMIT. A host that
+needs other values therefore
 clears CONTROL bit 0 during the reset and sets it again after its COMMIT.
 The decoder must discard what it holds of the batch in process,
 including priors that it has not yet sent. The block will not finish that
@@ -346,9 +344,10 @@ event of the core domain that was in flight to STATUS during the reset is
 recorded once the reset has ended. A register reset takes a few clk_core
 cycles to reach the core domain, through two synchronizer stages, and a
 batch that starts in that time takes the pending COMMIT with the values
-staged when it was written. The register reset leaves the copy of N0, MOD
-and ITER that the COMMIT took, which stays stable for as long as the core
-domain can still see its request.
+staged when it was written. Neither COMMIT nor STATUS shows whether a COMMIT
+that was pending when the register reset came has been applied, so a host
+that needs its settings stages them and writes COMMIT again after the
+reset.
 
 6.2 Loss of ingress data
 ------------------------

@@ -147,10 +147,12 @@ of the RB-symbol before it have been converted and RB r - 3, counted across
 passes, has been demapped. The x̄ store holds two RB-symbols (RB mod 2), so
 RB r and RB r - 2 share a slot. det_prior converts each prior entry of RB r
 into a write queue, and entry n is written into the slot only after det_extr
-has read entry n of RB r - 2. The queue holds 112 entries, enough for the
-last 16 entries of RB r - 1 and all 96 entries of RB r, so once the request
-for RB r is out the block takes all of its prior words without waiting for
-the LLR link. The conversion takes one entry every two cycles, and
+has read entry n of RB r - 2. The queue holds 112 entries, room for the
+last 16 entries of RB r - 1 beside all 96 entries of RB r, so once the
+request for RB r is out the block takes all of its prior words without
+waiting for the LLR link. In practice at most 96 are in use, since the
+entries of RB r - 1 wait only for the reads of RB r - 3, which are over
+before RB r is requested. The conversion takes one entry every two cycles, and
 ``dec_prior_ready`` falls within the RB-symbol while it catches up with the
 link. E_k and ``prior_done`` of RB r wait until at most 16 entries of RB r
 remain in the queue, so that the factorization that reads E_k of RB r - 2
@@ -609,9 +611,11 @@ from P and E, and the extrinsic means of every subcarrier from x̂ and x̄.
 
 ``det_llr_out`` packs the LLRs into words in the order of section 4.6,
 marks the first word of every RB-symbol with its tag, zeroes the LLRs of a
-lost RB-symbol and drives the output link from a FIFO of 32 words, with a
-skid and an output register, so its credit is 34 words. Its free
-space is the LLR credit that det_seq needs before each RESID.
+lost RB-symbol and drives the output link from a FIFO of 64 words, with a
+skid and an output register, so its credit is 66 words. Its free space is
+the LLR credit that det_seq needs before each RESID. The FIFO takes the
+LLRs of about 200 cycles at 256-QAM, so a decoder that reads no LLR word
+while it sends an RB-symbol of priors does not slow the pass.
 
 The timing of the control units is listed below.
 
@@ -625,7 +629,7 @@ next decision                        1 cycle after a GRAM, 10 or more after a gr
 summed word to det_ldl or det_solve  4 cycles after both halves reach the top
 LLR word on the link                 4 cycles after the symbol that completes
                                      it, with the FIFO empty and ready high
-LLR credit                           34 words (32 FIFO entries and 2
+LLR credit                           66 words (64 FIFO entries and 2
                                      registers), Qm taken at each RESID
 first BATCH after a core reset       20 cycles after the first edge with the
                                      top's reset low, with CONTROL bit 0 set

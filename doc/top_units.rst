@@ -66,18 +66,10 @@ issued by det_seq (``res_issue`` strobe from control, 1 bit), and frees the
 space when the subcarrier's last residual word has been used.
 
 The x̄ store in det_prior has two slots, one per RB-symbol in flight, selected
-by RB mod 2. det_seq issues ``prior_expect`` for RB r, one request at a time,
-once ``prior_done`` of RB r - 1 has come and RB r - 3, counted across passes,
-has been demapped. Converted entries wait in a write queue of 112 entries in
-det_prior, and entry n of RB r is written only after det_extr has read
-entry n of RB r - 2, so a slot entry is never overwritten while in use. The
-queue holds the last 16 entries of RB r - 1 and all 96 entries of RB r, so
-det_prior takes every prior word of RB r without waiting for det_extr or
-the LLR link. E_k and ``prior_done`` of RB r wait until at most 16 entries
-of RB r remain in the queue, so that the factorization that reads E_k of
-RB r - 2 from the same slot has ended. In later passes det_seq issues GRAM
-for RB r only after ``prior_done`` of RB r, since A needs E of that
-RB-symbol.
+by RB mod 2. The prior request, the write queue in front of the slots and
+the wait of E_k and ``prior_done`` follow the specification, section 2.2.
+In later passes det_seq issues GRAM for RB r only after ``prior_done`` of
+RB r, since A needs E of that RB-symbol.
 
 det_llr_out packs the symbols' LLRs into 64-bit words, LLR n of the RB-symbol
 in byte n mod 8 of word n / 8, marks the first word of every RB-symbol with
