@@ -523,9 +523,9 @@ SIGNOFF_JOBS ?= 4
 # The kit update ECO of both levels is signed off and checked the same way.
 # A top's run reads its panel's run, for the panel's power and for its
 # verdict on the same GDS, so the panels are judged first and each top only
-# after its panel has passed. The two top runs go one after the other: each
-# holds 10 to 16 GB in its main process, and together with the panels' runs
-# they outgrew the machine's memory.
+# after its panel's run has ended with PASS or OPEN. The two top runs go one
+# after the other: each holds 10 to 16 GB in its main process, and together
+# with the panels' runs they outgrew the machine's memory.
 .PHONY: signoff signoff-levels signoff-panel signoff-top signoff-panel-eco signoff-top-eco final-checks
 signoff: signoff-levels final-checks scan-flush-panel scan-flush-top reset-x flat-timing eco-checks
 
@@ -537,9 +537,11 @@ signoff-levels:
 	exit $$status
 
 # panel_passed: the panel's configuration name
+# A panel whose only misses are on the pending list reads OPEN, which leaves
+# the top open too; any other verdict stops the top's run.
 define panel_passed
-	@grep -q '"verdict": *"PASS"' $(BUILD)/signoff/$(1)/report.json 2>/dev/null || \
-	  { echo "FAIL: no passing run of $(1) in $(BUILD)/signoff/$(1), which the top's run reads"; exit 1; }
+	@grep -q '"verdict": *"\(PASS\|OPEN\)"' $(BUILD)/signoff/$(1)/report.json 2>/dev/null || \
+	  { echo "FAIL: no passing or open run of $(1) in $(BUILD)/signoff/$(1), which the top's run reads"; exit 1; }
 endef
 
 signoff-panel: det_panel-final det_panel-abstract

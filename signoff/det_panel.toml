@@ -5,6 +5,11 @@
 include = "signoff/det_panel.limits.toml"
 design  = "designs/det_panel.json"
 
+# The gate-level runs of the bench take the whole design, and the batch-start
+# sweeps ran out of time beside the tops' runs, so every tool gets twice its
+# usual time.
+patience = 2
+
 [files]
 synth = "build/det_panel/synth.v"
 def   = "build/det_panel/final.def"
