@@ -4,8 +4,11 @@
 
 # Shift-mode hold at FF missed by 0.6 ps from scan_in[1] to u_panel_0, the
 # panel nearest the west pins, and scan_in[2] there met by 1.1 ps (sign-off,
-# run 12). Each chain input of u_panel_0 gets one buffer in front of it.
-# These paths have about 450 ps of setup to spare in the functional mode.
+# run 12). With one buffer, scan_in[2] still missed by 1.8 ps after the top
+# was routed again in run 24, so each chain input of u_panel_0 gets two
+# buffers in front of it. These paths have about 450 ps of setup to spare in
+# the functional mode.
+set eco_pin_buffers 2
 set eco_pins {
   u_panel_0/scan_in[0]
   u_panel_0/scan_in[1]
@@ -117,9 +120,11 @@ set index 0
 foreach name $eco_pins {
   set pin [get_pins $name]
   if { [llength $pin] != 1 } { error "ECO pin $name not found" }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-    -buffer_name eco_hold_$index -net_name eco_hold_$index
-  incr index
+  for { set stage 0 } { $stage < $eco_pin_buffers } { incr stage } {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_hold_$index -net_name eco_hold_$index
+    incr index
+  }
 }
 foreach name $eco_ports {
   set port [get_ports $name]
