@@ -469,3 +469,93 @@ were changed for each where the last column does not say otherwise.
      - low
      - Text, with the lag.
      - None.
+
+6 Defects of Release 1.0 and Review of Their Repair
+===================================================
+
+Two defects of release 1.0 were found on legal input at the ports, after
+its sign-off. Their repair changed the prior link's write queue, the LLR
+output FIFO and the register crossing, so the repaired RTL and the
+changed specification were reviewed in the same way as the plan, by
+working the decoder's freedoms, the resets and the crossings through them
+cycle by cycle, with short simulations. The cases below were found. The
+last column names the testbench run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-37
+     - A decoder that holds ``dec_llr_ready`` low from the first to the
+       last accepted word of a prior RB-symbol deadlocked both links at
+       16-, 64- and 256-QAM with two or more passes. The x̄ write queue of
+       16 entries filled, its entries waited for the extrinsic step's reads
+       of RB r - 2, and those waited for LLR credit.
+     - high
+     - The write queue holds 112 entries, so a requested RB-symbol's words
+       are all taken without waiting for the LLR link. The request rule is
+       kept, so the passes stay within 600 cycles per RB-symbol.
+     - ``+test=llr_hold``, which fails on the release 1.0 RTL after 44 of
+       72 prior words of RB 2.
+   * - DR-38
+     - A register reset whose first clk_reg edge falls in the last
+       clk_core cycles before a batch start cleared the commit copy while
+       clk_core still saw the request, and the batch ran with the reset
+       values, which no COMMIT carried.
+     - high
+     - The register reset leaves the commit copy, and the core reset the
+       applied symbol, which the other domain may still take.
+     - ``+test=rst_reg``, whose first trial runs as QPSK on the release
+       1.0 RTL.
+   * - DR-39
+     - With the repair of DR-37 and a credit of 34 words, the decoder of
+       DR-37 stops reading LLRs for about 190 cycles an RB-symbol, and the
+       later passes took 676 cycles per RB-symbol at 64-QAM and 722 at
+       256-QAM.
+     - medium
+     - The LLR FIFO holds 64 words, a credit of 66.
+     - ``+test=llr_hold``, which checks 600 cycles per RB-symbol in both
+       passes at 64-QAM. 256-QAM was run by the review only.
+   * - DR-40
+     - A decoder that holds ``dec_llr_ready`` low from one prior
+       RB-symbol until it has sent the next deadlocks, since the next
+       request waits for RB r - 3 to be demapped.
+     - medium
+     - Text: the decoder must not wait for ``dec_prior_ready`` before it
+       reads further LLR words. Supporting it would need a third x̄ slot.
+     - None: the decoder breaks the interface.
+   * - DR-41
+     - The write queue never holds more than 96 entries, since the entries
+       of RB r - 1 have drained before RB r is requested, so the bound of
+       112 stated for it was not its use.
+     - low
+     - Text: the specification states both. The 16 entries are kept as
+       margin.
+     - Assertion ``a_wq_room`` in every run.
+   * - DR-42
+     - The enable of the commit copy looked at the register reset, whose
+       assertion is not timed against clk_reg, so a reset at the edge of a
+       COMMIT write could set the request and split the copy.
+     - low
+     - The copy's enable and the applied symbol's no longer look at the
+       reset.
+     - None: the race lies inside one clk_reg edge.
+   * - DR-43
+     - A COMMIT applied in the few clk_core cycles in which a register
+       reset crosses is acknowledged too briefly for clk_reg to see, so
+       neither COMMIT nor STATUS shows whether it took effect.
+     - low
+     - Text: a host that needs its settings commits them again after a
+       register reset.
+     - None.
+   * - DR-44
+     - After a core reset the interface said that batches start with the
+       reset values, while a pending COMMIT applies at the first start.
+     - low
+     - Text.
+     - None.
