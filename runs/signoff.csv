@@ -1,13 +1,13 @@
 name,figure,value
-det_panel,bench_allmod_batch_cycles,31273
-det_panel,bench_allmod_pass_cycles_per_rb,595
+det_panel,bench_allmod_batch_cycles,30973
+det_panel,bench_allmod_pass_cycles_per_rb,577
 det_panel,bench_batch_cycles,81466
 det_panel,bench_pass_cycles_per_rb,577
-det_panel,bench_saturated_batch_cycles,61241
-det_panel,bench_saturated_pass_cycles_per_rb,595
+det_panel,bench_saturated_batch_cycles,60341
+det_panel,bench_saturated_pass_cycles_per_rb,577
 det_panel,bench_slow_fe_batch_cycles,60006
 det_panel,bench_slow_fe_pass_cycles_per_rb,2323
-det_panel,bench_stalls_batch_cycles,39742
+det_panel,bench_stalls_batch_cycles,39741
 det_panel,bench_stalls_pass_cycles_per_rb,577
 det_panel,cell_area_um2,9407.77
 det_panel,core_area_um2,26290.7
@@ -22,15 +22,15 @@ det_panel,setup_slack_ns,0.007907
 det_panel,synth_cells,45595
 det_panel,timed_endpoints,66438
 det_panel,wire_length_um,357328
-det_panel_eco,bench_allmod_batch_cycles,31273
-det_panel_eco,bench_allmod_pass_cycles_per_rb,595
+det_panel_eco,bench_allmod_batch_cycles,30973
+det_panel_eco,bench_allmod_pass_cycles_per_rb,577
 det_panel_eco,bench_batch_cycles,81466
 det_panel_eco,bench_pass_cycles_per_rb,577
-det_panel_eco,bench_saturated_batch_cycles,61241
-det_panel_eco,bench_saturated_pass_cycles_per_rb,595
+det_panel_eco,bench_saturated_batch_cycles,60341
+det_panel_eco,bench_saturated_pass_cycles_per_rb,577
 det_panel_eco,bench_slow_fe_batch_cycles,60006
 det_panel_eco,bench_slow_fe_pass_cycles_per_rb,2323
-det_panel_eco,bench_stalls_batch_cycles,39742
+det_panel_eco,bench_stalls_batch_cycles,39741
 det_panel_eco,bench_stalls_pass_cycles_per_rb,577
 det_panel_eco,cell_area_um2,9420.09
 det_panel_eco,core_area_um2,26290.7
