@@ -62,7 +62,9 @@ front end may start its first batch once ``ing_ready`` is high on its lane.
 A reset of one domain alone may be applied at any time. After a core reset
 the host writes COMMIT again, since the applied settings return to their
 reset values, and the decoder discards what it holds of the batch in
-process. After a clk_fe reset the front end starts again with the first word
+process. After a register reset the host stages its settings and writes
+COMMIT again, since it cannot tell whether a COMMIT that was pending took
+effect. After a clk_fe reset the front end starts again with the first word
 of a batch.
 
 4 Port Timing
@@ -118,14 +120,14 @@ the cells, as 2.5% in the top grid and 0.5% in the panels. The chip's own
 drop up to the bumps is not part of it.
 
 The sign-off power analysis, with the activity of the testbench's
-sustained workload at TT, gives 52.6 mW for a panel (run 20) and 52.7 mW
-for the panel after the kit update ECO (run 21), each with the SRAMs'
-typical-only views, so these figures are estimates. The top level counts
-each panel with its own run's figure. For the IR analysis the SRAMs count
-3 mW for each of the 24 256x128 macros and 1.5 mW for each of the 16 128x64
-register files, 96 mW in all. The static drop read 0.29% in the ECO panel
-(run 21) against its 0.5% share, and 1.63% on VDD and 2.00% on VSS in the
-top level of run 21 against its 2.5%.
+sustained workload at TT, gives 52.55 mW for a panel and 52.70 mW for the
+panel after the kit update ECO, each with the SRAMs' typical-only views, so
+these figures are estimates. The top level counts each panel with its own
+run's figure, and the block draws 492.0 mW, 493.8 mW after the ECO. For the
+IR analysis the SRAMs count 3 mW for each of the 24 256x128 macros and
+1.5 mW for each of the 16 128x64 register files, 96 mW in all. The static
+drop read 0.29% in the panel against its 0.5% share, and 1.63% on VDD and
+2.00% on VSS in the top level against its 2.5% (run 24).
 
 7 Scan
 ======
@@ -171,7 +173,10 @@ ready links on clk_core, framed by ``first`` and a 12-bit tag of symbol, pass
 and RB (Maradi-DET Interface, section 5). It returns the priors of each
 RB-symbol under the tag of the next pass and in the order in which the block
 awaits them, RB 0 to RB 15. It may hold ``dec_llr_ready`` low at any time
-without loss.
+without loss, and it may read no LLR word while it sends an RB-symbol of
+priors without slowing the pass. It must not wait for ``dec_prior_ready``
+to rise before it reads further LLR words, since the block asks for the
+next priors only once earlier RB-symbols have been demapped.
 
 Its turnaround must meet the interface figure of 4,000 clk_core cycles from
 the last LLR word of a pass to the first prior word of the next. The figure
@@ -227,9 +232,11 @@ The ECO changes the following, per level, as its change list states:
   and adds buffers, and the changed nets are routed again. The panel's
   clock-to-output and setup arcs in its views move by a few ps.
 
-Both designs are signed off at both levels at release 1.0, commit 90e751b:
-``SIGNOFF PASS`` for the frozen panel and the ECO panel (run 22) and for
-the frozen top and the ECO top (run 23), on layouts built from a clean
-checkout. ``make handoff`` wrote the views above from those layouts
-(run 23).
+Release 1.0.1 changes the top logic's RTL and layout only; the panel and
+its views are those of release 1.0. Its ports, pins and outline are those
+of release 1.0, and the timing views of the top move by the new layout. It
+is not signed off: every level is held open by the next release's power
+goal, and the kit update ECO of the top misses setup by 8.2 ps at SS on the
+decoder's prior inputs (run 24). ``make handoff`` wrote the views above
+from the layouts of run 24.
 

@@ -56,6 +56,10 @@ Run  Record                Level      Stage reached     WNS          TNS        
 22   clean checkout        top ECO    sign-off, whole   +9.4 ps      0             +3.0 ps   n/a       0     146,142 routed
 23   release 1.0           top        sign-off, whole   +0.5 ps      0             +4.5 ps   n/a       0     140,389 routed
 23   release 1.0           top ECO    sign-off, whole   +9.4 ps      0             +3.0 ps   n/a       0     146,142 routed
+24   repair, 1.0.1         panel      sign-off, whole   +7.9 ps      0             +7.1 ps   n/a       0     54,593 routed
+24   repair, 1.0.1         top        sign-off, whole   +3.4 ps      0             +8.7 ps   n/a       n/a   165,874 routed
+24   repair, 1.0.1         panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
+24   repair, 1.0.1         top ECO    sign-off, whole   -8.2 ps      -63.4 ps      +1.9 ps   n/a       n/a   169,221 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
@@ -68,6 +72,10 @@ Run 22's rows are the whole runs of a clean checkout of commit 90e751b;
 both tops failed ``levels`` alone. Run 23's rows are the tops' whole runs
 again in that checkout and build, after the panels' runs had passed; both
 ended ``SIGNOFF PASS``, and with run 22's panels they make release 1.0.
+Run 24's rows are the whole runs of the repaired RTL in the working build,
+the four runs side by side; the panels' layouts are those of release 1.0.
+The tops' runs had not ended when run 24 closed, so their DRC count is
+n/a, and their figures are those of the checks that had reported.
 
 RTL freeze
 ==========
@@ -83,8 +91,20 @@ others, each recorded in run 18:
 - the surviving mutant of the broadcast decode, which got bench runs and no
   RTL change.
 
-The RTL is frozen again at commit 924f854, the last change to ``rtl/``, with
-the testbench of commit 5d5ba10. At commit 6dfb5ab the bench, coverage and
-mutant checks passed on it (run 18). Runs 20 and later use it. A later
-change to the RTL needs a reason from a report, a review or a failing test,
-and is recorded here.
+The RTL was frozen again at commit 924f854, with the testbench of commit
+5d5ba10. At commit 6dfb5ab the bench, coverage and mutant checks passed on
+it (run 18). Runs 20 to 23 and release 1.0 use it.
+
+After release 1.0 the RTL of the top logic was reopened for two defects
+on legal input at the ports and for what the review of their repair
+found, and for no other reason (run 24; design review, DR-37 to DR-42):
+
+- the deadlock of the decoder links, repaired by the 112-entry x̄ write
+  queue of ``det_prior``, and the later passes' rate under the same
+  decoder, repaired by the 64-word LLR FIFO of ``det_llr_out``;
+- the commit copy reset by the register reset, repaired by taking the
+  copy and the applied symbol out of their domains' resets.
+
+The RTL is frozen again at commit 19fd2aa, with the testbench of commit
+b8ab922, for run 24 and release 1.0.1. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is recorded here.
