@@ -180,8 +180,8 @@ Configuration      Verdict                                                      
 =================  ==============================================================  =========  ========  =============  =========
 det_panel          ``SIGNOFF OPEN det_panel: 27 passed; open: goals``              +7.9 ps    +7.1 ps   0.24%/0.29%    52.55 mW
 det_panel_eco      ``SIGNOFF OPEN det_panel_eco: 28 passed; open: goals``          +11.5 ps   +9.1 ps   0.24%/0.29%    52.70 mW
-maradi_det         not finished (section 6.1)                                      +3.4 ps    +8.7 ps   1.63%/2.00%   492.0 mW
-maradi_det_eco     not finished; slack fails (section 6.1)                         -8.2 ps    +1.9 ps   1.64%/2.01%   493.8 mW
+maradi_det         not finished (section 6.1)                                      +3.4 ps    +8.7 ps   1.63%/2.00%    492.0 mW
+maradi_det_eco     not finished; slack fails (section 6.1)                         -8.2 ps    +1.9 ps   1.64%/2.01%    493.8 mW
 =================  ==============================================================  =========  ========  =============  =========
 
 Each panel fails the next release's power goal alone (``fail power_mw:
