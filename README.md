@@ -70,8 +70,8 @@ they are estimates in that sense.
 | Real time, 3-pass batch | 39,285 cycles a symbol | 81,466 cycles for the workload's batches, as at release 1.0; the 3-pass figure of 38,153 (run 04) was not measured again | 24 | met at release 1.0, not measured again |
 | Testbench on RTL | every run passes | 12 of 12 runs in Verilator at each level, with the two new tests in the `llr_hold` and `rst_reg` runs; both new tests also in the four-state simulator | 24 | met |
 | Bench time | all runs under 40 s | by the sign-off command's own count, 53 s at the top and 48 s at the ECO top, 42 s and 40 s in the panels' configurations, with four sign-off runs on the machine | 24 | missed, listed |
-| Coverage | 90% of lines and branches | panel 99.5% of lines and 99.1% of branches, frozen and ECO; the tops pass at least 90% of both, with 19 points uncovered | 24 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | panel 28 of 30 and 16 of 20, frozen and ECO; the tops' mutant checks had not reported when run 24 closed | 24 | met at the panels, open at the tops |
+| Coverage | 90% of lines and branches | panel 99.5% of lines and 99.1% of branches, frozen and ECO; top 99.1% and 98.5% in the CI check of a clean clone of db223bd, and passed in both tops' runs | 24 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | panel 28 of 30 and 16 of 20, frozen and ECO; top 29 of 30 and 19 of 20 in the CI check of a clean clone of db223bd; the tops' whole runs had not reported theirs | 24 | met |
 | Gate-level runs | every run on both netlists | 24 of 24 at every level of both designs | 24 | met |
 | Equivalence | proved | both levels: final netlist to synthesized netlist and register check against the RTL; each ECO level to its frozen level | 24 | met |
 | Panel utilization | 54% routed, 53 to 55% | 54.4% routed, frozen and ECO | 24 | met |
@@ -180,7 +180,7 @@ section of run 24:
   check on it;
 - the survivors 23 and 104 of the top's mutant check at release 1.0, which
   no test catches and no proof settled (run 22, section 6; run 23,
-  section 6); the top's mutant check of release 1.0.1 had not reported;
+  section 6); the CI check of release 1.0.1 leaves the same two;
 - the register-reset trials of `+test=rst_reg` reach their window through
   a table of the block's latencies, so a later RTL change can make them
   miss it and still pass (run 24, section 3);
