@@ -312,11 +312,10 @@ of sums. The ECO top's files come from the layout that misses setup.
   The panel's routed files come from the same scripts and RTL as release
   1.0's and its routed cell count (54,593) equals that of run 22, but no
   sum of them was compared.
-- ``.ci/run`` was not run in a clean clone of this release. Its pieces were
-  run one by one in the working build: the bench, coverage and mutants of
-  the panels and the bench and coverage of the tops under the sign-off
-  runs, the top's early check on its floorplan, the reset check and its
-  bad inputs, and the ECO configurations' check.
+- ``.ci/run`` passed with an empty HOME in a clean clone of commit db223bd,
+  whose code equals the release's; its function check there gave the top
+  99.15% of lines and 98.47% of branches and 29 of 30 and 19 of 20
+  mutants, with the survivors 23 and 104 of release 1.0.
 - The deadlock test covers 64-QAM only; 256-QAM with the same decoder was
   run by the review alone.
 - The real-time figure of a 3-pass batch was not measured again.
