@@ -225,7 +225,7 @@ these runs only because the bench and the die area, which two of its goals
 read, were not measured in them; the whole runs measure both.
 
 Neither top's whole run had ended when run 24 was closed, after about
-three hours: the DRC deck had checked 149 (frozen) and 145 (ECO) of the 560 windows
+three hours: the DRC deck had checked 160 (frozen) and 155 (ECO) of the 560 windows
 that the command draws, and the mutant check, the RTL register check, the
 exception audit and the clock, constraint and SDC checks had not reported.
 The frozen top's run had reported these, each passed, its power and drop
