@@ -559,3 +559,14 @@ last column names the testbench run that covers each.
      - low
      - Text.
      - None.
+   * - DR-45
+     - The decoder's prior inputs reached det_prior's byte buffer through
+       the tag compare and the start of an RB-symbol, which gated the
+       buffer's enables; with the kit update the top missed setup there
+       by 8.2 ps at SS (run 24).
+     - medium
+     - Every accepted word is written above the filled bytes, which only
+       a counted word ever makes readable, so a dropped word is never
+       read; only the fill count looks at the tag.
+     - Every testbench run, which checks each LLR bit-exact, and the
+       drop cases of ``+test=wrong_tag``.

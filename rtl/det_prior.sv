@@ -214,6 +214,9 @@ module det_prior (
   assign shift = take ? qm_bytes : 4'd0;
   assign base  = fill - 5'(shift);
 
+  // Every accepted word is written above the filled bytes, where a dropped
+  // word is never read, so the tag compare stays off the buffer's enables;
+  // only fill counts the words of an RB-symbol (push).
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= 5'd0;
@@ -225,7 +228,7 @@ module det_prior (
       logic [2:0] offset;
       source = 5'(i) + 5'(shift);
       offset = 3'(5'(i) - base);
-      if (push && 5'(i) >= base && 5'(i) < base + 5'd8) begin
+      if (accept && 5'(i) >= base && 5'(i) < base + 5'd8) begin
         buffer[i] <= dec_prior_data[8*offset +: 8];
       end else if (source < 5'd16) begin
         buffer[i] <= buffer[source[3:0]];
