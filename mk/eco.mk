@@ -25,6 +25,11 @@ KIT_REGFILE_LIB  := $(abspath $(KIT))/lib/NLDM/fakeregfile_128x64.lib
 
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 0
+# The top repairs hold with this margin, in ps. Its sign-off read hold at FF
+# 3.6 ps worse than the ECO's own final timing (run 24), and routing took
+# 2.6 ps of a 5 ps margin from the decoder's prior data, which reach
+# det_prior's byte buffer through a short mux (run 25).
+ECO_TOP_HOLD_MARGIN ?= 10
 ECO_ROUNDS       ?= 2
 
 # Carry select on chains of at least this many full adders on failing
@@ -142,7 +147,7 @@ eco-banned: $(ECO_PANEL)/final.v $(ECO_TOP)/final.v
 
 # run_eco: frozen folder, eco folder, slow libs, fast libs, signal layers,
 #          clock layers, bottom layer, top layer, hooks before and after routing,
-#          shortest adder chain split
+#          shortest adder chain split, hold margin
 define run_eco
 	rm -rf $(2) && mkdir -p $(2)/frozen
 	cp $(1)/6_final.odb $(1)/final.def $(1)/final.v $(1)/layout.sdc $(2)/frozen/
@@ -150,7 +155,7 @@ define run_eco
 	  ECO_SDC=$(abspath $(2))/frozen/layout.sdc ECO_PLATFORM=$(abspath $(KIT)) ECO_BANNED=$(abspath $(KIT_LIST)) \
 	  ECO_SIGNAL_LAYERS=$(5) ECO_CLOCK_LAYERS=$(6) ECO_BOTTOM_LAYER=$(7) ECO_TOP_LAYER=$(8) \
 	  ECO_ROUTE_PRE="$(strip $(9))" ECO_ROUTE_POST="$(strip $(10))" FLOW_DIR=$(abspath flow) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(strip $(12)) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  ECO_CHAIN_MIN=$(strip $(11)) ECO_CHAIN_PASSES=$(ECO_CHAIN_PASSES) \
 	  ECO_REBALANCE_PS=$(ECO_REBALANCE_PS) \
 	  ECO_FILL_CELLS="$(call kit_files,$(call platform_var,FILL_CELLS))" ECO_OUT_DIR=$(abspath $(2)) \
@@ -177,7 +182,7 @@ $(ECO_REPORT)/det_panel_eco.sum: $(KIT_STAMP) $(FROZEN_PANEL)/6_final.odb FORCE
 
 $(ECO_PANEL)/6_final.odb: $(ECO_REPORT)/det_panel_eco.sum
 	$(call run_eco,$(FROZEN_PANEL),$(ECO_PANEL),$(ECO_PANEL_SLOW),$(ECO_PANEL_FAST),M2-M5,M4-M5,M2,M5,\
-	  $(abspath flow/det_panel/route_pre.tcl),$(abspath flow/det_panel/route_post.tcl),$(ECO_PANEL_CHAIN_MIN))
+	  $(abspath flow/det_panel/route_pre.tcl),$(abspath flow/det_panel/route_post.tcl),$(ECO_PANEL_CHAIN_MIN),$(ECO_HOLD_MARGIN))
 	cp $(ECO_PANEL)/eco.odb $@
 
 $(ECO_PANEL)/final.def: $(ECO_PANEL)/6_final.odb
@@ -261,10 +266,10 @@ maradi_det-eco-final: maradi_det-eco $(ECO_TOP)/final.gds $(ECO_TOP)/final.spef 
 $(ECO_REPORT)/maradi_det_eco.sum: $(KIT_STAMP) $(FROZEN_TOP)/6_final.odb $(ECO_PANEL)/det_panel_slow.lib \
                                   $(ECO_PANEL)/det_panel_fast.lib FORCE
 	$(call write_sum,$(BUILD)/kit/kit.sum eco/eco_kit.tcl $(FROZEN_TOP)/6_final.odb $(FROZEN_TOP)/layout.sdc \
-	  $(ECO_PANEL)/det_panel_slow.lib $(ECO_PANEL)/det_panel_fast.lib,$(ECO_SETTINGS) $(ECO_TOP_CHAIN_MIN))
+	  $(ECO_PANEL)/det_panel_slow.lib $(ECO_PANEL)/det_panel_fast.lib,$(ECO_SETTINGS) $(ECO_TOP_CHAIN_MIN) $(ECO_TOP_HOLD_MARGIN))
 
 $(ECO_TOP)/6_final.odb: $(ECO_REPORT)/maradi_det_eco.sum
-	$(call run_eco,$(FROZEN_TOP),$(ECO_TOP),$(ECO_TOP_SLOW),$(ECO_TOP_FAST),M2-M7,M4-M7,M2,M7,,,$(ECO_TOP_CHAIN_MIN))
+	$(call run_eco,$(FROZEN_TOP),$(ECO_TOP),$(ECO_TOP_SLOW),$(ECO_TOP_FAST),M2-M7,M4-M7,M2,M7,,,$(ECO_TOP_CHAIN_MIN),$(ECO_TOP_HOLD_MARGIN))
 	cp $(ECO_TOP)/eco.odb $@
 
 $(ECO_TOP)/final.def: $(ECO_TOP)/6_final.odb
