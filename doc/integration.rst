@@ -123,11 +123,11 @@ The sign-off power analysis, with the activity of the testbench's
 sustained workload at TT, gives 52.55 mW for a panel and 52.70 mW for the
 panel after the kit update ECO, each with the SRAMs' typical-only views, so
 these figures are estimates. The top level counts each panel with its own
-run's figure, and the block draws 492.0 mW, 493.8 mW after the ECO. For the
+run's figure, and the block draws 491.5 mW, 493.7 mW after the ECO. For the
 IR analysis the SRAMs count 3 mW for each of the 24 256x128 macros and
 1.5 mW for each of the 16 128x64 register files, 96 mW in all. The static
 drop read 0.29% in the panel against its 0.5% share, and 1.63% on VDD and
-2.00% on VSS in the top level against its 2.5% (run 24).
+2.00% on VSS in the top level against its 2.5% (run 25).
 
 7 Scan
 ======
@@ -232,11 +232,11 @@ The ECO changes the following, per level, as its change list states:
   and adds buffers, and the changed nets are routed again. The panel's
   clock-to-output and setup arcs in its views move by a few ps.
 
-Release 1.0.1 changes the top logic's RTL and layout only; the panel and
+Release 1.0.2 changes the top logic's RTL and layout only; the panel and
 its views are those of release 1.0. Its ports, pins and outline are those
 of release 1.0, and the timing views of the top move by the new layout. It
 is not signed off: every level is held open by the next release's power
-goal, and the kit update ECO of the top misses setup by 8.2 ps at SS on the
-decoder's prior inputs (run 24). ``make handoff`` wrote the views above
-from the layouts of run 24.
+goal, and the kit update ECO's flat timing across both levels misses by a
+few ps where the ECO top's own sign-off passes (run 25). ``make handoff``
+wrote the views above from the layouts of run 25.
 

@@ -60,6 +60,10 @@ Run  Record                Level      Stage reached     WNS          TNS        
 24   repair, 1.0.1         top        sign-off, whole   +3.4 ps      0             +8.7 ps   n/a       n/a   165,874 routed
 24   repair, 1.0.1         panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
 24   repair, 1.0.1         top ECO    sign-off, whole   -8.2 ps      -63.4 ps      +1.9 ps   n/a       n/a   169,221 routed
+25   release 1.0.2         panel      sign-off, whole   +7.9 ps      0             +7.1 ps   n/a       0     54,593 routed
+25   release 1.0.2         top        sign-off, whole   +12.1 ps     0             +10.1 ps  n/a       0     165,218 routed
+25   release 1.0.2         panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
+25   release 1.0.2         top ECO    sign-off, whole   +14.6 ps     0             +7.7 ps   n/a       0     170,826 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
@@ -105,6 +109,13 @@ found, and for no other reason (run 24; design review, DR-37 to DR-42):
 - the commit copy reset by the register reset, repaired by taking the
   copy and the applied symbol out of their domains' resets.
 
-The RTL is frozen again at commit 19fd2aa, with the testbench of commit
-b8ab922, for run 24 and release 1.0.1. A later change to the RTL needs a
+The RTL was frozen again at commit 19fd2aa, with the testbench of commit
+b8ab922, for run 24 and release 1.0.1. It was reopened once more, for the
+setup miss of the kit update ECO's top on the decoder's prior inputs
+(run 24, sign-off; design review, DR-45): commit 040ac95 takes
+``det_prior``'s tag compare off its byte buffer's enables, and changes no
+port, cycle or output.
+
+The RTL is frozen again at commit 040ac95, with the testbench of commit
+b8ab922, for run 25 and release 1.0.2. A later change to the RTL needs a
 reason from a report, a review or a failing test, and is recorded here.
