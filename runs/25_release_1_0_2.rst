@@ -211,6 +211,8 @@ machine.
 
 ``make final-checks flat-timing scan-flush-panel scan-flush-top reset-x``
 and ``make -k eco-checks`` ran on the layouts that the sign-off runs judged.
+Make ran the routed floorplan check of each top again; the panels' reports
+of it, on DEFs equal to run 24's, were current and were not run again.
 
 =========================  ============================================  ============================================
 Check                      Frozen design                                 Kit update ECO
@@ -245,9 +247,10 @@ reads +19.8 ps at SS. In run 24 the same check missed by 3.5 ps of setup
 on the same reset path and by 3.9 ps of hold on ``dec_llr_data`` at FF. A
 repair needs another ECO of the top and a whole sign-off run of it, about
 three hours, which this run did not have; the miss stands in the pending
-list (``eco-flat-timing``). The bad inputs of the checks were rejected
-again (kit copy, moved pin, banned-cell count of the frozen levels,
-dropped resets).
+list (``eco-flat-timing``). The bad inputs of the ECO checks were
+rejected again (kit copy, moved pin, banned-cell count of the frozen
+levels), and that of the reset check (dropped resets) in the CI run of
+section 6.
 
 ``make handoff`` then wrote both designs at both levels to
 ``build/handoff`` from the layouts that the sign-off runs judged, 46 files
