@@ -1310,7 +1310,20 @@ after it on the ECO panel's abstract and timing views.
    and route again only the nets whose pins changed or moved.
 7. Repeat steps 5 and 6 on a fresh extraction while a slack is negative,
    up to the set number of rounds.
-8. Place fill again, and write the database, DEF, GDS, netlist, SPEF at each
+8. At the top, hold two kinds of path to the flat timing over both levels,
+   which the top's own timing reads better. A reset port's path into a
+   panel ends, in the panel's view, at its reset pin with a check that
+   holds the panel's own clock latency; each panel reset pin is held to a
+   budget at SS, the port's delay limit less the way inside the panel and
+   its recovery value, with margin, met by stronger drives on the buffers
+   of the worst path to it. A hold path from an input port counts from the
+   mean clock arrival at the registers, which the panels' registers make
+   earlier in the flat design; each such path to a top register whose hold
+   slack at SS is under that difference plus a margin gets a buffer in
+   front of the input pin nearest the register that keeps enough setup
+   slack. Only the changed cells are legalized and only their nets routed
+   again. The settings and their figures stand in ``mk/eco.mk``.
+9. Place fill again, and write the database, DEF, GDS, netlist, SPEF at each
    corner, the change list and the level's abstract and timing views.
 
 The ECO keeps every partition pin, the pin order and the outline of the

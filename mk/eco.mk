@@ -268,15 +268,46 @@ $(ECO_REPORT)/maradi_det_eco.sum: $(KIT_STAMP) $(FROZEN_TOP)/6_final.odb $(ECO_P
 	$(call write_sum,$(BUILD)/kit/kit.sum eco/eco_kit.tcl $(FROZEN_TOP)/6_final.odb $(FROZEN_TOP)/layout.sdc \
 	  $(ECO_PANEL)/det_panel_slow.lib $(ECO_PANEL)/det_panel_fast.lib,$(ECO_SETTINGS) $(ECO_TOP_CHAIN_MIN) $(ECO_TOP_HOLD_MARGIN))
 
-$(ECO_TOP)/6_final.odb: $(ECO_REPORT)/maradi_det_eco.sum
+$(ECO_TOP)/eco.odb: $(ECO_REPORT)/maradi_det_eco.sum
 	$(call run_eco,$(FROZEN_TOP),$(ECO_TOP),$(ECO_TOP_SLOW),$(ECO_TOP_FAST),M2-M7,M4-M7,M2,M7,,,$(ECO_TOP_CHAIN_MIN),$(ECO_TOP_HOLD_MARGIN))
-	cp $(ECO_TOP)/eco.odb $@
+
+# Last fixes on the routed ECO top (eco/eco_fix.tcl), for two kinds of path
+# that the top's own timing reads better than the flat timing over both
+# levels. Figures of the flat timing of run 25 at SS:
+# - reset recovery into a panel: 66 ps from the panel's rst_core_n pin to its
+#   synchronizer, and the 909 ps limit less a 15 ps recovery value, leave
+#   858 ps at the pin; the budget keeps 28 ps of it as margin.
+# - hold from an input port: the flat design's mean clk_core arrival is
+#   24.6 ps earlier than the top's (772.4 against 797.0 ps), so a path keeps
+#   that much less hold slack; the target adds 5 ps to it.
+# A delay buffer goes only where the pin keeps this much setup slack.
+ECO_FIX_RESET_BUDGET ?= 830
+ECO_FIX_PORT_HOLD_SS ?= 30
+ECO_FIX_SETUP_KEEP   ?= 45
+ECO_FIX_DELAY_CELL   ?= BUFx2_ASAP7_75t_R
+ECO_FIX_SETTINGS = $(ECO_FIX_RESET_BUDGET) $(ECO_FIX_PORT_HOLD_SS) $(ECO_FIX_SETUP_KEEP) $(ECO_FIX_DELAY_CELL) $(ECO_THREADS)
+
+$(ECO_REPORT)/maradi_det_eco_fix.sum: $(ECO_TOP)/eco.odb FORCE
+	$(call write_sum,eco/eco_fix.tcl $(ECO_TOP)/eco.odb $(ECO_PANEL)/det_panel_slow.lib $(ECO_PANEL)/det_panel_fast.lib,$(ECO_FIX_SETTINGS))
+
+$(ECO_TOP)/6_final.odb: $(ECO_REPORT)/maradi_det_eco_fix.sum
+	rm -f $(ECO_TOP)/fix.* $(ECO_TOP)/fix_*
+	env ECO_SLOW_LIBS="$(ECO_TOP_SLOW)" ECO_FAST_LIBS="$(ECO_TOP_FAST)" ECO_ODB=$(abspath $(ECO_TOP))/eco.odb \
+	  ECO_SDC=$(abspath $(ECO_TOP))/frozen/layout.sdc ECO_PLATFORM=$(abspath $(KIT)) ECO_BANNED=$(abspath $(KIT_LIST)) \
+	  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M7 \
+	  ECO_FILL_CELLS="$(call kit_files,$(call platform_var,FILL_CELLS))" ECO_OUT_DIR=$(abspath $(ECO_TOP)) \
+	  FIX_RESET_BUDGET=$(ECO_FIX_RESET_BUDGET) FIX_PORT_HOLD_SS=$(ECO_FIX_PORT_HOLD_SS) \
+	  FIX_SETUP_KEEP=$(ECO_FIX_SETUP_KEEP) FIX_DELAY_CELL=$(ECO_FIX_DELAY_CELL) \
+	  timeout 3600 $(OPENROAD_EXE) -no_init -threads $(ECO_THREADS) -exit eco/eco_fix.tcl > $(ECO_TOP)/fix.log 2>&1 \
+	  || { tail -30 $(ECO_TOP)/fix.log; exit 1; }
+	@grep -a '^ECO fix:' $(ECO_TOP)/fix.log | grep -v 'reset .* budget [0-9]* ps$$'
+	cp $(ECO_TOP)/fix.odb $@
 
 $(ECO_TOP)/final.def: $(ECO_TOP)/6_final.odb
-	cp $(ECO_TOP)/eco.def $@
+	cp $(ECO_TOP)/fix.def $@
 
 $(ECO_TOP)/final.v: $(ECO_TOP)/6_final.odb
-	cp $(ECO_TOP)/eco.v $@
+	cp $(ECO_TOP)/fix.v $@
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PANEL)/final.gds $(ECO_PANEL)/det_panel.lef
 	$(call eco_gds,maradi_det,$(ECO_TOP),PANEL_DIR=$(abspath $(ECO_PANEL)))
@@ -290,9 +321,12 @@ $(ECO_TOP)/final_typical.spef: $(ECO_TOP)/6_final.odb $(ECO_PANEL)/det_panel_typ
 $(ECO_TOP)/final.spef: $(ECO_TOP)/final_slow.spef
 	cp $< $@
 
+# The fix stage's rows follow the ECO's, and count against the ECO's result.
 $(ECO_TOP)/change_list.txt: $(ECO_TOP)/6_final.odb eco/change_list.py
-	python3 eco/change_list.py --level maradi_det --changes $(ECO_TOP)/changes.tsv \
-	  --nets $(ECO_TOP)/rerouted_nets.txt --out $@
+	cat $(ECO_TOP)/changes.tsv $(ECO_TOP)/fix_changes.tsv > $(ECO_TOP)/changes_all.tsv
+	sort -u $(ECO_TOP)/rerouted_nets.txt $(ECO_TOP)/fix_rerouted_nets.txt > $(ECO_TOP)/rerouted_all.txt
+	python3 eco/change_list.py --level maradi_det --changes $(ECO_TOP)/changes_all.tsv \
+	  --nets $(ECO_TOP)/rerouted_all.txt --out $@
 
 # Views of the ECO top, one corner a session, from an SDC without the
 # driving cells
