@@ -274,9 +274,10 @@ $(ECO_TOP)/eco.odb: $(ECO_REPORT)/maradi_det_eco.sum
 # Last fixes on the routed ECO top (eco/eco_fix.tcl), for two kinds of path
 # that the top's own timing reads better than the flat timing over both
 # levels. Figures of the flat timing of run 25 at SS:
-# - reset recovery into a panel: 66 ps from the panel's rst_core_n pin to its
-#   synchronizer, and the 909 ps limit less a 15 ps recovery value, leave
-#   858 ps at the pin; the budget keeps 28 ps of it as margin.
+# - reset recovery into a panel: the 909 ps limit less the synchronizer's
+#   recovery value of -15.2 ps leaves 924.2 ps at its flip-flops, and the
+#   66.2 ps from the panel's rst_core_n pin to them leave 858 ps at the pin;
+#   the budget keeps 28 ps of it as margin.
 # - hold from an input port: the flat design's mean clk_core arrival is
 #   24.6 ps earlier than the top's (772.4 against 797.0 ps), so a path keeps
 #   that much less hold slack; the target adds 5 ps to it.
