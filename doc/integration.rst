@@ -127,7 +127,8 @@ run's figure, and the block draws 491.5 mW, 493.7 mW after the ECO. For the
 IR analysis the SRAMs count 3 mW for each of the 24 256x128 macros and
 1.5 mW for each of the 16 128x64 register files, 96 mW in all. The static
 drop read 0.29% in the panel against its 0.5% share, and 1.63% on VDD and
-2.00% on VSS in the top level against its 2.5% (run 25).
+2.00% on VSS in the top level against its 2.5% (run 25, and the same in
+run 26).
 
 7 Scan
 ======
@@ -231,12 +232,19 @@ The ECO changes the following, per level, as its change list states:
 - Timing is repaired with the raised wire capacitance, which resizes cells
   and adds buffers, and the changed nets are routed again. The panel's
   clock-to-output and setup arcs in its views move by a few ps.
+- At the top, a last stage holds the paths that the top's own timing reads
+  better than the flat timing over both levels: three buffers of the
+  ``rst_core_n`` feed to ``u_panel_0`` take stronger drives, and ten
+  buffers lengthen short paths from the decoder's prior inputs into
+  ``det_prior``'s byte buffer, so that they keep their hold at SS when the
+  budgets count from the flat design's mean clock arrival (run 26).
 
-Release 1.0.2 changes the top logic's RTL and layout only; the panel and
-its views are those of release 1.0. Its ports, pins and outline are those
-of release 1.0, and the timing views of the top move by the new layout. It
-is not signed off: every level is held open by the next release's power
-goal, and the kit update ECO's flat timing across both levels misses by a
-few ps where the ECO top's own sign-off passes (run 25). ``make handoff``
-wrote the views above from the layouts of run 25.
+Release 1.0.2 changed the top logic's RTL and layout only; the panel and
+its views are those of release 1.0. Release 1.0.3 changes the kit update
+ECO of the top alone, by the last stage above. The ports, pins and outline
+of both are those of release 1.0, and the timing views of the top move by
+the new layouts. Release 1.0.3 is not signed off: every level is held open
+by the next release's power goal, and no sign-off check or project check
+fails (runs 25 and 26). ``make handoff`` wrote the views above from the
+layouts of run 26.
 

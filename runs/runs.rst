@@ -64,6 +64,8 @@ Run  Record                Level      Stage reached     WNS          TNS        
 25   release 1.0.2         top        sign-off, whole   +12.1 ps     0             +10.1 ps  n/a       0     165,218 routed
 25   release 1.0.2         panel ECO  sign-off, whole   +11.5 ps     0             +9.1 ps   n/a       0     54,702 routed
 25   release 1.0.2         top ECO    sign-off, whole   +14.6 ps     0             +7.7 ps   n/a       0     170,826 routed
+26   release 1.0.3         top        sign-off, whole   +12.1 ps     0             +10.1 ps  n/a       0     165,218 routed
+26   release 1.0.3         top ECO    sign-off, whole   +14.7 ps     0             +7.7 ps   n/a       0     170,836 routed
 ===  ====================  =========  ================  ===========  ============  ========  ========  ====  ================
 
 Cell counts are those of synthesis, except run 05, which sums the
@@ -80,6 +82,9 @@ Run 24's rows are the whole runs of the repaired RTL in the working build,
 the four runs side by side; the panels' layouts are those of release 1.0.
 The tops' runs had not ended when run 24 closed, so their DRC count is
 n/a, and their figures are those of the checks that had reported.
+Run 26's rows are the tops' whole runs in the working build, started after
+run 25's panel runs, whose panel rows stand for release 1.0.3 too; the
+frozen top's layout is run 25's, and the ECO top's has the last fix stage.
 
 RTL freeze
 ==========
@@ -117,5 +122,6 @@ setup miss of the kit update ECO's top on the decoder's prior inputs
 port, cycle or output.
 
 The RTL is frozen again at commit 040ac95, with the testbench of commit
-b8ab922, for run 25 and release 1.0.2. A later change to the RTL needs a
+b8ab922, for run 25 and release 1.0.2, and for run 26 and release 1.0.3,
+which change the kit update ECO of the top only. A later change to the RTL needs a
 reason from a report, a review or a failing test, and is recorded here.

@@ -78,16 +78,16 @@ maradi_det_eco,bench_slow_fe_batch_cycles,60006
 maradi_det_eco,bench_slow_fe_pass_cycles_per_rb,2323
 maradi_det_eco,bench_stalls_batch_cycles,39741
 maradi_det_eco,bench_stalls_pass_cycles_per_rb,577
-maradi_det_eco,cell_area_um2,26040.2
+maradi_det_eco,cell_area_um2,26041
 maradi_det_eco,core_area_um2,274584
 maradi_det_eco,die_area_um2,276427
 maradi_det_eco,excepted_endpoints,134638
 maradi_det_eco,exceptions,20
-maradi_det_eco,hold_slack_ns,0.007665
+maradi_det_eco,hold_slack_ns,0.007678
 maradi_det_eco,max_delays_ns,10.909
 maradi_det_eco,period_ns,0.909
 maradi_det_eco,power_mw,493.673
-maradi_det_eco,setup_slack_ns,0.014559
+maradi_det_eco,setup_slack_ns,0.014748
 maradi_det_eco,synth_cells,165218
 maradi_det_eco,timed_endpoints,170536
-maradi_det_eco,wire_length_um,876845
+maradi_det_eco,wire_length_um,876854
