@@ -23,7 +23,7 @@ reversed ingress lanes above the mirrored panels and the clock trunks in
 the strips along the row. The routed panel, unchanged since release 1.0,
 is in `doc/images/det_panel_routed.png`.
 
-**Status: release 1.0.3 (tag `release-1.0.3`) is not signed off.**
+**Status: release 1.0.3 is commit a33ecf0 (tag `release-1.0.3`); it is not signed off.**
 Release 1.0.3 carries the repairs of two functional defects of release 1.0
 (commit 90e751b, tag `release-1.0`): a deadlock of the decoder links when
 the decoder reads no LLR while it sends an RB-symbol of priors, and a
